@@ -128,7 +128,7 @@ def estimate(coeffs, u):
 # SOLVER
 
 DELTA = 2048
-LOW_DIAGONAL = 128
+LOW_DIAGONAL = 16
 UNITY = 1 << 16
 
 

@@ -230,15 +230,16 @@ def test_low_diagonal_on_silent_transmitter():
     assert result.solver.diag_low()
 
 
-@pytest.mark.parametrize("forget, floor, low", [(0xFE00, 64, [False, True, True]), (0xFF00, 128, [False, False, False])])
+@pytest.mark.parametrize("forget, floor, low", [(0xF000, 8, [True, True, True]), (0xFE00, 64, [False, False, False]), (0xFF00, 128, [False, False, False])])
 def test_diagonal_decay_floor_on_silence(forget, floor, low):
-    # Rounding of beta * R stops the decay at 32768 / (65536 - beta), so silence at FORGET 0xFF00 or above never reads low.
+    # Rounding of beta * R stops the decay at 32768 / (65536 - beta), so silence at FORGET 0xF800 or above never reads low.
     count = 1000
     canceller = model.Canceller(2, {"adapt": 1, "block_len": 256, "forget": forget})
     result = canceller.run([(0, 0)] * count, [(0, 0)] * count, tx_before_dl=False,
                            block_starts=[7, 263, 519])
     assert [block.low_diagonal for block in result.blocks] == low
-    assert result.blocks[0].coeffs == [(0, 0)] * 12
+    expected = None if low[0] else [(0, 0)] * 12
+    assert result.blocks[0].coeffs == expected
     for _ in range(2000):
         result.solver.fold_row([(0, 0)] * 12, (0, 0), forget)
     assert all(result.solver.R[i][i] == (floor, 0) for i in range(12))

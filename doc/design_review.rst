@@ -1,0 +1,112 @@
+Design review
+=============
+
+The canceller's plan was checked before any RTL by working concrete cases through it step by step: ordinary traffic
+through the units, the limits, errors and mode changes, and a recomputation of its budgets.
+Each case below failed on the plan as first written, and the Canceller specification now carries the fix.
+The budgets that held are the macro area (5,501 um2), the outline at 54% (about 105 x 211 um), the macro columns
+(188 um of 211), the pin windows (71 west, 66 east, 28 south), the port timing (about 140 ps of 286 in, 240 ps of 286
+out), factor capacity at M = 5 (at most 175 of 256 slots in a bank), the row memory at M = 5 (62 of 64 entries), the
+40-bit accumulator, the 2-cycle latency, 1,089 solver cycles a row at N = 18 and the 40 ns minimum reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Work for sample n+2 started on the strobe of n leaves 36 cycles, but the read, basis terms and filter need
+       about 41 at M = 3 and more at M = 5, so every sample would get its neighbour's estimate.
+     - high
+     - The work for n+4 starts on the strobe of n (72 cycles), estimates wait in a tagged queue at the east edge, and
+       the specification gives the schedule at M = 5. The minimum alignment delay becomes 5.
+     - ``+test=workload`` at M = 3 and at the largest M, with the tag assertion at the subtractor
+   * - 2
+     - The delay line has one port. With the transmit and downlink strobes in the same cycle (1 of 18 phases) a read
+       and a write meet on every sample and one is lost.
+     - high
+     - The read wins, the write waits one cycle in a buffer, and a sample in the read cycle counts after the read.
+     - ``+test=phases`` over all 18 phase offsets
+   * - 3
+     - A rule on the rotation depth alone ignores the pin register and transport stages (depth 4 gives a loop of 6
+       and a conflict on every element), and the next diagonal's read meets the write-back tail on 6 of 18 steps.
+     - high
+     - The rule is on the whole read-to-write loop latency, equal for all banks and not a multiple of 3, and the next
+       diagonal is prefetched in an idle bank cycle.
+     - bank assertion in every run, solver cycles a row reported by ``+test=workload``
+   * - 4
+     - Holding the register set until the acknowledge returns drops or corrupts a second write sent right behind the
+       first, while the ring reports it done.
+     - high
+     - The ring registers stay live, each transfer copies them, and a write during a transfer sets a pending flag
+       that starts another.
+     - ``+test=ring_writes``, back-to-back writes read back and checked in the datapath
+   * - 5
+     - Synchronous reset needs clock edges, but every clock gate is closed during ``rst_n``, so the coefficient files
+       keep old values and unknown state never clears.
+     - high
+     - The clock gate ORs its domain's synchronized reset into the enable.
+     - ``+test=resets``, and the four-state simulation with no unknown control output after reset
+   * - 6
+     - The delay SRAM is not cleared, so the first block after ``rst_n`` pairs old transmit samples with new received
+       samples and the solver fits to them.
+     - medium
+     - A fill count holds the estimate at zero and capture off until the delay and tap history hold samples of the
+       current epoch.
+     - ``+test=resets``, pass-through after a reset in mid-traffic, then the first block's rows against the model
+   * - 7
+     - A cleared factor with a short block at M = 5 (28 rows for 30 unknowns) or a silent transmitter gives a zero
+       diagonal, and back-substitution saturates every coefficient. A forgetting factor of 1 saturates the diagonal.
+     - high
+     - Clear to delta I, rotate a zero pair as the identity, bound FORGET from the factor's headroom, and skip the
+       swap with a flag below a diagonal threshold.
+     - ``+test=silent``, ``+test=short_block``, ``+test=forget_ends``
+   * - 8
+     - A two-stage 16x18 multiplier needs about 1,110 ps for its first stage at SS in RVT against 904 ps, which pushes
+       the lanes toward low Vt against the RVT floor.
+     - medium
+     - Three-stage multipliers in the lanes and the rotation unit, with the latency absorbed by the lead.
+     - placed timing at SS with scan, clock gates, OCV and uncertainty, and the Vt shares of each run
+   * - 9
+     - The chip's grid drop adds to the block's, so judging the block at 3% from ideal feed points could miss at the
+       cells.
+     - low
+     - No change to the limit, which is the specification's. The 3% is the block's share, judged from stated feed
+       points on the M8 pins.
+     - static IR drop at the stated feed pitch, and the Canceller integration notes
+   * - 10
+     - A refused update that left capture waiting for a swap would stop adaptation for good.
+     - high
+     - The solver ends every block with ``block_done``, swap or not, and capture starts the next block from it.
+     - ``+test=silent``
+   * - 11
+     - A node reset in the middle of a packet could take a data word as a header and misframe the packets after it.
+     - medium
+     - Three valid words and an idle make a packet, low valid discards a partial one, and after reset a node waits for
+       a low valid.
+     - ``+test=ring_reset_mid_packet``
+   * - 12
+     - A reset released in one domain before the other side's toggle has cleared gives a false request edge, which
+       loads a transfer register that is not reset.
+     - high
+     - Both edges of each reset are synchronized in every domain before logic or clock gates see them, crossing data
+       is not reset, and the minimum length covers the handshakes (30.9 ns needed, 40 ns specified).
+     - ``+test=resets`` at the minimum length, alone and together, in each cycle of a transfer
+   * - 13
+     - Without writes while the uplink is idle the delay line stops, and the last transmit samples keep producing an
+       estimate that is subtracted from the downlink.
+     - high
+     - A zero sample is written in each 18-cycle slot without ``tx_valid``, so the estimate falls to zero.
+     - ``+test=tx_gap``
+   * - 14
+     - Coefficients fitted to an old delay or NCO step would be applied, or a block would mix old and new settings.
+     - medium
+     - A change of DELAY or an NCO step zeroes both banks, abandons the capture or solve and runs the clear pass
+       before a new block.
+     - ``+test=restart``
+
+The last column names the testbench runs that exercise each case.

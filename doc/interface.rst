@@ -1,0 +1,324 @@
+Canceller interface
+===================
+
+The canceller takes a transmit stream on its west edge and a downlink stream on its east edge, and returns each
+downlink sample with the estimated transmitter harmonics subtracted, two cycles after it arrives.
+It is configured and observed over the modem's register ring on the west edge.
+This document gives what is seen at the ports and registers, and the outcome wherever two requests meet on one
+address or resource.
+The arithmetic behind each sample is given in the Canceller specification, sections Delay line to Solver.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Timing budget
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - 0.904 ns period
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - low for at least 40 ns
+   * - ``tx_valid``, ``tx_data``
+     - in
+     - 1, 32
+     - ``clk``
+     - west
+     - input delay 400 ps
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - west
+     - 10 ns period
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - low for at least 40 ns
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ``ring_clk``
+     - west
+     - input delay 5 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ``ring_clk``
+     - west
+     - output delay 5 ns
+   * - ``node_id``
+     - in
+     - 2
+     - static
+     - west
+     - strap, constant in operation
+   * - ``dl_valid``, ``dl_data``
+     - in
+     - 1, 32
+     - ``clk``
+     - east
+     - input delay 588 ps
+   * - ``clean_valid``, ``clean_data``
+     - out
+     - 1, 32
+     - ``clk``
+     - east
+     - output delay 588 ps
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - 0 in ``func``, 5 ns in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12, 12
+     - both
+     - south
+     - 5 ns in ``shift``
+
+Samples are {I[15:0], Q[15:0]} with I in the upper half, each Q1.15.
+Every input is sampled on the rising edge of its clock, and every output is driven straight from a register.
+The port registers of the ``clk`` ports are clocked within 30 ps of their mean arrival.
+
+Downlink and cleaned samples
+----------------------------
+
+A ``dl_valid`` sampled at edge k is accepted when all of these hold:
+
+- the compute side is out of reset and has loaded its configuration at least once since,
+- it comes 18 or more cycles after the previous accepted ``dl_valid``, or it is the first.
+
+An accepted ``dl_valid`` gives ``clean_valid`` and ``clean_data`` from registers at edge k+2, with
+clean = (sat16(dI - yI), sat16(dQ - yQ)).
+``clean_valid`` is high for exactly one cycle for each accepted strobe and low otherwise.
+``clean_data`` is valid only while ``clean_valid`` is high.
+Accepted strobes are numbered n = 0, 1, ... from the first accepted strobe of each epoch.
+An epoch starts at the release of ``rst_n`` and at every configuration load that changes DELAY, NCO2_STEP or
+NCO3_STEP.
+The estimate y is zero for n < F = max(DELAY, 5) + M, and whenever CONTROL.ENABLE is 0 at the strobe.
+
+Transmit stream
+---------------
+
+Each ``tx_valid`` writes ``tx_data`` into the delay line.
+While the uplink is active ``tx_valid`` comes exactly once every 18 cycles.
+When 18 cycles pass after the last ``tx_valid`` (or after the first configuration load) without another, the block
+writes a zero sample in the 18th cycle instead, and again every 18 cycles while the uplink stays idle.
+A ``tx_valid`` 19 or more cycles after the previous one therefore comes after a zero sample.
+
+DELAY is the lead of the transmit stream over the downlink in samples, at least 5.
+The estimate of downlink sample n is built from the transmit sample that is the max(DELAY, 5)-th most recent write
+when the strobe of n arrives, counting 1 as the most recent.
+A ``tx_valid`` sampled at the same edge as a ``dl_valid``, or earlier, counts before that strobe's read, and one
+sampled a cycle later or after counts after it.
+The transmit stream must therefore lead the downlink by at least five samples at the pins, and DELAY is set to
+that lead.
+
+Ring packets
+------------
+
+A packet is exactly three consecutive valid words followed by at least one idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+   * - 0 (header)
+     - [15:14] node, [13:12] op, [11:0] word address
+   * - 1
+     - data[31:16]
+   * - 2
+     - data[15:0]
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - Meaning
+     - Node with ``node_id`` equal to the header's node
+   * - 0
+     - read request
+     - sends it on as op 2 with the register's value in words 1 and 2
+   * - 1
+     - write request
+     - sends it on as op 3 with its data unchanged, and commits the write
+   * - 2
+     - read response
+     - forwards it
+   * - 3
+     - write done
+     - forwards it
+
+- Outside a ring reset every word on ``ring_in`` appears on ``ring_out`` exactly two ``ring_clk`` cycles later,
+  changed only as above.
+- A write commits in the idle cycle that follows exactly three valid words.
+- A read returns the ring-side value when its header arrives and never waits for the compute domain.
+- Low valid after one or two words discards the partial packet.
+  A fourth consecutive valid word marks the run as malformed, and it is ignored until valid goes low.
+- A partial or malformed run is still forwarded word for word, and the node does not act on it.
+- After a ring reset the node takes no header until it has seen a low valid.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000
+     - CONTROL
+     - [0] ENABLE, [1] ADAPT
+     - 0
+     - ENABLE 0 passes samples through, ADAPT 1 captures and solves
+   * - 0x001
+     - DELAY
+     - [7:0]
+     - 5
+     - alignment delay in samples, values below 5 act as 5
+   * - 0x002
+     - NCO2_STEP
+     - [23:0]
+     - 0
+     - second-harmonic phase step
+   * - 0x003
+     - NCO3_STEP
+     - [23:0]
+     - 0
+     - third-harmonic phase step
+   * - 0x004
+     - BLOCK_LEN
+     - [8:0]
+     - 64
+     - rows a block, used clamped to 32 to 256
+   * - 0x005
+     - FORGET
+     - [15:0]
+     - 0xFF00
+     - beta = sqrt(lambda) in Q0.16, used clamped to 0x8000 to 0xFFF0
+   * - 0x008
+     - STATUS
+     - see below
+     - 0
+     - read only, copied continuously from the compute side
+
+Unused bits read 0 and are not stored.
+Registers read back the value written, before clamping.
+Other addresses read 0, and writes to them and to STATUS are ignored but still answered with op 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS bits
+     - Field
+     - Meaning
+   * - [0]
+     - READY
+     - compute side out of reset and configuration loaded
+   * - [1]
+     - FILLED
+     - n >= F in the current epoch
+   * - [2]
+     - BUSY
+     - a block is in capture or in solve
+   * - [3]
+     - LOW_DIAGONAL
+     - the last solve found a diagonal below 2^-11 and did not swap, cleared by the next swap
+   * - [15:8]
+     - SWAP_COUNT
+     - swaps taken, wraps at 256
+   * - [23:16]
+     - BLOCK_COUNT
+     - blocks ended, swap or not, wraps at 256
+   * - [31:24]
+     - DROPPED
+     - ``dl_valid`` strobes dropped for coming too early, saturates at 255
+
+The compute-side status state is cleared by ``rst_n`` only.
+The ring-side copy reads 0 while either reset is in effect and until the first copy after it lands, and at other
+times it is at most 63 ns old.
+
+Timing of configuration
+-----------------------
+
+A committed write reaches the compute side within 32.7 ns and applies to work started at the next accepted strobe,
+within 49.0 ns of the commit.
+CONTROL.ENABLE applies to the estimate of the first strobe after the load.
+ADAPT, BLOCK_LEN and FORGET apply at the next block start, and DELAY and the NCO steps start a new epoch.
+The first configuration after ``rst_n`` is loaded within 34 ns of the pin rising, and ``dl_valid`` and ``tx_valid``
+are ignored until then.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - delay-line write and downlink read in the same cycle
+     - The read wins and the write goes in one cycle later.
+       A ``tx_valid`` sampled one edge after ``dl_valid`` meets that read and counts as written after it.
+   * - row memory write port, rotation write-back and the row loader
+     - Write-back wins and the loader waits.
+       A row starts only when it is fully loaded.
+   * - capture and solver on the capture SRAMs
+     - Exclusive phases.
+       The solver reads only between ``block_ready`` and ``block_done``, and capture writes only outside them.
+   * - factor bank read and write
+     - Never in one cycle, checked by an assertion.
+   * - ring write during a configuration transfer
+     - The write sets the pending flag and another transfer follows.
+       No write is lost and the last value wins.
+   * - coefficient swap and the filter
+     - The swap takes effect only between two estimate computations, at the start of a sample's work.
+       Work already started keeps its bank.
+   * - STATUS read during a status transfer
+     - Returns the last completed copy.
+   * - ``dl_valid`` fewer than 18 cycles after the last accepted one
+     - Dropped with no ``clean_valid``, and DROPPED counts it.
+   * - ``dl_valid`` during ``rst_n`` or before the first load after it
+     - Ignored, with no ``clean_valid``, and not counted.
+   * - ``tx_valid`` during ``rst_n`` or before the first load after it
+     - Ignored.
+   * - ring write while the compute side is in reset
+     - Kept in the ring registers and transferred after the compute reset ends.
+   * - ring packets during ``ring_rst_n``
+     - Dropped, with ``ring_out_valid`` low.
+       The compute side keeps its configuration until the reset values arrive after the release.
+   * - ``ring_rst_n`` in the middle of a packet
+     - That packet is lost and no answer comes back for it.
+       The next whole packet after an idle is taken normally.
+   * - configuration load that changes DELAY or an NCO step
+     - Both coefficient banks are zeroed, the block in capture or solve is abandoned and the clear pass runs before the
+       next block.
+       The samples of the new epoch pass through until n reaches F.
+   * - two writes to one register, or to two registers, in successive packets
+     - The commits follow the order on the ring, and a read after a write returns the new value.

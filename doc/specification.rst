@@ -1,0 +1,891 @@
+Canceller specification
+=======================
+
+The canceller removes the uplink transmitter's harmonics from one downlink antenna's samples in a 5G handset modem.
+It takes the transmit stream on its west edge, delays it to line up with the downlink, forms six Volterra basis terms
+on the second and third harmonic paths, filters them with adaptive coefficients and subtracts the estimate from each
+downlink sample on its east edge.
+A square-root block RLS solver refits the coefficients in the background from captured blocks and swaps them in
+between two samples.
+The block is one flat hard macro on ASAP7 at 1105.92 MHz, with about 50,000 cells and seven SRAM macros.
+The requirements are those of the Pennant-SIC block implementation specification, and where this document and that
+one disagree, the Pennant-SIC block implementation specification stands.
+
+The sizing parameter is M, the number of memory taps (2 to 5, planned at 3), and N = 6M is the number of complex
+coefficients.
+After the first synthesis M is set to the value whose cell count comes nearest 50,000.
+The ports, packets and registers are listed in the Canceller interface document, and the notes for the chip are in
+the Canceller integration notes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 0.904 ns (1105.92 MHz)
+     - datapath, capture, solver and the compute side of both crossings
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - ring node, ring registers and the ring side of both crossings
+
+The two clocks are asynchronous.
+One sample period is exactly 18 ``clk`` cycles (61.44 Msps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Test inputs
+   * - ``func``
+     - ``clk`` 0.904 ns, ``ring_clk`` 10 ns
+     - ``test_mode`` and ``scan_en`` at 0
+   * - ``shift``
+     - both at 10 ns
+     - ``test_mode`` and ``scan_en`` at 1, the 12 chains shift
+
+Setup is checked at SS (0.63 V, 100 C) with a 5% OCV derate and 30 ps uncertainty, and hold at SS and FF with
+10 ps.
+
+Resets
+------
+
+Each domain has an active-low reset pin.
+Both edges of each reset are synchronized in every domain that uses it by a two-stage ``sync_cell`` in
+``reset_sync``, and everything behind the synchronizer resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset.
+Synchronous logic and clock gates see only the synchronized reset.
+The ``clock_gate`` wrapper ORs its domain's reset into the enable, so every gated register sees clock edges while its
+reset is asserted.
+In ``test_mode`` the synchronizer is bypassed and the reset follows the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Pin
+     - Clock
+     - Clears
+   * - compute reset
+     - ``rst_n``
+     - ``clk``
+     - datapath, both coefficient banks, solver, compute side of both crossings, configuration copy
+   * - ring reset
+     - ``ring_rst_n``
+     - ``ring_clk``
+     - ring node, ring registers, ring side of both crossings
+   * - compute side of the ring reset
+     - ``ring_rst_n``
+     - ``clk``
+     - compute side of both crossings
+   * - ring side of the compute reset
+     - ``rst_n``
+     - ``ring_clk``
+     - ring side of both crossings
+
+The crossing data registers (the configuration transfer register and the status holding register) are not reset.
+They are read only when the synchronized request toggles, and the request is reset.
+The delay line SRAM is not cleared either, and the fill count described under Delay line keeps old samples out of
+the estimate and out of capture.
+
+``rst_n`` alone
+  The datapath, both coefficient banks (zero, so the block passes samples through), the solver and both sides of both
+  crossings are cleared.
+  While the reset is in effect and until the first configuration load after it, ``dl_valid`` and ``tx_valid`` are
+  ignored and ``clean_valid`` stays low.
+  When the ring side sees the end of the compute reset through its synchronizer it transfers the live ring registers.
+  The solver runs its clear pass before its first row, and a new epoch starts.
+
+``ring_rst_n`` alone
+  The ring node drops packets and holds ``ring_out_valid`` low, the ring registers return to their reset values and
+  both sides of both crossings are cleared.
+  The configuration copy in the compute domain keeps its value, so the datapath carries on until the reset values
+  arrive by the transfer that follows the release.
+  That transfer turns the block to pass-through with adaptation off, and it restarts the epoch if DELAY or an NCO step
+  differed from its reset value.
+
+Both together
+  Everything above is cleared.
+  The end of each reset leaves a transfer pending on the ring side, so one or two transfers of the same values follow,
+  and their order does not matter.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The reset must last until every toggle handshake is clear on both sides.
+The slow case is a toggle register on the ring side, cleared through a two-stage synchronizer on ``ring_clk``, whose
+zero must then cross the two-stage synchronizer on ``clk`` before the compute side leaves reset.
+Otherwise the compute side sees a request edge just after its release and loads a transfer register that was never
+reset.
+The compute side can leave reset as early as one ``clk`` period after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, worst case after the pin falls
+     - Periods
+     - ns
+   * - ring synchronizer, first stage captures the pin (one period plus the flop's aperture)
+     - 1 ``ring_clk``
+     - 10.0
+   * - ring synchronizer, second stage asserts the reset
+     - 1 ``ring_clk``
+     - 10.0
+   * - ring-side request or acknowledge register cleared
+     - 1 ``ring_clk``
+     - 10.0
+   * - the zero crosses the compute-side synchronizer
+     - 2 ``clk``
+     - 1.8
+   * - less the earliest compute-side release after the pin rises
+     - minus 1 ``clk``
+     - minus 0.9
+   * - shortest pin low time
+     - 3 ``ring_clk`` + 1 ``clk``
+     - 30.9
+
+The opposite direction (a compute-side toggle cleared in three ``clk`` periods, crossing two ``ring_clk`` stages,
+less one ``ring_clk`` of early release) needs 12.7 ns.
+The same figures hold for ``rst_n`` alone, ``ring_rst_n`` alone and both together, because each crossing is cleared on
+each side by whichever reset reaches it.
+
+We specify a minimum low time of 40 ns (4 ``ring_clk`` periods, 44 ``clk`` periods) on each reset pin.
+It covers the 30.9 ns with 9 ns to spare for the synchronizer apertures and the tolerance of ``ring_clk``, and it is
+longer than one ``ring_clk`` period, so the ring-domain synchronizers never miss a pulse.
+Every register that resets synchronously needs only one edge with its reset asserted, and the clock gates pass that
+edge.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Function
+   * - delay line
+     - ``delay_line`` (``u_delay_ram``, 256x32)
+     - writes each transmit sample, reads the aligned sample for n+4 on the strobe of n
+   * - basis generator
+     - ``basis_generator``, ``nco`` (``u_nco2``, ``u_nco3``)
+     - six basis terms, each path mixed by its own NCO
+   * - filter
+     - ``filter``
+     - tap history, two complex MAC lanes, double-buffered coefficient file
+   * - downlink port
+     - ``downlink_port``
+     - east-edge registers, estimate queue, subtraction and saturation
+   * - capture
+     - ``capture`` (``u_capture_ram_a``, ``u_capture_ram_b``, 256x128)
+     - one 256-bit row per sample for blocks of 32 to 256 samples
+   * - solver
+     - ``solver``, ``rotation_unit``, ``angle_unit`` (``u_factor_ram_0`` to ``u_factor_ram_2``, 256x64,
+       ``u_row_ram``, 64x64)
+     - folds rows into the factor, back-substitutes, writes the shadow bank
+   * - control
+     - ``sample_control``
+     - strobe acceptance, sample count, fill, restart, enables
+   * - ring
+     - ``ring_node``, ``config_crossing``, ``status_crossing``
+     - packet node, registers, the two crossings
+
+The estimate for downlink sample n depends only on the transmit history, so we compute it ahead.
+On the strobe of sample n the block starts the work for sample n+4 (read, basis, filter), which gives that work at
+least 72 cycles.
+Each unit takes one new sample every 18 cycles, and the work for successive samples overlaps.
+Finished estimates wait at the east edge in a queue tagged with their sample number, and the subtractor takes the
+entry for the sample that arrives.
+The received sample travels back to capture through its own register stages.
+
+Schedule
+~~~~~~~~
+
+The table is the budget that the RTL must meet at M = 5, the largest M.
+Cycle 0 is the delay-line read request for sample n+4, made on the strobe of sample n.
+The multipliers are three-stage (partial products and the first compressor rows, the rest of the tree, the
+carry-propagate add), and each product level takes a fourth cycle to round and saturate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - ``dl_valid`` and ``dl_data`` of sample n in the east port registers
+     - -2
+   * - strobe accepted in sample control, read address formed
+     - -1
+   * - delay-line read request for a[n+4]
+     - 0
+   * - read data registered at the macro pins
+     - 2
+   * - x at the basis generator (one transport stage)
+     - 3
+   * - p and x2
+     - 3 to 6
+   * - x3 and t1
+     - 7 to 10
+   * - t2 and t4
+     - 11 to 14
+   * - t5
+     - 15 to 18
+   * - NCO mix of the six terms
+     - 19 to 22
+   * - b(n+4) in the tap history
+     - 23
+   * - operands issued, 15 on each lane
+     - 24 to 38
+   * - products at the accumulators
+     - 27 to 41
+   * - both accumulators final
+     - 42
+   * - lane sum (40 bits, two stages)
+     - 42 to 43
+   * - narrowing to 16 bits, fill zeroing
+     - 44 to 45
+   * - transport to the east edge (two stages)
+     - 46 to 47
+   * - estimate queue entry written
+     - 48
+   * - sample n+4 in the east port registers at the earliest, d minus y formed
+     - 70
+   * - difference registered
+     - 71
+   * - ``clean_valid`` and ``clean_data`` driven from registers
+     - 72
+
+The budget leaves 22 cycles between the queue entry and its earliest use at M = 5, and 28 at M = 3, where each lane
+issues 9 operands (cycles 24 to 32).
+Each lane's window is 15 cycles at most, so the windows of two samples 18 cycles apart never overlap.
+The transmit port register samples ``tx_valid`` at edge j, and its write request is made in cycle j+1.
+With ``dl_valid`` sampled at edge k, the read is made in cycle k+2, so a ``tx_valid`` sampled at edge k or earlier is
+written before the read, and one sampled at k+1 or later after it.
+The received sample of sample n+4 reaches capture two transport stages after its port register.
+
+Estimate queue depth
+~~~~~~~~~~~~~~~~~~~~
+
+An entry is written 48 cycles after its read and is used when its own sample arrives, at least 70 cycles after the
+read.
+At the sample rate an entry waits 22 cycles, and two entries are held at most.
+The downlink can pause at any time, though.
+At the strobe of n the work up to sample n+4 has started, so if strobes stop there, the estimates for n+1 to n+4 all
+complete and wait.
+The work for n+5 starts only at the strobe of n+1, which takes the entry for n+1 first.
+The queue therefore never holds more than four entries, and it is four deep.
+Each entry holds a 32-bit estimate and a 3-bit tag (the sample number modulo 8), which is unique among four entries.
+An assertion checks the tag at the subtractor.
+A restart clears the queue, because the first F samples of an epoch get a zero estimate.
+
+Number formats
+--------------
+
+All samples are Q1.15, 16 bits for each of I and Q.
+r16(v) = sat16((v + 2^14) >> 15), with an arithmetic (floor) shift.
+Round half up means floor(v + 1/2) everywhere, and sat_k(v) clamps to [-2^(k-1), 2^(k-1)-1].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Narrowing
+   * - transmit, downlink and cleaned samples
+     - Q1.15, 16 bits
+     - cleaned sample sat16(d - y), same LSB
+   * - NCO table
+     - 16 bits, at most 32767
+     - round half up of 32767 sin
+   * - basis products and mixes
+     - Q1.15, 16 bits
+     - r16 of each sum of products
+   * - coefficients
+     - Q3.15, 18 bits
+     - sat18 of the rounded quotient in back-substitution
+   * - lane accumulators
+     - 40 bits, LSB 2^-30
+     - none (at most 30 terms, each below 2^33)
+   * - estimate
+     - Q1.15, 16 bits
+     - r16 of the sum of both lanes
+   * - factor elements
+     - Q9.15, 24 bits a component
+     - rnd24(v) = sat24((v + 2^15) >> 16)
+   * - rotation c and s
+     - Q2.16, 18 bits
+     - sat18(floor((2*v*65536 + r) / (2*r))) for v = a or u_i
+   * - forgetting products
+     - as the factor
+     - (beta*v + 2^15) >> 16
+   * - diagonal
+     - Q9.15, at most 2^23 - 1
+     - (isqrt(4p) + 1) >> 1, the rounded square root
+   * - back-substitution sum
+     - 50 bits, exact
+     - none
+
+Each lane term (wr*ur - wi*ui) is below 2 * 2^17 * 2^15 = 2^33, so thirty terms stay below 2^38 and the 40-bit
+accumulator never overflows.
+
+Delay line
+----------
+
+Each ``tx_valid`` writes ``tx_data`` at the write pointer and advances it.
+If 18 cycles pass after the last write request (or after the first configuration load) with no ``tx_valid``, a zero
+sample is written in the 18th cycle instead and the pointer advances.
+The 18 cycles are counted from the write request, so a one-cycle wait behind a read never moves the next zero.
+The read has priority on the single port.
+A write that meets a read waits in a one-entry buffer and goes in the next cycle, and a transmit sample in the cycle
+of the read counts as written after the read.
+
+D_eff = max(DELAY, 5).
+The read on the strobe of sample m returns the (D_eff - 4)-th most recent write (1 is the most recent).
+With both streams at one sample per 18 cycles this is a[n] for n = m + 4, the D_eff-th most recent write at the
+strobe of n.
+The estimate of sample n is forced to zero, and sample n is not captured, while n < F = D_eff + M in the current
+epoch.
+An epoch starts at the release of ``rst_n`` and at every configuration load that changes DELAY or either NCO step (a
+restart), and n counts from 0 at its first accepted strobe.
+
+NCO
+---
+
+Each path has a 24-bit phase, phase_p(n) = ((n - 4) x STEP_p) mod 2^24 for p in {2, 3}, so the first computed
+sample (n = 4) has phase 0.
+The top ten bits P = phase >> 14 address a quarter-wave table, with q = P >> 8 and k = P & 255.
+T[k] = round_half_up(32767 sin((pi/2)(k + 0.5)/256)) for k = 0 to 255.
+The table is generated by the reference model's generator and committed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin(P)
+   * - 0
+     - T[k]
+   * - 1
+     - T[255 - k]
+   * - 2
+     - -T[k]
+   * - 3
+     - -T[255 - k]
+
+cos(P) = sin((P + 256) mod 1024).
+
+Basis
+-----
+
+From x = a[n] = (xr, xi):
+
+::
+
+   p   = r16(xr*xr + xi*xi)
+   x2  = (r16(xr*xr - xi*xi), r16(2*xr*xi))
+   x3  = (r16(x2r*xr - x2i*xi), r16(x2r*xi + x2i*xr))
+   t0 = x2 ; t1 = (r16(x2r*p), r16(x2i*p)) ; t2 = (r16(t1r*p), r16(t1i*p))
+   t3 = x3 ; t4 = (r16(x3r*p), r16(x3i*p)) ; t5 = (r16(t4r*p), r16(t4i*p))
+   mix(t, c, s) = (r16(tr*c - ti*s), r16(tr*s + ti*c))
+   b_t = mix(t_t, cos2, sin2) for t = 0, 1, 2
+   b_t = mix(t_t, cos3, sin3) for t = 3, 4, 5
+
+b(n) = [b_0 .. b_5], each with 16-bit I and Q.
+
+Filter
+------
+
+The regressor u(n) has element i = 6k + t equal to b_t(n - k), for k = 0 to M - 1.
+The coefficients w_i have 18-bit Q3.15 I and Q, and each product w u is exact.
+Lane 0 sums elements 0 to N/2 - 1 and lane 1 sums N/2 to N - 1, each in a 40-bit accumulator.
+The estimate is y = (r16(accI), r16(accQ)) of the sum of both lanes.
+The product LSB is 2^-30 and the estimate LSB 2^-15, hence the shift of 15.
+
+y(n) is 0 if CONTROL.ENABLE is 0 at the strobe of n, or if n < F.
+Otherwise it uses the coefficient bank that was active when the work for n started, at the strobe of n - 4.
+clean(n) = (sat16(dI - yI), sat16(dQ - yQ)).
+
+The coefficient file is double-buffered.
+The solver writes the shadow bank, and a swap makes it the active bank at the start of a sample's work (its read
+request).
+That sample and every later one use the new bank, while work started earlier finishes on the bank it started with, so
+no estimate mixes banks.
+Each sample's work carries its bank select through the lanes.
+Both banks reset to zero under ``rst_n`` and are zeroed at a restart.
+Each lane reads only its own half of the file through a registered mux whose one-hot select is decoded a cycle ahead.
+
+Capture
+-------
+
+A block is L = clamp(BLOCK_LEN, 32, 256) consecutive samples, at capture addresses 0 to L - 1.
+Row r of a block that starts at sample s holds b(s + r) and the raw received sample d(s + r).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Word
+   * - ``u_capture_ram_a``
+     - {b_3, b_2, b_1, b_0}, b_0 in bits [31:0] as {I, Q}
+   * - ``u_capture_ram_b``
+     - {32'h0, d, b_5, b_4}
+
+The first block of an epoch starts at sample F if CONTROL.ADAPT is 1 at the strobe of F - 4.
+A later block starts at the first sample n >= F whose strobe n - 4 comes after the solver has ended the previous
+block and ADAPT is 1.
+BLOCK_LEN and FORGET are latched at the start of each block.
+Capture and the solver use the capture SRAMs in exclusive phases.
+Capture writes a block and raises ``block_ready``, the solver reads it, and capture starts the next block only after
+``block_done``.
+A restart abandons a block in capture or in solve.
+
+Solver
+------
+
+The solver keeps the augmented factor [R z], with R upper triangular N x N and a real diagonal, and z of length N.
+Elements are 24-bit signed per component, Q9.15.
+It folds each regression row into the factor by complex Givens rotations with forgetting, back-substitutes after the
+last row of a block and writes the N coefficients to the shadow bank.
+The factor persists from block to block and is cleared only by ``rst_n`` and restarts.
+
+Arithmetic
+~~~~~~~~~~
+
+The clear pass, after ``rst_n`` and at each restart and before the first row, sets R = delta I with delta = 2^-4
+(raw 2048) and z = 0.
+A block that starts at s gives the regression rows n = s + M - 1 to s + L - 1 (L - M + 1 rows), in order.
+Each row is u(n) sign-extended from 16 to 24 bits with the same LSB, and the desired value d(n), also sign-extended.
+beta = clamp(FORGET, 0x8000, 0xFFF0), unsigned Q0.16, and lambda = beta^2.
+For i = 0 to N - 1, with u_i the current, already rotated value:
+
+::
+
+   a  = (beta * R_ii + 2^15) >> 16                       (R_ii >= 0)
+   p  = a*a + uir*uir + uii*uii
+   r  = min((isqrt(4*p) + 1) >> 1, 2^23 - 1)
+   if r == 0: c = 65536, s = (0, 0)
+   else:      c   = sat18(floor((2*a*65536 + r) / (2*r)))
+              s_x = sat18(floor((2*ui_x*65536 + r) / (2*r)))     (Q2.16)
+   cb = (c * beta + 2^15) >> 16 ;  sb_x = (s_x * beta + 2^15) >> 16
+   R_ii <- r ; u_i <- 0
+   for j = i+1 .. N  (j = N means R_iN = z_i and u_N = d):
+      Rr' = rnd24(cb*Rr + sr*ur + si*ui)      Ri' = rnd24(cb*Ri + sr*ui - si*ur)
+      ur' = rnd24(c*ur - (sbr*Rr - sbi*Ri))   ui' = rnd24(c*ui - (sbr*Ri + sbi*Rr))
+   rnd24(v) = sat24((v + 2^15) >> 16)
+
+After the last row, if any R_ii < 2^-11 (raw 16), the block ends without a swap and STATUS.LOW_DIAGONAL is set.
+The next swap clears it.
+Otherwise back-substitution runs from i = N - 1 down to 0:
+
+::
+
+   acc = z_i * 2^15 - sum_{j>i} R_ij * w_j        (complex, exact, 50 bits)
+   w_i = (sat18(floor((2*accr + R_ii) / (2*R_ii))), sat18(floor((2*acci + R_ii) / (2*R_ii))))
+
+The N coefficients then go to the shadow bank and a swap is requested.
+The block ends with ``block_done`` after ``swap_done``, or at once when there is no swap.
+
+Forgetting factor bound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The rotations keep R^H R equal to the forgotten sum of the rows' outer products.
+Diagonal element i of that sum obeys Phi_ii <- lambda Phi_ii + abs(u_i)^2, starts at delta^2 after the clear pass,
+and is at least R_ii^2.
+Every basis component lies in [-1, 1), so abs(u_i)^2 < 2, and the same holds for d in the z column.
+Hence::
+
+   R_ii^2 <= delta^2 + 2 / (1 - lambda)
+
+and every off-diagonal element and every z_i is bounded by the same figure.
+The factor's Q9.15 format saturates at 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FORGET
+     - 1 - lambda
+     - Bound on R_ii
+     - Against 256
+   * - 0x8000 (lower clamp)
+     - 0.75
+     - 1.6
+     - far below
+   * - 0xFF00 (reset value)
+     - 7.8 x 10^-3
+     - 16.0
+     - 4 bits of headroom
+   * - 0xFFF0 (upper clamp)
+     - 4.9 x 10^-4
+     - 64.0
+     - 2 bits of headroom
+   * - 0xFFFF (not allowed)
+     - 3.1 x 10^-5
+     - 256.0
+     - reaches saturation
+
+At 0xFFF0, 1 - beta = 2^-12, so 1 - lambda = 2^-12 (2 - 2^-12) and 2 / (1 - lambda) = 4096.5, which keeps R_ii at or
+below 64.0.
+At 0xFFFF, 1 - beta = 2^-16, 2 / (1 - lambda) = 65536.5 and R_ii could reach 256.0, just above the largest factor
+value (255.99997), so we clamp at 0xFFF0.
+
+Delta and the diagonal threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clear pass sets R to delta I, so the factor has full rank from the first row.
+A block at the largest M with the shortest length gives 28 rows for 30 unknowns, and without delta the factor would
+be singular after it.
+delta = 2^-4 is small against the rows of a working transmitter and is soon forgotten.
+A rotation of a zero pair is the identity (c = 1, s = 0).
+
+The threshold of 2^-11 (raw 16) refuses a factor that has lost its rank.
+We first set it at 2^-8, but the highest-order terms are weak at moderate transmit power (x^2 abs(x)^4 is about
+2.4e-4 at 0.25 rms), and their diagonal then settles near raw 90 at FORGET = 0xFF00, so no block would ever swap.
+At 2^-11 those terms stay well above it, and the division in back-substitution still cannot exceed the 18-bit
+coefficient range by more than saturation allows.
+
+A silent transmitter writes zero samples, every basis term is zero, and each row then only scales the factor by beta.
+The rounding in a = (beta R_ii + 2^15) >> 16 stops that decay where (1 - beta) R_ii falls to half an LSB, at raw
+0.5 / (1 - beta).
+
+- Below FORGET = 0xF800 that point lies below the threshold (raw 8 at 0xF000).
+  The diagonal falls below 2^-11, the block ends without a swap, LOW_DIAGONAL is set and capture starts the next block.
+  Adaptation resumes by itself when the transmitter does.
+- At 0xF800 and above the decay stops at raw 16 or more (128 at the reset value 0xFF00, 2,048 at 0xFFF0), never below
+  the threshold, so the solver goes on swapping coefficients solved from a factor that rounding has distorted.
+  They do no harm while the transmitter is silent, because every basis term is zero, but they apply to the first
+  transmit samples after it resumes, until the next swap.
+- Either way the solver ends every block, so capture always starts the next one and a resumed transmitter is fitted
+  again within one block.
+
+Cycles and capacity
+~~~~~~~~~~~~~~~~~~~
+
+Each of the N rotation steps of a row first computes its angle (c real, s complex, forgetting folded in) in the
+iterative ``angle_unit`` in about 50 cycles, then streams the N + 1 - i elements of row i through ``rotation_unit``.
+The streamed elements sum to 2 + 3 + ... + (N + 1) = N(N + 3)/2.
+The diagonal for the next step is prefetched during the current step in a cycle when its bank is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Formula
+     - M = 3 (N = 18)
+     - M = 5 (N = 30)
+   * - cycles a row
+     - N x 50 + N(N + 3)/2
+     - 1,089
+     - 1,995
+   * - factor elements
+     - N(N + 1)/2 + N
+     - 189
+     - 495
+   * - largest bank (of 256 slots)
+     - column j in bank j mod 3
+     - 69
+     - 175
+   * - row memory entries (of 64)
+     - 2 (N + 1)
+     - 38
+     - 62
+
+Element (i, j) lives in ``u_factor_ram_(j mod 3)``, as a 48-bit complex value in a 64-bit word.
+Column j holds j + 1 elements and the z column holds N.
+At N = 30 bank 0 holds columns 0, 3, ..., 27 (145 elements) and z (30), 175 in all, bank 1 holds 155 and bank 2
+holds 165.
+A row update reads one element a cycle from one bank while the write-back lands in another.
+What decides a conflict is the whole loop latency from the read request to the write being sampled, with the pin
+registers and transport stages included.
+That latency is the same for all three banks and is not a multiple of 3, and an assertion checks that no bank sees a
+read and a write in one cycle.
+
+The 64x64 ``u_row_ram`` holds two rows of N + 1 elements, the row in flight and the next one loaded from capture.
+Rotation write-back has priority on its write port, the loader writes in the idle cycles of the angle computation,
+and a row is not started until it is fully loaded.
+
+A block of L = 64 at M = 3 takes 62 rows, about 67,500 cycles (61 us), against 1,152 cycles to capture it, so the
+solver sets the adaptation rate.
+
+Ring and registers
+------------------
+
+A packet is exactly three consecutive valid words followed by at least one idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0 (header)
+     - {node[1:0], op[1:0], addr[11:0]}
+   * - 1
+     - data[31:16]
+   * - 2
+     - data[15:0]
+
+The op field is 0 for a read request, 1 for a write request, 2 for a read response and 3 for write done.
+Every node forwards every word after exactly two ``ring_clk`` cycles.
+A read request to its own ``node_id`` leaves as a read response with the register's data, and a write request to it
+leaves as write done with its data unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Reset
+     - Takes effect
+   * - 0x000
+     - CONTROL
+     - 0
+     - ENABLE at the next strobe, ADAPT at the next block start
+   * - 0x001
+     - DELAY
+     - 5
+     - at the next load, with a restart if changed
+   * - 0x002
+     - NCO2_STEP
+     - 0
+     - at the next load, with a restart if changed
+   * - 0x003
+     - NCO3_STEP
+     - 0
+     - at the next load, with a restart if changed
+   * - 0x004
+     - BLOCK_LEN
+     - 64
+     - latched at the next block start
+   * - 0x005
+     - FORGET
+     - 0xFF00
+     - latched at the next block start
+   * - 0x008
+     - STATUS
+     - 0
+     - read only, copied from the compute side
+
+The bit fields are listed in the Canceller interface document, section Registers.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring registers stay live and are never held.
+A committed write, the end of a ring reset or the end of a compute reset seen through its synchronizer starts a
+transfer.
+A transfer copies the whole register set into the transfer register and toggles the request.
+A write that commits during a transfer sets a pending flag, which starts another transfer when the acknowledge
+returns.
+The compute side loads the copy in one cycle after its synchronized request toggles, applying the clamps there
+(DELAY at least 5, BLOCK_LEN 32 to 256, FORGET 0x8000 to 0xFFF0), and toggles the acknowledge.
+A load takes effect for work started at later strobes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, worst case
+     - Cycles
+     - ns
+   * - commit to transfer, no transfer in flight
+     - 1 ``ring_clk``
+     - 10.0
+   * - commit to transfer, one started at the commit edge (acknowledge through two ring stages, then the pending
+       transfer)
+     - 3 ``ring_clk``
+     - 30.0
+   * - transfer to load (two ``clk`` stages, then the load)
+     - 3 ``clk``
+     - 2.7
+   * - load to use (next accepted strobe)
+     - 18 ``clk``
+     - 16.3
+   * - commit to load
+     - 3 ``ring_clk`` + 3 ``clk``
+     - 32.7
+   * - commit to use
+     - 3 ``ring_clk`` + 21 ``clk``
+     - 49.0
+
+The compute side acknowledges within 3 ``clk`` cycles of the request, well inside one ``ring_clk`` period, so a
+transfer round trip is 3 ``ring_clk`` cycles.
+A packet with its idle takes at least 4 ``ring_clk`` cycles, so back-to-back writes never pile up beyond one pending
+transfer.
+Every committed write is in a transfer that starts after its commit, so none is lost and the last value wins.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+The compute side copies ``status_word`` into a holding register and toggles a request, the ring side loads its copy
+of STATUS and toggles the acknowledge, and the next copy follows at once.
+A round trip takes at most 3 ``ring_clk`` + 3 ``clk`` cycles (32.7 ns), so a STATUS read returns a value at most
+63 ns old.
+The ring-side copy reads 0 while either reset is in effect and until the first copy after it lands.
+
+Special cases
+-------------
+
+Each rule below settles a case found by working the design through step by step.
+
+- The solver signals the end of every block with ``block_done``, swap or not, and capture starts the next block from
+  that.
+  One refused update therefore never stops adaptation.
+- A packet is three consecutive valid words followed by an idle cycle.
+  Low valid discards a partial packet, and after a ring reset a node waits for a low valid before it takes a header.
+  A node reset in the middle of a packet loses that packet only, and the next whole packet is taken normally.
+- Both edges of each reset are synchronized in every receiving domain before any synchronous logic or clock gate sees
+  them, and crossing data registers are not reset.
+  The minimum reset length is derived from that structure under Resets.
+- In each 18-cycle transmit slot without ``tx_valid`` a zero sample is written, so the estimate falls to zero once the
+  last real samples have passed through the delay and the tap history.
+- When DELAY or an NCO step changes, both coefficient banks are zeroed, the current capture or solve is abandoned and
+  the clear pass runs before a new block.
+  Coefficients fitted to old settings are never applied.
+
+Sizes and margins
+-----------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The downlink input and the cleaned output each get 65% of the period on the chip side, so the block keeps 35%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 904
+   * - chip side, input or output delay (65%)
+     - 588
+   * - block side (904 x 0.35)
+     - 316
+   * - less 30 ps setup uncertainty
+     - 286
+   * - path delay before the 5% late derate (286 / 1.05)
+     - 272
+
+On the input side the 272 ps covers the wire from the pin to the port register and its setup, helped by the capture
+clock's insertion delay, and we expect about 140 ps.
+On the output side it covers the launch clock's insertion delay, the register's clock-to-output (105 to 125 ps for
+the scan flop at SS) and the wire to the pin, and we expect about 240 ps, which makes it the tighter side.
+The port registers are therefore placed within a few microns of their pins.
+The transmit stream's 400 ps input delay leaves 474 ps after uncertainty, and the ring's 5 ns leaves most of its
+period.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1
+     - 351
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2
+     - 2,809
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 3
+     - 2,107
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 1
+     - 234
+   * - total
+     -
+     - 7
+     - 5,501
+
+With about 6,500 um2 of cells the core at 54% utilization is (5,501 + 6,500) / 0.54 = 22,220 um2.
+A 2:1 rectangle with its long edges east and west is then about 105 um wide and 211 um tall.
+Utilization counts cells and macros over the core at the floorplan, before the clock tree and repair.
+The outline is fixed at RTL freeze from the synthesized cell area.
+The SRAM views are abstract and typical-only, so their timing carries a 10% derate, and every figure that rests on
+them is an estimate.
+
+Floorplan
+~~~~~~~~~
+
+All fakeram pins are on one long edge on M4, so each macro sits flush with the east or west core edge and faces the
+centre (mirrored on the west, unmirrored on the east).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - South to north
+     - Height (um)
+   * - west
+     - ``u_capture_ram_b``, transmit and ring pin window (about 20 um), ``u_delay_ram``, ``u_factor_ram_0``
+     - 188
+   * - east
+     - ``u_capture_ram_a``, downlink pin window (about 20 um), ``u_factor_ram_1``, ``u_factor_ram_2``
+     - 188
+   * - north centre
+     - ``u_row_ram``, facing the rotation unit
+     -
+
+Each column uses 188 um of the 211 um.
+If the final height leaves less than 10 um of slack in a column, the delay line moves inward beside the basis
+generator.
+The west window holds 71 pins and the east window 66, on M4 at 0.048 um pitch, and the 28 clock, reset and test pins
+are on the south edge.
+The real-time band runs across the middle from the west window (delay line, basis generator) through the filter to
+the east window (downlink port).
+The solver occupies the north half between the three factor banks, so its read-modify-write loop spans half the die
+width.
+Capture fills the south half between its two SRAMs, next to both windows.
+
+Clock tree
+~~~~~~~~~~
+
+- The ``clk`` tree is rooted at the centre of the die and balanced across the east and west port registers, which
+  must arrive within 30 ps of their mean.
+- The SRAM clock pins hang on the register tree, not on a separate macro tree.
+- The ``ring_clk`` tree is small and stays in the west part of the die with the ring node.
+- Clock gates are instantiated in the RTL through ``clock_gate``, one for each enable group (delay line, basis
+  generator, filter lane 0, filter lane 1, capture, solver, shadow coefficient bank, configuration copy).
+  The test enable of each gate is ``scan_en``.
+
+Power grid
+~~~~~~~~~~
+
+- The stock M1 and M2 rails carry the cells, with straps on M5 to M7, and the supply pins are M8 straps.
+  Signals stay on M1 to M7.
+- Static IR drop is at most 3% per rail.
+  That is the block's own share, judged from feed points where an assumed chip M9 grid crosses the M8 pins, and the
+  chip's drop down to those points is the chip's budget.
+- The macros are taken at 4 mW for each 256x128, 3 mW for each 256x64 and 2 mW for the 256x32 and the register file,
+  21 mW in all.
+  Cell power comes from the activity of the sustained workload run.
+
+Scan
+~~~~
+
+- Every flop except those of the reset synchronizers becomes a scan flop.
+- There are 12 chains of one clock each, 11 on ``clk`` balanced to within one flop and 1 on ``ring_clk``.
+- ASAP7's scan flop has only a QN output, so the chains invert, and the shift check accounts for it.
+- No chain ends on a synchronizer's first stage.
+- The chains are stitched by location after global placement, and ``scan_out`` is tied low in the RTL until then.
+
+Vt mix and leakage recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Flops and clock buffers are RVT, with LVT and SLVT where timing needs them.
+- The paths that pull toward low Vt are the multiplier trees in the filter lanes and the rotation unit, the
+  coefficient selection into the lanes and the factor SRAM loop.
+  Each is registered on both sides, and the first placed timing decides where more pipelining goes.
+- Timing closes first.
+  Leakage recovery on the routed database then swaps cells to higher Vt wherever slack allows, until SLVT is at most
+  25% of cells and RVT at least 30%, and WNS, TNS and hold stay met in every mode and at every corner.
+- The Vt shares and the TT leakage are recorded before and after recovery.
