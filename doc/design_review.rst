@@ -7,7 +7,9 @@ Each case below failed on the plan as first written, and the Canceller specifica
 The budgets that held are the macro area (5,501 um2), the outline at 54% (about 105 x 211 um), the macro columns
 (188 um of 211), the pin windows (71 west, 66 east, 28 south), the port timing (about 140 ps of 286 in, 240 ps of 286
 out), factor capacity at M = 5 (at most 175 of 256 slots in a bank), the row memory at M = 5 (62 of 64 entries), the
-40-bit accumulator, the 2-cycle latency, 1,089 solver cycles a row at N = 18 and the 40 ns minimum reset.
+40-bit accumulator, the 2-cycle latency, and 1,089 solver cycles a row at N = 18.
+The plan's 40 ns minimum reset holds only when every synchronizer resolves in two edges, and row 12 gives the
+worst-case figure.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +96,7 @@ out), factor capacity at M = 5 (at most 175 of 256 slots in a bank), the row mem
        loads a transfer register that is not reset.
      - high
      - Both edges of each reset are synchronized in every domain before logic or clock gates see them, crossing data
-       is not reset, and the minimum length covers the handshakes (30.9 ns needed, 40 ns specified).
+       is not reset, and the minimum length covers the handshakes (41.8 ns needed in the worst case, 50 ns specified).
      - ``+test=resets`` at the minimum length, alone and together, in each cycle of a transfer
    * - 13
      - Without writes while the uplink is idle the delay line stops, and the last transmit samples keep producing an

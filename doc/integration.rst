@@ -37,7 +37,7 @@ Clocks and resets
   cycles.
 - ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``.
 - In scan shift both clocks run at 10 ns with ``test_mode`` and ``scan_en`` at 1.
-- ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and must stay low for at least 40 ns.
+- ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and must stay low for at least 50 ns.
   Each is synchronized inside the block in both domains, and either can be asserted alone.
 - After ``rst_n`` the block ignores the streams and passes nothing out until its configuration has been loaded, within
   34 ns of the release.

@@ -31,7 +31,7 @@ Ports
      - 1
      - asynchronous
      - south
-     - low for at least 40 ns
+     - low for at least 50 ns
    * - ``tx_valid``, ``tx_data``
      - in
      - 1, 32
@@ -49,7 +49,7 @@ Ports
      - 1
      - asynchronous
      - west
-     - low for at least 40 ns
+     - low for at least 50 ns
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 1, 16

@@ -122,7 +122,8 @@ The slow case is a toggle register on the ring side, cleared through a two-stage
 zero must then cross the two-stage synchronizer on ``clk`` before the compute side leaves reset.
 Otherwise the compute side sees a request edge just after its release and loads a transfer register that was never
 reset.
-The compute side can leave reset as early as one ``clk`` period after the pin rises.
+A two-stage synchronizer shows an asynchronous change after one to three destination periods, three when the first
+stage resolves late, and we count that worst case.
 
 .. list-table::
    :header-rows: 1
@@ -130,33 +131,30 @@ The compute side can leave reset as early as one ``clk`` period after the pin ri
    * - Step, worst case after the pin falls
      - Periods
      - ns
-   * - ring synchronizer, first stage captures the pin (one period plus the flop's aperture)
+   * - ring-domain reset synchronizer asserts (first stage resolves late)
+     - 3 ``ring_clk``
+     - 30.0
+   * - ring-side request or acknowledge toggle cleared
      - 1 ``ring_clk``
      - 10.0
-   * - ring synchronizer, second stage asserts the reset
-     - 1 ``ring_clk``
-     - 10.0
-   * - ring-side request or acknowledge register cleared
-     - 1 ``ring_clk``
-     - 10.0
-   * - the zero crosses the compute-side synchronizer
+   * - the zero crosses the compute-side synchronizer, settled one ``clk`` edge before the compute side's first
+       active edge, which comes at least 2 ``clk`` after the pin rises
      - 2 ``clk``
      - 1.8
-   * - less the earliest compute-side release after the pin rises
-     - minus 1 ``clk``
-     - minus 0.9
    * - shortest pin low time
-     - 3 ``ring_clk`` + 1 ``clk``
-     - 30.9
+     - 4 ``ring_clk`` + 2 ``clk``
+     - 41.8
 
-The opposite direction (a compute-side toggle cleared in three ``clk`` periods, crossing two ``ring_clk`` stages,
-less one ``ring_clk`` of early release) needs 12.7 ns.
+The opposite direction (a compute-side toggle cleared within four ``clk`` periods, crossing two ``ring_clk`` stages)
+needs 4 ``clk`` + 2 ``ring_clk`` = 23.6 ns, and every pulse must in any case last more than two ``ring_clk`` periods
+for the ring-domain synchronizers to see it.
 The same figures hold for ``rst_n`` alone, ``ring_rst_n`` alone and both together, because each crossing is cleared on
 each side by whichever reset reaches it.
+With every synchronizer resolving in two edges the need falls to 3 ``ring_clk`` + 1 ``clk`` = 30.9 ns, which is why
+the plan's 40 ns looked sufficient.
 
-We specify a minimum low time of 40 ns (4 ``ring_clk`` periods, 44 ``clk`` periods) on each reset pin.
-It covers the 30.9 ns with 9 ns to spare for the synchronizer apertures and the tolerance of ``ring_clk``, and it is
-longer than one ``ring_clk`` period, so the ring-domain synchronizers never miss a pulse.
+We specify a minimum low time of 50 ns (5 ``ring_clk`` periods, 56 ``clk`` periods) on each reset pin.
+It covers the 41.8 ns with 8 ns to spare for the tolerance of ``ring_clk``.
 Every register that resets synchronously needs only one edge with its reset asserted, and the clock gates pass that
 edge.
 

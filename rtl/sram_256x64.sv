@@ -1,0 +1,35 @@
+// Single-port 64-bit SRAM with read data registered at the macro pins.
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic        read_issued;
+  logic [63:0] macro_rdata;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // READ DATA REGISTER
+  // The macro also drives rd_out on a write, so only a read updates rdata
+  always_ff @(posedge clk) begin
+    read_issued <= ce & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issued) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule
