@@ -1,0 +1,94 @@
+# DESIGN
+set design canceller
+set taps [expr {[info exists ::env(M)] ? $::env(M) : 3}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
+set thread_count 4
+
+# LIBRARIES
+# RVT comes first, so it sets the units and gives the flops and clock buffers
+set flavours {R L}
+set slow_libs {}
+set cell_lefs {}
+foreach flavour $flavours {
+  set vt ${flavour}VT
+  foreach group {SEQ INVBUF AO OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+
+set memories {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+set memory_libs [lmap memory $memories { string cat $platform_dir/lib/NLDM/$memory.lib }]
+set memory_lefs [lmap memory $memories { string cat $platform_dir/lef/$memory.lef }]
+
+# CELLS
+# Flops without a scan twin and latches stay out everywhere, and flops stay RVT. Synthesis maps no scan flop,
+# since the layout swaps them in after the floorplan.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+foreach flavour [lrange $flavours 1 end] {
+  lappend dont_use_cells DFFHQN*_ASAP7_75t_$flavour SDFH*_ASAP7_75t_$flavour
+}
+set synthesis_dont_use [concat $dont_use_cells SDF*]
+
+# FLOORPLAN
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_utilization 0.54
+set core_aspect 2.0
+set core_margin_x 1.08
+# The south margin is eight rows and a whole number of M4 pitches, so the pins of the south memories land on tracks
+set core_margin_y 2.16
+set macro_halo 2.0
+set macro_pin_pitch 0.048
+set pin_window 20.0
+
+set west_column {u_capture_ram_b window u_delay_ram u_factor_ram_0}
+set east_column {u_capture_ram_a window u_factor_ram_1 u_factor_ram_2}
+set north_centre u_row_ram
+
+# Ports by edge, in groups from south to north on the long edges and from west to east on the south edge
+set west_ports {
+  {tx_valid tx_data*}
+  {ring_clk ring_rst_n node_id* ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
+}
+set east_ports {
+  {dl_valid dl_data*}
+  {clean_valid clean_data*}
+}
+set south_ports {
+  {scan_in* test_mode scan_en}
+  {clk rst_n}
+  {scan_out*}
+}
+set south_pin_span 30.0
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.2 pitch 21.6 offset 4.0}
+
+# SCAN
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_reset_ports {rst_n ring_rst_n}
+set scan_chains {
+  clk {0 1 2 3 4 5 6 7 8 9 10}
+  ring_clk {11}
+}
+set scan_enable_port scan_en
+set scan_stripe_height 5.4
+
+# PLACEMENT
+set place_density 0.62
+set min_routing_layer M2
+set max_routing_layer M7
+set repair_buffer BUFx2_ASAP7_75t_R
