@@ -209,8 +209,8 @@ module capture (
   assign cap_rd_data = {ram_b_rdata, ram_a_rdata};
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) cap_rd_en |-> !write_a && !write_b);
-  assert property (@(posedge clk) disable iff (reset) write_b |-> pending_count != 3'd0);
-  assert property (@(posedge clk) disable iff (reset) write_a |-> pending_count != 3'(DEPTH) || write_b);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) cap_rd_en |-> !write_a && !write_b);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) write_b |-> pending_count != 3'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) write_a |-> pending_count != 3'(DEPTH) || write_b);
 
 endmodule

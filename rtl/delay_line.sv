@@ -158,6 +158,6 @@ module delay_line (
 
   // CHECKS
   // A full buffer at a read would need transmit writes in consecutive cycles
-  assert property (@(posedge clk) disable iff (reset) !(read_start && buffer_valid && write_event));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_start && buffer_valid && write_event));
 
 endmodule

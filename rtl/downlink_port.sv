@@ -151,7 +151,7 @@ module downlink_port (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) pop |-> queue_count != 3'd0 && queue_tag[0] == sample_tag);
-  assert property (@(posedge clk) disable iff (reset) push |-> queue_count != 3'(DEPTH) || pop);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> queue_count != 3'd0 && queue_tag[0] == sample_tag);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> queue_count != 3'(DEPTH) || pop);
 
 endmodule
