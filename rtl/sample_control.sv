@@ -139,7 +139,7 @@ module sample_control #(
   always_ff @(posedge clk) begin
     if (accept) begin
       work_tag <= (restart ? 4'd0 : tag) + 4'd4;
-      work_filled <= (restart ? 9'd4 : count + 9'd4) >= fill_end;
+      work_filled <= (restart ? 10'd4 : 10'(count) + 10'd4) >= 10'(fill_end);
     end
   end
 

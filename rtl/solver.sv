@@ -70,7 +70,7 @@ module solver #(
   logic ready_pending;
 
   assign clear = reset | restart;
-  assign gate_enable = working | linger | ready_pending | restart | block_start | block_ready | swap_done;
+  assign gate_enable = working | linger | ready_pending | restart | block_start | block_ready | swap_done | block_done;
 
   clock_gate u_clock_gate (
     .clk(clk),
