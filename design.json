@@ -65,7 +65,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phases",
+      "+test=ring_writes",
+      "+test=resets",
+      "+test=silent",
+      "+test=short_block",
+      "+test=forget_ends",
+      "+test=restart",
+      "+test=tx_gap",
+      "+test=ring_reset_mid_packet",
+      "+test=drops"
     ]
   },
   "spec": "doc/specification.rst",

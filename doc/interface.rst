@@ -132,8 +132,8 @@ A ``tx_valid`` 19 or more cycles after the previous one therefore comes after a 
 DELAY is the lead of the transmit stream over the downlink in samples, at least 5.
 The estimate of downlink sample n is built from the transmit sample that is the max(DELAY, 5)-th most recent write
 when the strobe of n arrives, counting 1 as the most recent.
-A ``tx_valid`` sampled at the same edge as a ``dl_valid``, or earlier, counts before that strobe's read, and one
-sampled a cycle later or after counts after it.
+A ``tx_valid`` sampled at least one edge before a ``dl_valid`` counts before that strobe's read, and one sampled
+at the same edge or later counts after it.
 The transmit stream must therefore lead the downlink by at least five samples at the pins, and DELAY is set to
 that lead.
 
@@ -285,7 +285,7 @@ Where requests meet
      - Outcome
    * - delay-line write and downlink read in the same cycle
      - The read wins and the write goes in one cycle later.
-       A ``tx_valid`` sampled one edge after ``dl_valid`` meets that read and counts as written after it.
+       A ``tx_valid`` sampled at the same edge as ``dl_valid`` meets that read and counts as written after it.
    * - row memory write port, rotation write-back and the row loader
      - Write-back wins and the loader waits.
        A row starts only when it is fully loaded.

@@ -260,9 +260,9 @@ carry-propagate add), and each product level takes a fourth cycle to round and s
 The budget leaves 22 cycles between the queue entry and its earliest use at M = 5, and 28 at M = 3, where each lane
 issues 9 operands (cycles 24 to 32).
 Each lane's window is 15 cycles at most, so the windows of two samples 18 cycles apart never overlap.
-The transmit port register samples ``tx_valid`` at edge j, and its write request is made in cycle j+1.
-With ``dl_valid`` sampled at edge k, the read is made in cycle k+2, so a ``tx_valid`` sampled at edge k or earlier is
-written before the read, and one sampled at k+1 or later after it.
+The transmit and downlink paths to the delay line have equal depth, so a ``tx_valid`` sampled at the same edge as
+``dl_valid`` meets that strobe's read and is written one cycle after it, and one sampled at least one edge earlier is
+written before the read.
 The received sample of sample n+4 reaches capture two transport stages after its port register.
 
 Estimate queue depth

@@ -1,0 +1,321 @@
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+import canceller as model  # noqa: E402
+
+HEADER_WORDS = 256
+MAGIC = 0x43414E43
+VERSION = 1
+ARRAY_SLOTS = 28
+
+# The bench holds every case in one array of this many words.
+BENCH_WORDS = 1 << 17
+
+# Restart candidates: the bench starts a configuration write on the strobe of sample W, and the
+# crossing lands it a few samples later, so the new epoch starts at one of W .. W + 7.
+CANDIDATES = 8
+
+
+# STIMULUS
+
+def transmit_stream(generator, count):
+    samples = []
+    for _ in range(count):
+        magnitude = generator.uniform(0.3, 0.95) * 32767
+        angle = generator.uniform(0.0, 2 * math.pi)
+        samples.append((round(magnitude * math.cos(angle)), round(magnitude * math.sin(angle))))
+    return samples
+
+
+def true_coefficients(generator, size):
+    values = []
+    for _ in range(size):
+        magnitude = generator.uniform(0.01, 0.05) * 32768
+        angle = generator.uniform(0.0, 2 * math.pi)
+        values.append((round(magnitude * math.cos(angle)), round(magnitude * math.sin(angle))))
+    return values
+
+
+def downlink_stream(M, config, tx, tx_before_dl, generator, noise):
+    """Harmonic interference of tx through true coefficients, plus a little noise; zero where tx is silent."""
+    canceller = model.Canceller(M, config)
+    count = len(tx)
+    silent = canceller.run(tx, [(0, 0)] * count, tx_before_dl, block_starts=[])
+    truth = true_coefficients(generator, canceller.N)
+    samples = []
+    for n in range(count):
+        y = model.estimate(truth, silent.u(n))
+        if y == (0, 0):
+            samples.append((0, 0))
+            continue
+        samples.append((model.sat(y[0] + generator.randint(-noise, noise), 16),
+                        model.sat(y[1] + generator.randint(-noise, noise), 16)))
+    return samples
+
+
+# EXPECTATIONS
+
+class Expectation:
+    """Cleaned samples of one epoch from its first block, over global samples start .. start + length - 1."""
+
+    def __init__(self, M, config, tx, dl, tx_before_dl, epoch_start, start, length):
+        canceller = model.Canceller(M, config)
+        result = canceller.run(tx[epoch_start:], dl[epoch_start:], tx_before_dl)
+        block = result.blocks[0] if result.blocks else None
+        self.epoch_start = epoch_start
+        self.start = start
+        self.length = length
+        self.fill = result.F
+        self.block_start = block.start if block else 0
+        self.block_len = block.length if block else 0
+        self.rows = len(block.rows) if block else 0
+        self.coeffs = block.coeffs if block else None
+        self.low_diagonal = bool(block and block.low_diagonal)
+        self.tx_before_dl = tx_before_dl
+        if block and not block.complete:
+            raise ValueError(f"streams end before the first block of the epoch at {epoch_start} ends")
+        clean = result.clean_with(self.coeffs)
+        self.words = [model.to_word(clean[n - epoch_start]) for n in range(start, start + length)]
+
+        block_end = self.block_start + self.block_len
+        after = range(block_end, min(result.count, block_end + 1024))
+        self.before_db = model.power_db([result.dl[n] for n in after]) if block else 0.0
+        self.after_db = model.power_db([clean[n] for n in after]) if block else 0.0
+
+    def flags(self):
+        return (1 if self.coeffs is not None else 0) | (2 if self.low_diagonal else 0) | (4 if self.tx_before_dl else 0)
+
+
+def centi(value):
+    if math.isinf(value):
+        return -100000
+    return round(100 * value)
+
+
+def write_case(path, M, name, config, tx, dl, tx_before_dl, expectations, gap=None, parameters=()):
+    count = len(tx)
+    gap_start, gap_end = gap if gap else (count, count)
+    for n in range(gap_start, gap_end):
+        if tx[n] != (0, 0) or dl[n] != (0, 0):
+            raise ValueError(f"{name}: sample {n} in the gap is not zero")
+    if len(expectations) > ARRAY_SLOTS:
+        raise ValueError(f"{name}: {len(expectations)} expectation arrays")
+
+    header = [0] * HEADER_WORDS
+    header[0] = MAGIC
+    header[1] = VERSION
+    header[2] = M
+    header[3] = count
+    header[4] = gap_start
+    header[5] = gap_end
+    header[6] = len(expectations)
+    header[7] = 1 if tx_before_dl else 0
+    header[8] = config["control"]
+    header[9] = config["delay"]
+    header[10] = config["nco2_step"]
+    header[11] = config["nco3_step"]
+    header[12] = config["block_len"]
+    header[13] = config["forget"]
+    for index, value in enumerate(parameters):
+        header[14 + index] = value
+    first = expectations[0]
+    header[20] = centi(first.before_db) & 0xFFFFFFFF
+    header[21] = centi(first.after_db) & 0xFFFFFFFF
+    for index, expectation in enumerate(expectations):
+        base = 32 + 8 * index
+        header[base:base + 8] = [expectation.start, expectation.length, expectation.epoch_start,
+                                 expectation.fill, expectation.block_start, expectation.block_len,
+                                 expectation.flags(), expectation.rows]
+
+    kept = list(range(0, gap_start)) + list(range(gap_end, count))
+    body = header + [model.to_word(tx[n]) for n in kept] + [model.to_word(dl[n]) for n in kept]
+    for expectation in expectations:
+        body += expectation.words
+    if len(body) > BENCH_WORDS:
+        raise ValueError(f"{name}: {len(body)} words, the bench holds {BENCH_WORDS}")
+
+    with open(path, "w") as handle:
+        handle.write(f"// generated by tests/cases/gen_cases.py --m {M} ({name}); do not edit\n")
+        for word in body:
+            handle.write(f"{word:08x}\n")
+
+    summary = ", ".join(f"j0={e.epoch_start} F={e.fill} s={e.block_start} L={e.block_len} rows={e.rows} "
+                        f"{'coeffs' if e.coeffs is not None else 'no swap'}" for e in expectations[:2])
+    print(f"{name}: {len(body)} words, {summary}")
+
+
+def config_of(control, delay, nco2_step, nco3_step, block_len, forget):
+    return {"control": control, "delay": delay, "nco2_step": nco2_step, "nco3_step": nco3_step,
+            "block_len": block_len, "forget": forget,
+            "enable": control & 1, "adapt": (control >> 1) & 1}
+
+
+# CASES
+
+def case_workload(M, out):
+    generator = random.Random(101)
+    config = config_of(3, 9, 0x1A2B3C, 0x2F0F0F, 32, 0xFF00)
+    count = 8192
+    tx = transmit_stream(generator, count)
+    dl = downlink_stream(M, config, tx, True, generator, 24)
+    expectation = Expectation(M, config, tx, dl, True, 0, 0, count)
+    write_case(os.path.join(out, "workload.hex"), M, "workload", config, tx, dl, True, [expectation])
+
+
+def case_phases(M, out):
+    generator = random.Random(202)
+    config = config_of(3, 5, 0x0B1C2D, 0x3A4B5C, 32, 0xFE00)
+    count = 3072
+    tx = transmit_stream(generator, count)
+    dl = downlink_stream(M, config, tx, True, generator, 24)
+    before = Expectation(M, config, tx, dl, True, 0, 0, count)
+    same = Expectation(M, config, tx, dl, False, 0, 0, count)
+    write_case(os.path.join(out, "phases.hex"), M, "phases", config, tx, dl, True, [before, same])
+
+
+def case_short_block(M, out):
+    generator = random.Random(303)
+    config = config_of(3, 7, 0x123456, 0x00ABCD, 20, 0xF000)
+    count = 3072
+    tx = transmit_stream(generator, count)
+    dl = downlink_stream(M, config, tx, True, generator, 24)
+    expectation = Expectation(M, config, tx, dl, True, 0, 0, count)
+    write_case(os.path.join(out, "short_block.hex"), M, "short_block", config, tx, dl, True, [expectation])
+
+
+def case_long_block(M, out):
+    # The transmitter is silent between the block and the check window, so the swap falls in the gap.
+    generator = random.Random(404)
+    config = config_of(3, 6, 0x2468AC, 0x13579B, 0x12C, 0xFF80)
+    window = 24000
+    count = window + 192
+    tx = transmit_stream(generator, count)
+    gap_start = config["delay"] + M + 256 + 16
+    gap_end = window - 32
+    for n in range(gap_start - 8, gap_end):
+        tx[n] = (0, 0)
+    dl = downlink_stream(M, config, tx, True, generator, 24)
+    for n in range(gap_start, gap_end):
+        dl[n] = (0, 0)
+    expectation = Expectation(M, config, tx, dl, True, 0, 0, count)
+    if expectation.block_len != 256:
+        raise ValueError("long block is not clamped to 256")
+    write_case(os.path.join(out, "long_block.hex"), M, "long_block", config, tx, dl, True, [expectation],
+               gap=(gap_start, gap_end), parameters=[window])
+
+
+def case_forget_ends(M, out):
+    generator = random.Random(505)
+    count = 3072
+    low = config_of(3, 8, 0x0FEDCB, 0x21ABCD, 32, 0x8000)
+    high = dict(low, forget=0xFFF0)
+    tx = transmit_stream(generator, count)
+    dl = downlink_stream(M, low, tx, True, generator, 24)
+    expectations = [Expectation(M, low, tx, dl, True, 0, 0, count),
+                    Expectation(M, high, tx, dl, True, 0, 0, count)]
+    write_case(os.path.join(out, "forget_ends.hex"), M, "forget_ends", low, tx, dl, True, expectations)
+
+
+def case_tx_gap(M, out):
+    # Samples stop_at .. resume_at - 1 are not sent, so the delay line takes zeros there. The bench
+    # resumes one cycle later in the slot, which leaves the pairing of transmit and downlink samples as it was.
+    generator = random.Random(606)
+    config = config_of(3, 9, 0x1A2B3C, 0x2F0F0F, 32, 0xFF00)
+    stop_at = 3000
+    resume_at = 3100
+    count = 3300
+    tx = transmit_stream(generator, count)
+    dl = downlink_stream(M, config, tx, True, generator, 24)
+    for n in range(stop_at, resume_at):
+        tx[n] = (0, 0)
+    expectation = Expectation(M, config, tx, dl, True, 0, 0, count)
+    write_case(os.path.join(out, "tx_gap.hex"), M, "tx_gap", config, tx, dl, True, [expectation],
+               parameters=[stop_at, resume_at])
+
+
+def case_restart(M, out):
+    # First epoch, then a DELAY change on the strobe of first_change and an NCO step change on
+    # the strobe of second_change; each lands on one of CANDIDATES samples.
+    generator = random.Random(707)
+    config = config_of(3, 9, 0x1A2B3C, 0x2F0F0F, 32, 0xFF00)
+    delayed = dict(config, delay=12)
+    stepped = dict(delayed, nco2_step=0x0C3A5F)
+    first_change = 2600
+    second_change = 5300
+    count = 7700
+    tx = transmit_stream(generator, count)
+    dl = downlink_stream(M, config, tx, True, generator, 24)
+    expectations = [Expectation(M, config, tx, dl, True, 0, 0, first_change + CANDIDATES)]
+    for offset in range(CANDIDATES):
+        start = first_change + offset
+        expectations.append(Expectation(M, delayed, tx, dl, True, start, start,
+                                        second_change + CANDIDATES - start))
+    for offset in range(CANDIDATES):
+        start = second_change + offset
+        expectations.append(Expectation(M, stepped, tx, dl, True, start, start, count - start))
+    write_case(os.path.join(out, "restart.hex"), M, "restart", config, tx, dl, True, expectations,
+               parameters=[first_change, second_change, delayed["delay"], stepped["nco2_step"]])
+
+
+def case_saturation(M, out):
+    # A gain beyond the coefficient range saturates w_0 in both directions. After the block, full-scale
+    # transmit samples saturate the basis terms and the estimate, and full-scale downlink samples the subtraction.
+    generator = random.Random(808)
+    config = config_of(3, 6, 0x0F0F0F, 0x070707, 32, 0xFF00)
+    count = 3072
+    tx = []
+    for _ in range(count):
+        magnitude = generator.uniform(0.5, 1.0) * 0.2 * 32767
+        angle = generator.uniform(0.0, 2 * math.pi)
+        tx.append((round(magnitude * math.cos(angle)), round(magnitude * math.sin(angle))))
+    silent = model.Canceller(M, config).run(tx, [(0, 0)] * count, True, block_starts=[])
+    dl = []
+    for n in range(count):
+        br, bi = silent.b(n)[0]
+        dl.append((model.sat(5 * br + 5 * bi + generator.randint(-40, 40), 16),
+                   model.sat(5 * bi - 5 * br + generator.randint(-40, 40), 16)))
+    block_end = config["delay"] + M + 32
+    for n in range(block_end + 8, count):
+        if n % 5 == 0:
+            dl[n] = (32767, -32768)
+        elif n % 7 == 0:
+            dl[n] = (-32768, 32767)
+        if n % 11 == 0:
+            tx[n] = ((32767, 32767), (-32768, 32767), (-32768, -32768), (32767, -32768))[(n // 11) % 4]
+    expectation = Expectation(M, config, tx, dl, True, 0, 0, count)
+    saturated = sum(1 for w in expectation.coeffs for part in w if abs(part) >= (1 << 17) - 1)
+    if saturated < 2:
+        raise ValueError("saturation case does not saturate its coefficients")
+    write_case(os.path.join(out, "saturation.hex"), M, "saturation", config, tx, dl, True, [expectation])
+
+
+CASES = {
+    "workload": case_workload,
+    "phases": case_phases,
+    "short_block": case_short_block,
+    "long_block": case_long_block,
+    "forget_ends": case_forget_ends,
+    "tx_gap": case_tx_gap,
+    "restart": case_restart,
+    "saturation": case_saturation,
+}
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--m", type=int, default=3)
+    parser.add_argument("--out", default=os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("cases", nargs="*")
+    options = parser.parse_args(arguments)
+    for name in options.cases or CASES:
+        CASES[name](options.m, options.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
