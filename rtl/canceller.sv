@@ -1,6 +1,6 @@
 // Uplink-harmonic self-interference canceller.
 module canceller #(
-  parameter int M = 3
+  parameter int M = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
