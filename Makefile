@@ -1,4 +1,4 @@
-M ?= 3
+M ?= 2
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 export M
@@ -16,11 +16,15 @@ SETTINGS := flow/settings.tcl
 FUNC_SDC := constraints/canceller_func.sdc
 SHIFT_SDC := constraints/canceller_shift.sdc
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place cts route finish gds views picture signoff ci-flow check-flow check-floorplan \
+  check-floorplan-bad early FORCE
 
 synth: $(SYNTH_DIR)/canceller.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/detail_place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+finish: $(FLOW_DIR)/final.odb
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs changes. Each stamp holds their checksums and is rewritten
@@ -45,10 +49,58 @@ INPUTS_global_place = $(FLOW_DIR)/pdn.odb flow/place.tcl flow/report.tcl $(SETTI
 INPUTS_scan_stitch = $(FLOW_DIR)/global_place.odb flow/scan_stitch.tcl $(SETTINGS)
 INPUTS_detail_place = $(FLOW_DIR)/scan_stitch.odb flow/detail_place.tcl flow/report.tcl $(SETTINGS) $(FUNC_SDC)
 
+INPUTS_cts = $(FLOW_DIR)/detail_place.odb flow/cts.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_route = $(FLOW_DIR)/cts.odb flow/route.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_final = $(FLOW_DIR)/route.odb flow/finish.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+SCENES = flow/scenes.tcl flow/scene_report.tcl flow/report.tcl
+STAMP_cts = CTS_ARGS=$(CTS_ARGS)
+
 SCRIPT_global_place = flow/place.tcl
+SCRIPT_final = flow/finish.tcl
+export CTS_ARGS
+
+# Make uses a pattern rule only once in a chain of files that are not there yet, so each stage is named as a
+# target and a clean build folder builds through
+$(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan_swap.odb $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/global_place.odb \
+  $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/detail_place.odb:
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	$(LAYOUT) $(or $(SCRIPT_$*),flow/$*.tcl) > $(FLOW_DIR)/$*.log 2>&1
+
+# HAND-OFF
+# The GDS merges the kit's cell layouts into the final DEF, and each timing view is written in a session of its own
+VIEW_DIR := $(FLOW_DIR)/views
+PYTHON_EXE ?= python3
+DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+gds: $(FLOW_DIR)/final.gds
+views: $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/canceller_ff.lib
+picture: doc/layout.png
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/gds.log 2>&1
+
+$(VIEW_DIR)/canceller_ss.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $(FUNC_SDC)
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_ss.log 2>&1
+
+$(VIEW_DIR)/canceller_ff.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $(FUNC_SDC)
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_ff.log 2>&1
+
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	$(DRAW) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+doc/layout.png: $(FLOW_DIR)/layout.png
+	cp $< $@
+
+# SIGN-OFF
+# A whole run rebuilds the layout and the views, then runs the sign-off command and the project's own checks
+SIGNOFF_JOBS ?= 8
+
+signoff: $(FLOW_DIR)/final.gds views
+	signoff run signoff/canceller.toml --out build/signoff-full -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory check-flow check-floorplan
 
 # CHECKS
 # The flow through global placement must leave every endpoint timed, every constraint matched, every macro
@@ -78,3 +130,35 @@ ci-flow: check-flow check-floorplan check-floorplan-bad
 early: $(FLOW_DIR)/detail_place.odb
 	test -f signoff/canceller.toml
 	signoff run signoff/canceller.toml --early $(FLOW_DIR)/detail_place.def --out build/signoff-early
+
+# CONTINUOUS INTEGRATION
+# The steps run in this order, each in its own make, and the first failure ends the run
+CI_CHECKS := lock,design,bench,coverage,mutants
+CI_STEPS := ci-signoff model-tests xprop-rtl ci-flow early ci-equiv
+
+include tools/equiv.mk
+include tools/xprop.mk
+
+.PHONY: ci ci-signoff model-tests ci-equiv
+
+ci-signoff:
+	signoff run signoff/canceller.toml --only $(CI_CHECKS) --out build/signoff-ci -j 8
+
+model-tests:
+	python3 -m pytest -q model/test_canceller.py
+
+ci-equiv: equiv equiv-bad
+
+ci:
+	@passed=0; failed=0; skipped=0; \
+	for step in $(CI_STEPS); do \
+	  if [ $$failed -gt 0 ]; then skipped=$$((skipped + 1)); continue; fi; \
+	  echo "CI step $$step"; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "CI step $$step $$result in $$((SECONDS - start)) s"; \
+	done; \
+	echo "CI took $$SECONDS s"; \
+	echo "$$passed passed, $$failed failed$$([ $$skipped -eq 0 ] || echo ", $$skipped skipped")"; \
+	test $$failed -eq 0

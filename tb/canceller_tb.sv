@@ -152,7 +152,9 @@ module canceller_tb;
     string path;
     int stored;
     int base;
-    path = {"tests/cases/", name, ".hex"};
+    string folder;
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
+    path = {folder, "/", name, ".hex"};
     for (int i = 0; i < HEADER_WORDS; i++) vectors[i] = 32'd0;
     $readmemh(path, vectors);
     if (vectors[0] != VECTOR_MAGIC || vectors[1] != 32'd1) begin

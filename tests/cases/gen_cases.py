@@ -41,6 +41,11 @@ def true_coefficients(generator, size):
     return values
 
 
+def stream_length(M, samples):
+    # At M = 5 the first solve ends near sample 3,200, so those streams are a third longer
+    return samples if M <= 4 else samples * 4 // 3
+
+
 def downlink_stream(M, config, tx, tx_before_dl, generator, noise):
     """Harmonic interference of tx through true coefficients, plus a little noise; zero where tx is silent."""
     canceller = model.Canceller(M, config)
@@ -170,7 +175,7 @@ def case_workload(M, out):
 def case_phases(M, out):
     generator = random.Random(202)
     config = config_of(3, 5, 0x0B1C2D, 0x3A4B5C, 32, 0xFE00)
-    count = 3072
+    count = stream_length(M, 3072)
     tx = transmit_stream(generator, count)
     dl = downlink_stream(M, config, tx, True, generator, 24)
     before = Expectation(M, config, tx, dl, True, 0, 0, count)
@@ -181,7 +186,7 @@ def case_phases(M, out):
 def case_short_block(M, out):
     generator = random.Random(303)
     config = config_of(3, 7, 0x123456, 0x00ABCD, 20, 0xF000)
-    count = 3072
+    count = stream_length(M, 3072)
     tx = transmit_stream(generator, count)
     dl = downlink_stream(M, config, tx, True, generator, 24)
     expectation = Expectation(M, config, tx, dl, True, 0, 0, count)
@@ -211,7 +216,7 @@ def case_long_block(M, out):
 
 def case_forget_ends(M, out):
     generator = random.Random(505)
-    count = 3072
+    count = stream_length(M, 3072)
     low = config_of(3, 8, 0x0FEDCB, 0x21ABCD, 32, 0x8000)
     high = dict(low, forget=0xFFF0)
     tx = transmit_stream(generator, count)
@@ -228,7 +233,7 @@ def case_tx_gap(M, out):
     config = config_of(3, 9, 0x1A2B3C, 0x2F0F0F, 32, 0xFF00)
     stop_at = 3000
     resume_at = 3100
-    count = 3300
+    count = stream_length(M, 3300)
     tx = transmit_stream(generator, count)
     dl = downlink_stream(M, config, tx, True, generator, 24)
     for n in range(stop_at, resume_at):
@@ -267,7 +272,7 @@ def case_saturation(M, out):
     # transmit samples saturate the basis terms and the estimate, and full-scale downlink samples the subtraction.
     generator = random.Random(808)
     config = config_of(3, 6, 0x0F0F0F, 0x070707, 32, 0xFF00)
-    count = 3072
+    count = stream_length(M, 3072)
     tx = []
     for _ in range(count):
         magnitude = generator.uniform(0.5, 1.0) * 0.2 * 32767
