@@ -3,13 +3,21 @@ Design review
 
 The canceller's plan was checked before any RTL by working concrete cases through it step by step: ordinary traffic
 through the units, the limits, errors and mode changes, and a recomputation of its budgets.
-Each case below failed on the plan as first written, and the Canceller specification now carries the fix.
-The budgets that held are the macro area (5,501 um2), the outline at 54% (about 105 x 211 um), the macro columns
-(188 um of 211), the pin windows (71 west, 66 east, 28 south), the port timing (about 140 ps of 286 in, 240 ps of 286
-out), factor capacity at M = 5 (at most 175 of 256 slots in a bank), the row memory at M = 5 (62 of 64 entries), the
-40-bit accumulator, the 2-cycle latency, and 1,089 solver cycles a row at N = 18.
+Cases 1 to 14 failed on the plan as first written, and the Canceller specification now carries each fix.
+Cases 15 and 16 are faults that the bench found in the RTL, fixed since.
+The budgets that held on the plan are the macro area (5,501 um2), the outline at 54% (about 105 x 211 um), the macro
+columns (188 um of 211), the pin windows (71 west, 66 east, 28 south), the port timing (about 140 ps of 286 in,
+240 ps of 286 out), factor capacity at M = 5 (at most 175 of 256 slots in a bank), the row memory at M = 5 (62 of 64
+entries), the 40-bit accumulator, the 2-cycle latency, and 1,089 solver cycles a row at N = 18.
 The plan's 40 ns minimum reset holds only when every synchronizer resolves in two edges, and row 12 gives the
 worst-case figure.
+
+Two of those budgets moved in the design as built.
+At M = 3 the cells take about 9,700 um2 rather than 6,500, so the outline grew to a die of 121.23 x 242.46 um, still
+2:1 at 54.0%.
+The solver takes 1,209 cycles a row at N = 18, because each step takes about 67 cycles.
+Every M gave more than 50,000 cells in synthesis, so the design uses the smallest, M = 2, where the solver takes 813
+cycles a row.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +34,8 @@ worst-case figure.
      - high
      - The work for n+4 starts on the strobe of n (72 cycles), estimates wait in a tagged queue at the east edge, and
        the specification gives the schedule at M = 5. The minimum alignment delay becomes 5.
-     - ``+test=workload`` at M = 3 and at the largest M, with the tag assertion at the subtractor
+     - ``+test=workload`` at M = 2, and at M = 5 through the bench script for another tap count, with the tag
+       assertion at the subtractor
    * - 2
      - The delay line has one port. With the transmit and downlink strobes in the same cycle (1 of 18 phases) a read
        and a write meet on every sample and one is lost.
@@ -37,8 +46,9 @@ worst-case figure.
      - A rule on the rotation depth alone ignores the pin register and transport stages (depth 4 gives a loop of 6
        and a conflict on every element), and the next diagonal's read meets the write-back tail on 6 of 18 steps.
      - high
-     - The rule is on the whole read-to-write loop latency, equal for all banks and not a multiple of 3, and the next
-       diagonal is prefetched in an idle bank cycle.
+     - The rule is on the whole read-to-write loop latency, equal for all banks and not a multiple of 3 (10 cycles
+       as built), and the next diagonal is prefetched only in a cycle when its bank has neither a stream read nor a
+       write-back.
      - bank assertion in every run, solver cycles a row reported by ``+test=workload``
    * - 4
      - Holding the register set until the acknowledge returns drops or corrupts a second write sent right behind the
@@ -110,5 +120,43 @@ worst-case figure.
      - A change of DELAY or an NCO step zeroes both banks, abandons the capture or solve and runs the clear pass
        before a new block.
      - ``+test=restart``
+   * - 15
+     - The solver set ``block_done`` on its gated clock after the gate had closed, so the flag stayed high and
+       BLOCK_COUNT ran away after the first swap.
+     - high
+     - The solver's clock gate stays open while ``block_done`` is set.
+     - ``+test=workload``, ``+test=silent``
+   * - 16
+     - The fill flag of the work for sample n+4 was computed in 9 bits and wrapped once the sample count stopped at
+       511, so no second block started.
+     - high
+     - The flag is computed in 10 bits.
+     - ``+test=workload``
 
 The last column names the testbench runs that exercise each case.
+All eleven runs pass at M = 2, and ``+test=workload`` reports these figures there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at M = 2
+     - Value
+   * - interval between cleaned samples
+     - 18 cycles
+   * - latency
+     - 2 cycles
+   * - dropped samples
+     - none
+   * - solver cycles a row, end of capture to swap
+     - 829
+   * - residual before the first swap
+     - -31.4 dBFS
+   * - residual after the first swap
+     - -58.8 dBFS
+
+The script ``scripts/bench_at_taps.sh`` runs the same bench on a copy of the RTL at another M, with vectors made for
+that M.
+At M = 5 seven of the eleven runs pass, ``+test=workload`` among them.
+``+test=silent``, ``+test=short_block``, ``+test=restart`` and ``+test=tx_gap`` wait for the first swap within
+windows that were sized for the shorter solves of M = 4 and below, so at M = 5 they are a listed miss.
+Cases 10, 13 and 14 are therefore covered at M = 2 only, and case 7 at M = 5 only by ``+test=forget_ends``.

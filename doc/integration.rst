@@ -4,8 +4,10 @@ Canceller integration notes
 The canceller is a flat hard macro on ASAP7 that removes the uplink transmitter's harmonics from one downlink
 antenna's samples.
 The modem carries four instances, one for each downlink antenna, on one register ring.
-The outline is a 2:1 rectangle with its long edges east and west, about 105 x 211 um until it is fixed at RTL
+The block is built with two memory taps (M = 2), as the Canceller specification gives in section Tap count.
+The outline is a 2:1 rectangle with its long edges east and west, sized from the synthesized area and fixed at RTL
 freeze.
+At M = 3 placement the die is 121.23 x 242.46 um, and at M = 2 the figures follow the flow's floorplan stage.
 
 Pins
 ----
@@ -43,6 +45,7 @@ Clocks and resets
   34 ns of the release.
 - After ``ring_rst_n`` the registers return to their reset values, which turn the block to pass-through with
   adaptation off.
+  Until those values arrive with the load that follows the release, the compute side runs on with its configuration.
 
 Transmit lead
 -------------

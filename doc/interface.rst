@@ -118,7 +118,8 @@ clean = (sat16(dI - yI), sat16(dQ - yQ)).
 Accepted strobes are numbered n = 0, 1, ... from the first accepted strobe of each epoch.
 An epoch starts at the release of ``rst_n`` and at every configuration load that changes DELAY, NCO2_STEP or
 NCO3_STEP.
-The estimate y is zero for n < F = max(DELAY, 5) + M, and whenever CONTROL.ENABLE is 0 at the strobe.
+The estimate y is zero for n < F = max(DELAY, 5) + M, where M = 2 in this design, and whenever CONTROL.ENABLE is 0
+at the strobe.
 
 Transmit stream
 ---------------
@@ -179,7 +180,10 @@ A packet is exactly three consecutive valid words followed by at least one idle 
 - A read returns the ring-side value when its header arrives and never waits for the compute domain.
 - Low valid after one or two words discards the partial packet.
   A fourth consecutive valid word marks the run as malformed, and it is ignored until valid goes low.
-- A partial or malformed run is still forwarded word for word, and the node does not act on it.
+- The node rewrites words as they pass.
+  A request to this node leaves with its new op, and a read request with the register's data in the words that
+  follow its header, even when the run later turns out partial or malformed.
+  Only the write commit is withheld, so such a run changes no register.
 - After a ring reset the node takes no header until it has seen a low valid.
 
 Registers
@@ -230,8 +234,10 @@ Registers
      - read only, copied continuously from the compute side
 
 Unused bits read 0 and are not stored.
+Only the low byte of word 1 is stored, because no register is wider than 24 bits.
 Registers read back the value written, before clamping.
 Other addresses read 0, and writes to them and to STATUS are ignored but still answered with op 3.
+Only a committed write to a writable register (0x000 to 0x005) starts a configuration transfer.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +278,8 @@ A committed write reaches the compute side within 32.7 ns and applies to work st
 within 49.0 ns of the commit.
 CONTROL.ENABLE applies to the estimate of the first strobe after the load.
 ADAPT, BLOCK_LEN and FORGET apply at the next block start, and DELAY and the NCO steps start a new epoch.
+A ring reset alone leaves the compute side running with its configuration until the reset values arrive with the
+load that follows the release.
 The first configuration after ``rst_n`` is loaded within 34 ns of the pin rising, and ``dl_valid`` and ``tx_valid``
 are ignored until then.
 
@@ -285,7 +293,8 @@ Where requests meet
      - Outcome
    * - delay-line write and downlink read in the same cycle
      - The read wins and the write goes in one cycle later.
-       A ``tx_valid`` sampled at the same edge as ``dl_valid`` meets that read and counts as written after it.
+       A ``tx_valid`` sampled at the same edge as ``dl_valid`` counts as written after that strobe's read, and one
+       sampled at least one edge earlier counts before it.
    * - row memory write port, rotation write-back and the row loader
      - Write-back wins and the loader waits.
        A row starts only when it is fully loaded.

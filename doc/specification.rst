@@ -7,13 +7,14 @@ on the second and third harmonic paths, filters them with adaptive coefficients 
 downlink sample on its east edge.
 A square-root block RLS solver refits the coefficients in the background from captured blocks and swaps them in
 between two samples.
-The block is one flat hard macro on ASAP7 at 1105.92 MHz, with about 50,000 cells and seven SRAM macros.
+The block is one flat hard macro on ASAP7 at 1105.92 MHz, with about 59,000 cells in synthesis, seven of them SRAM
+macros.
 The requirements are those of the Pennant-SIC block implementation specification, and where this document and that
 one disagree, the Pennant-SIC block implementation specification stands.
 
-The sizing parameter is M, the number of memory taps (2 to 5, planned at 3), and N = 6M is the number of complex
-coefficients.
-After the first synthesis M is set to the value whose cell count comes nearest 50,000.
+The sizing parameter is M, the number of memory taps, and N = 6M is the number of complex coefficients.
+The RTL supports M = 2 to 5, and the design uses M = 2 (N = 12), the value whose cell count comes nearest 50,000.
+The synthesis figures behind that choice are under Sizes and margins, section Tap count.
 The ports, packets and registers are listed in the Canceller interface document, and the notes for the chip are in
 the Canceller integration notes.
 
@@ -204,79 +205,101 @@ The received sample travels back to capture through its own register stages.
 Schedule
 ~~~~~~~~
 
-The table is the budget that the RTL must meet at M = 5, the largest M.
-Cycle 0 is the delay-line read request for sample n+4, made on the strobe of sample n.
+The table gives the schedule as built, at M = 5, where the lanes take longest.
+Cycle 0 is the cycle in which the accepted strobe of sample n sits in its port register, loaded at edge k.
 The multipliers are three-stage (partial products and the first compressor rows, the rest of the tree, the
-carry-propagate add), and each product level takes a fourth cycle to round and saturate.
+carry-propagate add).
+A product is usable five cycles after its operands load, which covers the operand register, the three product
+stages and the rounding into the result register.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
-   * - ``dl_valid`` and ``dl_data`` of sample n in the east port registers
-     - -2
-   * - strobe accepted in sample control, read address formed
-     - -1
-   * - delay-line read request for a[n+4]
+     - Cycle
+   * - strobe of sample n accepted, queue entry for y(n) taken, ENABLE and fill zeroing applied
      - 0
-   * - read data registered at the macro pins
+   * - d minus y registered, work for sample n+4 started with the read address formed as the write count at
+       cycle 0 less (D_eff - 4)
+     - 1
+   * - ``clean_valid`` and ``clean_data`` driven from registers, delay-line read request for a[n+4]
      - 2
-   * - x at the basis generator (one transport stage)
-     - 3
-   * - p and x2
-     - 3 to 6
-   * - x3 and t1
-     - 7 to 10
-   * - t2 and t4
-     - 11 to 14
-   * - t5
-     - 15 to 18
-   * - NCO mix of the six terms
-     - 19 to 22
-   * - b(n+4) in the tap history
-     - 23
-   * - operands issued, 15 on each lane
-     - 24 to 38
-   * - products at the accumulators
-     - 27 to 41
-   * - both accumulators final
-     - 42
-   * - lane sum (40 bits, two stages)
-     - 42 to 43
-   * - narrowing to 16 bits, fill zeroing
-     - 44 to 45
+   * - x = a[n+4] valid at the basis generator
+     - 4
+   * - power unit operand loads for x2 (real, imaginary) and p
+     - 5, 6, 7
+   * - power unit operand loads for x3
+     - 11, 12
+   * - power unit operand loads for t1
+     - 13, 14
+   * - power unit operand loads for t4
+     - 16, 17
+   * - power unit operand loads for t2
+     - 18, 19
+   * - power unit operand loads for t5
+     - 21, 22
+   * - NCO2 and NCO3 start
+     - 7 and 9
+   * - NCO2 and NCO3 cosine and sine held
+     - from 11 and from 13
+   * - mix unit operand loads for b_0, b_3 and b_1
+     - 13, 14, then 17, 18, then 19, 20
+   * - mix unit operand loads for b_4, b_2 and b_5
+     - 22, 23, then 24, 25, then 27, 28
+   * - all six terms ready, tap history shifted, a pending bank swap copied into the active bank, capture RAM A
+       row write issued
+     - 33
+   * - lane select of MAC j, for j = 0 to 14 on each lane
+     - 34 + j
+   * - operands of MAC j registered
+     - 35 + j
+   * - product of MAC j
+     - 38 + j
+   * - low accumulator half of MAC j
+     - 39 + j
+   * - high accumulator half of MAC j
+     - 40 + j
+   * - lane sum, low half then high half
+     - 54, 55
+   * - narrowing to 16 bits done
+     - 56
    * - transport to the east edge (two stages)
-     - 46 to 47
-   * - estimate queue entry written
-     - 48
-   * - sample n+4 in the east port registers at the earliest, d minus y formed
-     - 70
-   * - difference registered
-     - 71
-   * - ``clean_valid`` and ``clean_data`` driven from registers
+     - 57, 58
+   * - estimate y(n+4) in the queue
+     - 59
+   * - strobe of sample n+4 at the earliest, the entry is needed
      - 72
 
-The budget leaves 22 cycles between the queue entry and its earliest use at M = 5, and 28 at M = 3, where each lane
-issues 9 operands (cycles 24 to 32).
-Each lane's window is 15 cycles at most, so the windows of two samples 18 cycles apart never overlap.
-The transmit and downlink paths to the delay line have equal depth, so a ``tx_valid`` sampled at the same edge as
-``dl_valid`` meets that strobe's read and is written one cycle after it, and one sampled at least one edge earlier is
-written before the read.
+The estimate enters the queue at cycle 59 at M = 5, at cycle 53 at M = 3 and at cycle 50 at M = 2.
+It must be there by cycle 72, which leaves 13 cycles at M = 5 and 22 at M = 2.
+Each power unit and mix unit window is at most 18 cycles and each lane's select window at most 15, so the windows of
+two samples 18 cycles apart never overlap.
+The 40-bit accumulators are split at bit 20.
+The low half adds first and hands its carry to the high half one cycle later, so no add is wider than 21 bits, and
+the lane sum is split the same way.
+
+The read address is formed from the write count at cycle 0, and the transmit port register lines up with the
+downlink port register.
+A ``tx_valid`` sampled at the same edge as ``dl_valid`` therefore counts after that strobe's read, and one sampled
+at least one edge earlier counts before it.
+A write whose request falls in the cycle of the read request waits one cycle in the buffer.
 The received sample of sample n+4 reaches capture two transport stages after its port register.
+Capture RAM B takes its row then, and b_4 and b_5 wait for it in a small buffer, because the 128-bit macros have no
+write mask.
 
 Estimate queue depth
 ~~~~~~~~~~~~~~~~~~~~
 
-An entry is written 48 cycles after its read and is used when its own sample arrives, at least 70 cycles after the
-read.
-At the sample rate an entry waits 22 cycles, and two entries are held at most.
+An entry enters the queue at cycle 59 at M = 5 and is used at the strobe of its own sample, at cycle 72 at the
+earliest.
+In steady traffic the queue holds one entry at M = 5.
+At M = 3 and at M = 2 it holds two, because the next sample's entry arrives before the strobe that takes the first.
 The downlink can pause at any time, though.
 At the strobe of n the work up to sample n+4 has started, so if strobes stop there, the estimates for n+1 to n+4 all
 complete and wait.
 The work for n+5 starts only at the strobe of n+1, which takes the entry for n+1 first.
 The queue therefore never holds more than four entries, and it is four deep.
-Each entry holds a 32-bit estimate and a 3-bit tag (the sample number modulo 8), which is unique among four entries.
+Each entry holds a 32-bit estimate and a 4-bit tag (the sample number modulo 16), which is unique among four entries.
 An assertion checks the tag at the subtractor.
 A restart clears the queue, because the first F samples of an epoch get a zero estimate.
 
@@ -306,7 +329,7 @@ Round half up means floor(v + 1/2) everywhere, and sat_k(v) clamps to [-2^(k-1),
      - Q3.15, 18 bits
      - sat18 of the rounded quotient in back-substitution
    * - lane accumulators
-     - 40 bits, LSB 2^-30
+     - 40 bits, LSB 2^-30, split at bit 20
      - none (at most 30 terms, each below 2^33)
    * - estimate
      - Q1.15, 16 bits
@@ -407,11 +430,11 @@ Otherwise it uses the coefficient bank that was active when the work for n start
 clean(n) = (sat16(dI - yI), sat16(dQ - yQ)).
 
 The coefficient file is double-buffered.
-The solver writes the shadow bank, and a swap makes it the active bank at the start of a sample's work (its read
-request).
-That sample and every later one use the new bank, while work started earlier finishes on the bank it started with, so
-no estimate mixes banks.
-Each sample's work carries its bank select through the lanes.
+The solver writes the shadow bank and requests a swap.
+The first sample whose work starts after the request carries a swap flag, and when its terms reach the tap history
+(cycle 33 of the schedule) the shadow bank is copied into the active bank.
+By then the previous sample's lanes have selected their last operands, so that sample and every later one use the
+new bank, work started earlier finishes on the old one, and no estimate mixes banks.
 Both banks reset to zero under ``rst_n`` and are zeroed at a restart.
 Each lane reads only its own half of the file through a registered mux whose one-hot select is decoded a cycle ahead.
 
@@ -561,51 +584,80 @@ The rounding in a = (beta R_ii + 2^15) >> 16 stops that decay where (1 - beta) R
 Cycles and capacity
 ~~~~~~~~~~~~~~~~~~~
 
-Each of the N rotation steps of a row first computes its angle (c real, s complex, forgetting folded in) in the
-iterative ``angle_unit`` in about 50 cycles, then streams the N + 1 - i elements of row i through ``rotation_unit``.
+Each of the N rotation steps of a row computes its angle (c real, s complex, forgetting folded in) in the iterative
+``angle_unit`` and then streams the N + 1 - i elements of row i through ``rotation_unit``.
+The angle for step i + 1 starts as soon as the first rotated element of step i comes out, so it overlaps the rest of
+that step's stream.
+A step takes about 67 cycles at every M.
 The streamed elements sum to 2 + 3 + ... + (N + 1) = N(N + 3)/2.
-The diagonal for the next step is prefetched during the current step in a cycle when its bank is idle.
+The clear pass writes the three banks in parallel, one element a cycle in each, so it takes as many cycles as the
+largest bank holds.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Formula
+     - M = 2 (N = 12)
      - M = 3 (N = 18)
+     - M = 4 (N = 24)
      - M = 5 (N = 30)
-   * - cycles a row
-     - N x 50 + N(N + 3)/2
-     - 1,089
-     - 1,995
+   * - cycles a row, measured in the solver's own runs
+     - about 67 N
+     - 813
+     - 1,209
+     - 1,605
+     - 2,001
+   * - clear pass cycles, measured
+     - largest bank
+     - 34
+     - 69
+     - 116
+     - 175
    * - factor elements
      - N(N + 1)/2 + N
+     - 90
      - 189
+     - 324
      - 495
    * - largest bank (of 256 slots)
      - column j in bank j mod 3
+     - 34
      - 69
+     - 116
      - 175
    * - row memory entries (of 64)
      - 2 (N + 1)
+     - 26
      - 38
+     - 50
      - 62
+
+The top-level bench measures 829 cycles a row at M = 2 and 2,055 at M = 5.
+It takes the time from the end of capture to the swap and divides it over the block's rows, so its figure also
+includes row loading, back-substitution and the swap.
 
 Element (i, j) lives in ``u_factor_ram_(j mod 3)``, as a 48-bit complex value in a 64-bit word.
 Column j holds j + 1 elements and the z column holds N.
 At N = 30 bank 0 holds columns 0, 3, ..., 27 (145 elements) and z (30), 175 in all, bank 1 holds 155 and bank 2
 holds 165.
+At N = 12 the banks hold 34, 26 and 30 elements.
 A row update reads one element a cycle from one bank while the write-back lands in another.
 What decides a conflict is the whole loop latency from the read request to the write being sampled, with the pin
 registers and transport stages included.
-That latency is the same for all three banks and is not a multiple of 3, and an assertion checks that no bank sees a
-read and a write in one cycle.
+That latency is 10 cycles for all three banks and for the row memory.
+It is not a multiple of 3, so while the stream reads bank j mod 3 the write-back lands in bank (j + 2) mod 3.
+The next diagonal is prefetched, and each new diagonal written, only in a cycle when its bank has neither a stream
+read nor a write-back.
+An assertion checks that no bank sees a read and a write in one cycle.
 
-The 64x64 ``u_row_ram`` holds two rows of N + 1 elements, the row in flight and the next one loaded from capture.
-Rotation write-back has priority on its write port, the loader writes in the idle cycles of the angle computation,
-and a row is not started until it is fully loaded.
+The 64x64 ``u_row_ram`` holds two rows of N + 1 elements (13 at M = 2), the row in flight and the next one loaded
+from capture.
+Rotation write-back has priority on its write port, the loader writes in the cycles without a write-back, and a row
+is not started until it is fully loaded.
 
-A block of L = 64 at M = 3 takes 62 rows, about 67,500 cycles (61 us), against 1,152 cycles to capture it, so the
-solver sets the adaptation rate.
+A block of L = 64 at M = 2 gives 63 rows, about 52,000 cycles (47 us) at the bench's 829 cycles a row, against 1,152
+cycles to capture it, so the solver sets the adaptation rate.
 
 Ring and registers
 ------------------
@@ -628,6 +680,8 @@ The op field is 0 for a read request, 1 for a write request, 2 for a read respon
 Every node forwards every word after exactly two ``ring_clk`` cycles.
 A read request to its own ``node_id`` leaves as a read response with the register's data, and a write request to it
 leaves as write done with its data unchanged.
+The node rewrites these words as they pass, so the new op and the read data are on the wire even when the run later
+turns out partial or malformed, and only the write commit is withheld.
 
 .. list-table::
    :header-rows: 1
@@ -671,8 +725,9 @@ Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The ring registers stay live and are never held.
-A committed write, the end of a ring reset or the end of a compute reset seen through its synchronizer starts a
-transfer.
+A committed write to a writable register (0x000 to 0x005), the end of a ring reset or the end of a compute reset
+seen through its synchronizer starts a transfer.
+A write to STATUS or to an unused address starts none.
 A transfer copies the whole register set into the transfer register and toggles the request.
 A write that commits during a transfer sets a pending flag, which starts another transfer when the acknowledge
 returns.
@@ -744,6 +799,35 @@ Each rule below settles a case found by working the design through step by step.
 Sizes and margins
 -----------------
 
+Tap count
+~~~~~~~~~
+
+We set M after the first synthesis to the value whose cell count comes nearest 50,000.
+The counts are from synthesis at SS and include the seven macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - N
+     - Cells
+   * - 2
+     - 12
+     - 58,764
+   * - 3
+     - 18
+     - 60,557
+   * - 4
+     - 24
+     - 62,816
+   * - 5
+     - 30
+     - 64,736
+
+Every M lies above the 50,000 estimate, so the smallest is nearest, and the design uses M = 2.
+At M = 3 the cells take 9,703.5 um2 and the macros 5,501 um2, 15,204.5 um2 in all, and placement gives 64,671 cells.
+The RTL keeps M as a parameter from 2 to 5.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -804,10 +888,26 @@ Outline
      - 7
      - 5,501
 
-With about 6,500 um2 of cells the core at 54% utilization is (5,501 + 6,500) / 0.54 = 22,220 um2.
-A 2:1 rectangle with its long edges east and west is then about 105 um wide and 211 um tall.
+The plan took about 6,500 um2 of cells, which at 54% utilization gives a core of (5,501 + 6,500) / 0.54 =
+22,220 um2, a 2:1 rectangle about 105 um wide and 211 um tall.
+As built at M = 3 the cells take about 9,700 um2, not 6,500, so the outline is larger than planned.
+The flow's floorplan stage sizes the core from the synthesized area at 54% utilization, as a 2:1 rectangle with its
+long edges east and west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline at M = 3 placement
+     - um
+   * - core
+     - 119.07 x 238.14
+   * - die
+     - 121.23 x 242.46
+
+Both are exactly 2:1, and the utilization is 54.0%.
 Utilization counts cells and macros over the core at the floorplan, before the clock tree and repair.
-The outline is fixed at RTL freeze from the synthesized cell area.
+The outline is fixed at RTL freeze from the synthesized area, and at M = 2 the figures follow the flow's floorplan
+stage.
 The SRAM views are abstract and typical-only, so their timing carries a 10% derate, and every figure that rests on
 them is an estimate.
 
@@ -833,7 +933,7 @@ centre (mirrored on the west, unmirrored on the east).
      - ``u_row_ram``, facing the rotation unit
      -
 
-Each column uses 188 um of the 211 um.
+Each column uses 188 um of the core height, which is 238 um at M = 3.
 If the final height leaves less than 10 um of slack in a column, the delay line moves inward beside the basis
 generator.
 The west window holds 71 pins and the east window 66, on M4 at 0.048 um pitch, and the 28 clock, reset and test pins
