@@ -557,6 +557,8 @@ module canceller_tb;
   int     tx_resume = -1;
   bit     tx_zero = 1'b0;        // tx_valid high with zero data
   bit     dl_zero = 1'b0;
+  int     dl_pause = 0;          // downlink strobes after sample dl_pause_after come this many cycles later
+  int     dl_pause_after = 1 << 30;
   int     check_mode = CHECK_PASS;
   longint last_accept_tick = -1000;
   longint extra_strobes [$];
@@ -570,6 +572,8 @@ module canceller_tb;
     phase_lead = lead;
     dl_next = first_sample;
     tx_next = first_sample;
+    dl_pause = 0;
+    dl_pause_after = 1 << 30;
     stream_start = tick + 2 * SAMPLE_CYCLES;
     stream_on = 1'b1;
   endtask
@@ -619,6 +623,8 @@ module canceller_tb;
 
   function automatic void stream_step();
     longint relative;
+    longint dl_relative;
+    bit     dl_due;
     tx_valid = 1'b0;
     tx_data = $urandom;
     dl_valid = 1'b0;
@@ -632,7 +638,11 @@ module canceller_tb;
         end
         tx_next++;
       end
-      if (relative >= 0 && relative % longint'(SAMPLE_CYCLES) == 0) begin
+      dl_relative = relative;
+      if (dl_next > dl_pause_after) dl_relative = relative - longint'(dl_pause);
+      dl_due = dl_relative >= 0 && dl_relative % longint'(SAMPLE_CYCLES) == 0;
+      if (dl_next > dl_pause_after && dl_relative <= longint'(SAMPLE_CYCLES) * longint'(dl_pause_after)) dl_due = 1'b0;
+      if (dl_due) begin
         strobe_tick_of[dl_next] = tick;
         strobe_time_of[dl_next] = $realtime + clk_period / 2.0;
         send_strobe(dl_zero ? 32'd0 : dl_word(dl_next), dl_next);
@@ -1669,6 +1679,12 @@ module canceller_tb;
     expect_fresh(0);
     check_mode = CHECK_CANDIDATES;
     start_streams(5, 0);
+
+    // A downlink pause of 13 cycles inside the first block brings the received sample of one row to
+    // capture in the same cycle as the terms of a later row. The transmit lead grows to 18 cycles, so
+    // each transmit sample still counts before its own strobe and after the one before.
+    dl_pause = 13;
+    dl_pause_after = array_block[0] + 8;
     single_block(0);
     wait_switch(case_parameter[0] - 100);
     if (first_switch < 0) finish_run();
