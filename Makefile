@@ -62,7 +62,8 @@ export CTS_ARGS
 # Make uses a pattern rule only once in a chain of files that are not there yet, so each stage is named as a
 # target and a clean build folder builds through
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan_swap.odb $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/global_place.odb \
-  $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/detail_place.odb:
+  $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.odb \
+  $(FLOW_DIR)/final.odb:
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	$(LAYOUT) $(or $(SCRIPT_$*),flow/$*.tcl) > $(FLOW_DIR)/$*.log 2>&1
@@ -138,6 +139,7 @@ CI_STEPS := ci-signoff model-tests xprop-rtl ci-flow early ci-equiv
 
 include tools/equiv.mk
 include tools/xprop.mk
+include tools/scan_shift.mk
 
 .PHONY: ci ci-signoff model-tests ci-equiv
 

@@ -19,6 +19,9 @@ foreach flavour $flavours {
 }
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 
+# The fast corner takes the files of the same release as the slow one
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+
 set memories {fakeram7_256x32 fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
 set memory_libs [lmap memory $memories { string cat $platform_dir/lib/NLDM/$memory.lib }]
 set memory_lefs [lmap memory $memories { string cat $platform_dir/lef/$memory.lef }]
@@ -92,3 +95,21 @@ set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M7
 set repair_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# The trunk comes up from the south pin to a root buffer at the die's centre, and the tree is estimated on M5
+set clock_root_cell BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_wire_layer M5
+set clock_trunk_layers M5-M7
+set hold_margin 15
+
+# ROUTING
+# Global routing keeps a quarter of each layer's tracks in hand for the detailed router
+set routing_adjustment 0.25
+set route_slack_limit 20
+
+# FINISH
+# Each flavour needs its own fillers, since the filler beside a cell must carry its implant
+set fill_cells [concat {*}[lmap flavour $flavours { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+set tap_reach 30.0

@@ -1,0 +1,142 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+foreach lib [concat $slow_libs $fast_libs $memory_libs] {
+  read_liberty $lib
+}
+read_db $build_dir/detail_place.odb
+source flow/scenes.tcl
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a tree of their own, clocked well ahead of the flops. Their clock pins
+# are taken off before the tree is built and hung on the register tree afterwards.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] || [string match *clk [[$iterm getMTerm] getName]]} {
+      lappend memory_clocks $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+
+# PORT BUFFERS
+# Synthesis left a few inputs that feed gates straight from the pin, so each gets a buffer of its own beside it
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk ring_clk}} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xCenter], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax]) / double($dbu)}]
+    set y [expr {min(max([$box yCenter], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax]) / double($dbu)}]
+    insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $repair_buffer -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_net
+    puts "Port [$bterm getName] gets a buffer"
+  }
+}
+
+# CLOCK ROOT
+set die [$block getDieArea]
+set centre [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]]
+set root [insert_buffer -net clk -buffer_cell $clock_root_cell -location $centre \
+  -buffer_name clock_root -net_name clock_root]
+set_dont_touch $root
+
+# TREE
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell {*}$cts_args
+
+# Each memory's clock pins, 25 fF apiece, get a buffer of their own beside the memory. It hangs on the net that
+# feeds the leaf buffer nearest the pins, so the memory is clocked with the registers of that leaf.
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CKBUF)} $master]} {
+      lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
+    } elseif {[$iterm isClocked] && [regexp {^(SDFH|DFF)} $master]} {
+      set drives_register 1
+    }
+  }
+  if {$drives_register} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set memory_pins {}
+foreach {iterm net} $memory_clocks {
+  dict lappend memory_pins [[$iterm getInst] getName] $iterm
+  dict set memory_nets [[$iterm getInst] getName] $net
+}
+dict for {name iterms} $memory_pins {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach leaf [leaf_nets [dict get $memory_nets $name]] {
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+          set best [$driver getInst]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $feed
+    lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+  }
+  insert_buffer -load_pins $pins -buffer_cell [[$best getMaster] getName] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name memory_clock -net_name memory_clock
+  puts [format "Memory %s clocked beside leaf buffer %s, %.1f um away" $name [$best getName] [expr {$best_distance / $dbu}]]
+}
+
+# REPAIR
+# Port delays follow the built tree from here on
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_clock_skew > $build_dir/cts_skew_before.rpt
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew > $build_dir/cts_skew.rpt
+report_checks -path_delay max -group_path_count 40 -format end > $build_dir/cts_ends.rpt
+report_checks -path_delay min -group_path_count 40 -format end > $build_dir/cts_hold_ends.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} > $build_dir/cts_paths.rpt
+source flow/scene_report.tcl
+source flow/report.tcl
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def

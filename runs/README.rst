@@ -1,0 +1,75 @@
+Runs
+====
+
+Each run that decided something has a record here, named by its id. Setup WNS and TNS are at SS in functional mode,
+hold WNS at FF, all in ps. Figures from sign-off are in parentheses, the others are the flow's own after the stage
+named. The DRC count is the router's markers on the routed database. Area and cells leave out taps, fill and the
+memories. Runs up to r04-route are at M = 3 and the later ones at M = 2. Every figure that rests on the memories'
+typical-only views is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - `r01-cts <r01-cts.rst>`_
+     - clock tree, repair stopped
+     - -4,737 (false paths)
+     - -1,369,755
+     -
+     -
+     -
+     - not reported
+     - not reported
+   * - `r02-cts <r02-cts.rst>`_
+     - clock tree and repair
+     - +51.8
+     - 0
+     - +15.0
+     -
+     -
+     - 11,761.4
+     - 69,436
+   * - `r03-route <r03-route.rst>`_
+     - detailed route
+     - +46.6 (estimate)
+     - 0
+     - +12.5 (estimate)
+     - 0
+     - 1
+     - 11,890.4
+     - 70,885
+   * - `r04-route <r04-route.rst>`_
+     - detailed route, extracted
+     - +52.4
+     - 0
+     - +8.7
+     - 0
+     - 1
+     - 11,890.4
+     - 70,885
+   * - `r05-final <r05-final.rst>`_
+     - fill, GDS, views, sign-off timing
+     - +59.5 (+65.6)
+     - 0
+     - +12.3 (+10.4)
+     - 0
+     - 1
+     - 11,522.4
+     - 68,612
+   * - `r06-signoff <r06-signoff.rst>`_
+     - fill, GDS, views, sign-off by parts
+     - +55.0 (+53.6)
+     - 0
+     - +13.4 (+11.6)
+     - 0
+     - 1
+     - 11,482.0
+     - 68,021
