@@ -12,6 +12,9 @@ read_liberty {*}$memory_libs
 set_dont_use $synthesis_dont_use
 
 # DESIGN
+# The reset synchronizers stay modules of their own, so that the test-mode bypass mux stays one cell that case
+# analysis closes in functional mode, and is not merged into the reset logic of every register
+set_keep_hierarchy reset_sync
 read_rtl -top $design -parameter M=$taps {*}$rtl_files
 
 # Registers keep their names and polarity, so that equivalence and the RTL check pair them one to one
