@@ -19,6 +19,24 @@ typical-only views is an estimate.
      - DRC
      - Area (um2)
      - Cells
+   * - `s01-taps <s01-taps.rst>`_
+     - synthesis at M = 2 to 5
+     - (estimate) -55
+     -
+     -
+     -
+     -
+     - 14,918.7 (M = 2) to 15,850.3 (M = 5), macros included
+     - 58,764 to 64,736
+   * - `p01-place <p01-place.rst>`_
+     - detailed placement, M = 3
+     - +62.4
+     - 0
+     - -8.6 (ideal clocks)
+     -
+     -
+     - 9,703.5 (synthesized)
+     - 64,671
    * - `r01-cts <r01-cts.rst>`_
      - clock tree, repair stopped
      - -4,737 (false paths)
