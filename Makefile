@@ -16,7 +16,7 @@ SETTINGS := flow/settings.tcl
 FUNC_SDC := constraints/canceller_func.sdc
 SHIFT_SDC := constraints/canceller_shift.sdc
 
-.PHONY: synth floorplan place cts route finish gds views picture signoff ci-flow check-flow check-floorplan \
+.PHONY: synth floorplan place cts route leakage finish gds views picture signoff vt-leakage ci-flow check-flow check-floorplan \
   check-floorplan-bad early FORCE
 
 synth: $(SYNTH_DIR)/canceller.v
@@ -24,6 +24,7 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/detail_place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+leakage: $(FLOW_DIR)/leakage.odb
 finish: $(FLOW_DIR)/final.odb
 
 # CONTENT STAMPS
@@ -51,7 +52,8 @@ INPUTS_detail_place = $(FLOW_DIR)/scan_stitch.odb flow/detail_place.tcl flow/rep
 
 INPUTS_cts = $(FLOW_DIR)/detail_place.odb flow/cts.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 INPUTS_route = $(FLOW_DIR)/cts.odb flow/route.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
-INPUTS_final = $(FLOW_DIR)/route.odb flow/finish.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_leakage = $(FLOW_DIR)/route.odb flow/leakage.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_final = $(FLOW_DIR)/leakage.odb flow/finish.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 SCENES = flow/scenes.tcl flow/scene_report.tcl flow/report.tcl
 STAMP_cts = CTS_ARGS=$(CTS_ARGS)
 
@@ -63,7 +65,7 @@ export CTS_ARGS
 # target and a clean build folder builds through
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan_swap.odb $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/global_place.odb \
   $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.odb \
-  $(FLOW_DIR)/final.odb:
+  $(FLOW_DIR)/leakage.odb $(FLOW_DIR)/final.odb:
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	$(LAYOUT) $(or $(SCRIPT_$*),flow/$*.tcl) > $(FLOW_DIR)/$*.log 2>&1
@@ -98,10 +100,20 @@ doc/layout.png: $(FLOW_DIR)/layout.png
 # SIGN-OFF
 # A whole run rebuilds the layout and the views, then runs the sign-off command and the project's own checks
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
+# The IR drop check's feed points follow the final die, so they are written from its DEF first
 signoff: $(FLOW_DIR)/final.gds views
-	signoff run signoff/canceller.toml --out build/signoff-full -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory check-flow check-floorplan
+	$(PYTHON_EXE) scripts/power_sources.py $(FLOW_DIR)/final.def signoff/canceller.toml
+	signoff run signoff/canceller.toml --out build/signoff-full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-flow check-floorplan scan-shift vt-leakage
+	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_DIR)/final.v
+
+# Vt shares and TT leakage of the final layout, against the specification's SLVT cap and RVT floor
+vt-leakage: $(FLOW_DIR)/final.odb
+	VT_INPUT=$(FLOW_DIR)/final.def openroad -exit -no_init -no_splash -threads 4 scripts/vt_leakage.tcl \
+	  > $(FLOW_DIR)/vt_final.log 2>&1 || { cat $(FLOW_DIR)/vt_final.log; exit 1; }
+	grep -E "^(VT|LEAKAGE) " $(FLOW_DIR)/vt_final.log
 
 # CHECKS
 # The flow through global placement must leave every endpoint timed, every constraint matched, every macro

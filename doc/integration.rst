@@ -99,7 +99,34 @@ The block uses signal layers M1 to M7 only, so the chip can route over it on M8 
 Power grid
 ~~~~~~~~~~
 
-(figures follow the first routed run)
+The supply pins are M8 straps 1.6 um wide that run east to west across the core, with a VDD and a VSS strap
+every 21.6 um.
+We take the chip's M9 straps of each rail every 21.6 um, VDD from x = 5.4 um and VSS from x = 16.2 um, and every
+crossing with an M8 pin of the same rail is a feed point.
+On the present die of 120.42 by 240.84 um that gives 66 feed points on VDD and 55 on VSS.
+Sign-off's feed points are written from the final DEF, so they follow the die if it changes.
+
+Inside the block the rows take M1 and M2 rails, with straps on M5 and M6 every 5.4 um and on M7 every 10.8 um.
+Each memory has M5 straps of its own every 1.08 um across its M4 supply bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Feed points
+     - Static drop (r09-signoff)
+     - Worst point
+   * - VDD
+     - 66
+     - 1.76% (12.3 mV)
+     - the register file ``u_solver.u_row_ram``
+   * - VSS
+     - 55
+     - 1.91% (13.4 mV)
+     - the register file ``u_solver.u_row_ram``
+
+The limit is 3% a rail for the block alone, and the chip's own drop down to the feed points comes on top.
+The drop rests on the stated memory power and is an estimate.
 
 Instances and node_id
 ---------------------

@@ -29,7 +29,8 @@ foreach inst [$block getInsts] {
 }
 
 # PORT BUFFERS
-# Synthesis left a few inputs that feed gates straight from the pin, so each gets a buffer of its own beside it
+# Synthesis left a few inputs that feed gates straight from the pin, so each gets a buffer of its own beside it.
+# The reset pins' synchronizer stages are plain flops, and they count as such gates too.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk ring_clk}} {
@@ -37,7 +38,7 @@ foreach bterm [$block getBTerms] {
   }
   set unbuffered 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|SDFH)} [[[$iterm getInst] getMaster] getName]]} {
       set unbuffered 1
     }
   }

@@ -3,7 +3,7 @@ set_thread_count $thread_count
 foreach lib [concat $slow_libs $fast_libs $memory_libs] {
   read_liberty $lib
 }
-read_db $build_dir/route.odb
+read_db $build_dir/leakage.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source $platform_dir/setRC.tcl

@@ -76,6 +76,11 @@ set core_right [expr {$core_margin_x + $core_width}]
 set core_bottom $core_margin_y
 set core_top [expr {$core_margin_y + $core_height}]
 
+# A memory's lowest pins sit one M4 pitch above its edge, where the router can't reach them within the M4
+# spacing of a memory's obstruction right below. Stacked memories therefore stand apart by at least four M4
+# pitches, rounded up to whole rows.
+set stack_gap [expr {$row_height * ceil(4 * $macro_pin_pitch / $row_height)}]
+
 # Each column stands flush on its core edge with the pins toward the centre: the west column mirrored, the east
 # one as drawn. The capture memory takes the south corner, the factor banks stack down from the north corner,
 # and the gap between them is the pin window.
@@ -94,12 +99,14 @@ foreach {column orientation} [list $west_column MY $east_column R0] {
   set window_bottom($orientation) $y
 
   set y $core_top
+  set gap 0.0
   foreach name [lreverse $above] {
     set inst [find_macro *$name.*]
     lassign [macro_size $inst] width height
-    set y [on_pin_track [expr {$y - $height}]]
+    set y [on_pin_track [expr {$y - $gap - $height}]]
     set x [expr {$orientation eq "MY" ? $core_left : $core_right - $width}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    set gap $stack_gap
   }
   set window_top($orientation) $y
 }

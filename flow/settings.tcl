@@ -3,7 +3,7 @@ set design canceller
 set taps [expr {[info exists ::env(M)] ? $::env(M) : 3}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
-set thread_count 4
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # LIBRARIES
 # RVT comes first, so it sets the units and gives the flops and clock buffers
@@ -80,6 +80,10 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
 set m8_strap {width 1.6 spacing 1.2 pitch 21.6 offset 4.0}
 
+# Each memory gets M5 straps of its own across its M4 supply bars, held clear of its signal pins on one edge
+set memory_strap {width 0.12 spacing 0.072 pitch 1.08}
+set memory_pin_clearance 0.5
+
 # SCAN
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_reset_ports {rst_n ring_rst_n}
@@ -113,3 +117,8 @@ set route_slack_limit 20
 # Each flavour needs its own fillers, since the filler beside a cell must carry its implant
 set fill_cells [concat {*}[lmap flavour $flavours { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 set tap_reach 30.0
+
+# LEAKAGE RECOVERY
+# A cell goes to a higher Vt only where its outputs keep this much setup slack
+set recovery_margin 20
+set recovery_order {L R}

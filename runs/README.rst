@@ -91,3 +91,30 @@ typical-only views is an estimate.
      - 1
      - 11,482.0
      - 68,021
+   * - `r07-grid <r07-grid.rst>`_
+     - fill, GDS, views, sign-off of routing, power, IR drop and crossings
+     - +20.2 (+67.3 before recovery)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 11,671.0
+     - 69,267
+   * - `r08-signoff <r08-signoff.rst>`_
+     - fill, GDS, views, whole sign-off
+     - +20.2 (+25.4)
+     - 0
+     - +10.3 (+11.8)
+     - 0
+     - 0
+     - 11,701.3
+     - 69,166
+   * - `r09-signoff <r09-signoff.rst>`_
+     - fill, GDS, views, whole sign-off (PASS)
+     - +20.2 (+24.4)
+     - 0
+     - +9.6 (+10.1)
+     - 0
+     - 0
+     - 11,711.3
+     - 69,155

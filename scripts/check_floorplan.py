@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import re
 import subprocess
 import sys
@@ -192,10 +193,15 @@ def check_floorplan(design, masters, settings, check):
             check.expect(abs(boxes[pattern][0] - level) <= FLUSH_UM, f"memory {pattern} is not stacked from the south edge")
             level = boxes[pattern][1]
         windows[side] = (level, boxes[above[0]][0]) if above else (level, top)
+        # The top memory is flush with the north edge and each one below stands apart by the floorplan's gap of
+        # four M4 pitches in whole rows, within one pitch
         level = top
+        gap = 0.0
         for pattern in reversed(above):
-            check.expect(0 <= level - boxes[pattern][1] < pitch, f"memory {pattern} is not stacked from the north edge")
+            check.expect(gap <= level - boxes[pattern][1] < gap + pitch,
+                         f"memory {pattern} is not stacked from the north edge")
             level = boxes[pattern][0]
+            gap = ROW_UM * math.ceil(4 * pitch / ROW_UM - 1e-6)
         gap = windows[side][1] - windows[side][0]
         check.expect(gap >= settings["pin_window"], f"the {side} pin window between the memories is only {gap:.1f} um")
 
