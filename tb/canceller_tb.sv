@@ -73,7 +73,7 @@ module canceller_tb;
   // CONSTANTS
   localparam int SAMPLE_CYCLES = 18;
   localparam real RING_PERIOD = 10.0;
-  localparam real RESET_MIN_NS = 40.0;
+  localparam real RESET_MIN_NS = 50.0;
 
   localparam logic [11:0] ADDR_CONTROL = 12'h000;
   localparam logic [11:0] ADDR_DELAY = 12'h001;
