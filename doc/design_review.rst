@@ -156,7 +156,7 @@ All eleven runs pass at M = 2, and ``+test=workload`` reports these figures ther
 
 The script ``scripts/bench_at_taps.sh`` runs the same bench on a copy of the RTL at another M, with vectors made for
 that M.
-At M = 5 seven of the eleven runs pass, ``+test=workload`` among them.
-``+test=silent``, ``+test=short_block``, ``+test=restart`` and ``+test=tx_gap`` wait for the first swap within
-windows that were sized for the shorter solves of M = 4 and below, so at M = 5 they are a listed miss.
-Cases 10, 13 and 14 are therefore covered at M = 2 only, and case 7 at M = 5 only by ``+test=forget_ends``.
+The bench takes its swap windows from the vector file, which bounds the solve at 75 N cycles a row, so all eleven
+runs pass at M = 2, 3, 4 and 5 (the first swap came at sample 1,475 at M = 2 and 3,247 at M = 5).
+At M = 5 the workload measured 2,055 solver cycles a row, a residual of -22.2 dBFS before the first swap and
+-47.1 dBFS after it, with the same interval, latency and drops as at M = 2.

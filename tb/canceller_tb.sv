@@ -145,6 +145,7 @@ module canceller_tb;
   logic [31:0] case_block_len = 0;
   logic [31:0] case_forget = 0;
   int case_parameter [6];
+  int case_row_cycles = 0;
   real model_before_db = 0.0;
   real model_after_db = 0.0;
 
@@ -174,6 +175,11 @@ module canceller_tb;
     for (int i = 0; i < 6; i++) case_parameter[i] = int'(vectors[14 + i]);
     model_before_db = real'($signed(vectors[20])) / 100.0;
     model_after_db = real'($signed(vectors[21])) / 100.0;
+    case_row_cycles = int'(vectors[22]);
+    if (case_row_cycles <= 0) begin
+      fail($sformatf("vector file %s carries no bound on solver cycles a row", path));
+      finish_run();
+    end
     stored = case_gap_start + case_count - case_gap_end;
     tx_base = HEADER_WORDS;
     dl_base = HEADER_WORDS + stored;
@@ -194,9 +200,28 @@ module canceller_tb;
       fail($sformatf("vector file %s is larger than the bench's memory", path));
       finish_run();
     end
-    $display("case %s: %0d samples, %0d expectation arrays, first block at %0d, L %0d, %0d rows",
-             name, case_count, case_arrays, array_block[0], array_block_len[0], array_rows[0]);
+    $display("case %s: %0d samples, %0d expectation arrays, first block at %0d, L %0d, %0d rows, swap by sample %0d",
+             name, case_count, case_arrays, array_block[0], array_block_len[0], array_rows[0], swap_by(0));
   endtask
+
+  // SWAP WINDOWS
+  // The first sample cleaned with a new bank comes up to five samples after the swap.
+  localparam int SWAP_SLACK_SAMPLES = 8;
+
+  // Samples from block end to swap
+  function automatic int solve_window(int k);
+    return (array_rows[k] * case_row_cycles + SAMPLE_CYCLES - 1) / SAMPLE_CYCLES + SWAP_SLACK_SAMPLES;
+  endfunction
+
+  // Last sample of the first swap
+  function automatic int swap_by(int k);
+    return array_epoch[k] + array_block[k] + array_block_len[k] + solve_window(k);
+  endfunction
+
+  // A case too short for the window it is judged in fails rather than passing on a shorter one.
+  function automatic void need_room(string what, int last, int limit);
+    if (last > limit) fail($sformatf("the case has no room for %s: it needs sample %0d, the limit is %0d", what, last, limit));
+  endfunction
 
   function automatic logic [31:0] stored_word(int base, int g);
     if (g < 0 || g >= case_count) return 32'd0;
@@ -988,17 +1013,16 @@ module canceller_tb;
                    limit_us, status));
   endtask
 
-  task automatic wait_count(input string what, input int low_bit, input int at_least, input int limit_us);
+  task automatic wait_count(input string what, input int low_bit, input int at_least, input int limit);
     logic [31:0] status;
-    real deadline;
-    deadline = $realtime + 1000.0 * limit_us;
+    need_room(what, limit, case_count - 1);
     status = 32'd0;
-    while ($realtime < deadline) begin
+    while (dl_next <= limit) begin
       read_status(status);
       if (int'(status[low_bit +: 8]) >= at_least) return;
       repeat (20) @(negedge ring_clk);
     end
-    fail($sformatf("%s did not reach %0d within %0d us (STATUS 0x%08x)", what, at_least, limit_us, status));
+    fail($sformatf("%s did not reach %0d by sample %0d (STATUS 0x%08x)", what, at_least, limit, status));
   endtask
 
   // STATUS POLLING
@@ -1180,6 +1204,7 @@ module canceller_tb;
   endtask
 
   task automatic wait_switch(input int limit);
+    need_room("the first swap", limit, case_count - 1);
     while (first_switch < 0 && dl_next < limit && errors < 40) @(negedge clk);
     if (first_switch < 0) fail($sformatf("no swap seen in the cleaned samples by sample %0d", limit));
   endtask
@@ -1228,7 +1253,7 @@ module canceller_tb;
     wait_sample(block_end + 100);
     expect_status("first block in the solver", 1, 1, 1, 0, 0, 0, 0);
 
-    wait_switch(case_count - 100);
+    wait_switch(swap_by(0));
     if (first_switch < 0) finish_run();
     solve_samples = first_switch - block_end;
     row_cycles = int'((strobe_tick_of[first_switch - 4] - strobe_tick_of[block_end - 1]) / longint'(rows));
@@ -1285,7 +1310,8 @@ module canceller_tb;
       else expect_fresh(1);
       start_streams(lead, 0);
       start_polling();
-      while (first_switch < 0 && dl_next < case_count - 60 && errors < errors_at_start + 3) @(negedge clk);
+      need_room("the first swap", swap_by(0), case_count - 1);
+      while (first_switch < 0 && dl_next <= swap_by(0) && errors < errors_at_start + 3) @(negedge clk);
       if (first_switch >= 0) wait_sample(first_switch + 24);
       else if (errors == errors_at_start) fail($sformatf("transmit lead %0d: no swap by sample %0d", lead, dl_next));
       stop_polling(array_fill[0], array_block[0], 1'b0, 1'b1);
@@ -1363,7 +1389,7 @@ module canceller_tb;
     check_mode = CHECK_CANDIDATES;
     start_streams(7, 0);
     single_block(0);
-    wait_switch(case_count - 400);
+    wait_switch(swap_by(0));
     if (first_switch < 0) finish_run();
     wait_sample(first_switch + 8);
     enable_final = 1'b1;
@@ -1444,7 +1470,7 @@ module canceller_tb;
     expect_fresh(0);
     check_mode = CHECK_CANDIDATES;
     start_streams(5, 0);
-    wait_switch(case_count - 100);
+    wait_switch(swap_by(0));
     if (first_switch < 0) finish_run();
     wait_sample(first_switch + 10);
 
@@ -1475,7 +1501,7 @@ module canceller_tb;
     expect_fresh(0);
     check_mode = CHECK_CANDIDATES;
     start_streams(5, 0);
-    wait_switch(case_count - 100);
+    wait_switch(swap_by(0));
     if (first_switch < 0) finish_run();
     wait_sample(first_switch + 10);
     expect_status("after the swap that follows the compute reset", 1, 1, 1, 0, 1, 1, 0);
@@ -1524,16 +1550,17 @@ module canceller_tb;
     check_mode = CHECK_PASS;
     tx_zero = 1'b1;
     start_streams(5, 0);
-    wait_count("BLOCK_COUNT", 16, 1, 200);
+    wait_count("BLOCK_COUNT", 16, 1, swap_by(0));
     wait_samples(10);
     expect_status("after the silent block", 1, 1, 1, 1, 0, 1, 0);
 
     // At this FORGET no block of 18 unknowns keeps its diagonal, so the next blocks run at 0xFF00.
     ring_write(ADDR_FORGET, 32'hFF00);
     wait_samples(4);
+    // The block in capture may still hold silent samples, so the swap may come from the block after it.
     check_mode = CHECK_SWITCH;
     tx_zero = 1'b0;
-    wait_count("SWAP_COUNT", 8, 1, 200);
+    wait_count("SWAP_COUNT", 8, 1, dl_next + 2 * (array_block_len[0] + solve_window(0)));
     wait_samples(40);
     if (any_switch < 0) fail("a swap was reported but the cleaned samples never changed");
     expect_status("after the swap", 1, 1, 1, 0, 1, -1, 0);
@@ -1548,7 +1575,7 @@ module canceller_tb;
     start_streams(11, 0);
     start_polling();
     single_block(0);
-    wait_switch(case_count - 60);
+    wait_switch(swap_by(0));
     if (first_switch < 0) finish_run();
     wait_sample(first_switch + 40);
     stop_polling(array_fill[0], array_block[0], 1'b1, 1'b1);
@@ -1563,6 +1590,7 @@ module canceller_tb;
     rst_n = 1'b1;
     wait_ready();
     expect_fresh(0);
+    need_room("the long block's swap before the check window", swap_by(0), case_parameter[0] - 40);
     start_streams(3, 0);
     single_block(0);
     wait_sample(array_block[0] + 250);
@@ -1583,7 +1611,7 @@ module canceller_tb;
     expect_fresh(0);
     start_streams(9, 0);
     single_block(0);
-    wait_switch(case_count - 100);
+    wait_switch(swap_by(0));
     if (first_switch < 0) finish_run();
     wait_sample(first_switch + 80);
     expect_status("after the saturating block", 1, 1, 0, 0, 1, 1, 0);
@@ -1617,13 +1645,13 @@ module canceller_tb;
       start_polling();
       if ((array_flags[array[part]] & 1) != 0) begin
         single_block(array[part]);
-        wait_switch(case_count - 60);
+        wait_switch(swap_by(array[part]));
         if (first_switch < 0) finish_run();
         wait_sample(first_switch + 30);
         stop_polling(array_fill[array[part]], array_block[array[part]], 1'b1, 1'b1);
         expect_status("FORGET block with a swap", 1, 1, 0, 0, 1, 1, 0);
       end else begin
-        wait_count("BLOCK_COUNT", 16, 1, 200);
+        wait_count("BLOCK_COUNT", 16, 1, swap_by(array[part]));
         wait_samples(30);
         stop_polling(array_fill[array[part]], 0, 1'b0, 1'b0);
         if (first_switch >= 0) fail("a block that the model ends on a low diagonal swapped");
@@ -1646,8 +1674,9 @@ module canceller_tb;
     tx_resume = case_parameter[1];
     start_streams(SAMPLE_CYCLES - 1, 0);
     start_polling();
+    need_room("the first swap before the gap", swap_by(0), tx_stop - 20);
     single_block(0);
-    wait_switch(tx_stop - 20);
+    wait_switch(swap_by(0));
     if (first_switch < 0) finish_run();
     wait_sample(tx_stop + 20);
     phase_lead = SAMPLE_CYCLES - 2;
@@ -1685,18 +1714,22 @@ module canceller_tb;
     // each transmit sample still counts before its own strobe and after the one before.
     dl_pause = 13;
     dl_pause_after = array_block[0] + 8;
+    // Each epoch's latest candidate sets its window, and its swap must come before the next change.
+    need_room("the first swap before the DELAY change", swap_by(0), case_parameter[0] - 100);
+    need_room("the swap before the NCO change", swap_by(8), case_parameter[1] - 60);
+    need_room("the swap after the NCO change", swap_by(16), case_count - 60);
     single_block(0);
-    wait_switch(case_parameter[0] - 100);
+    wait_switch(swap_by(0));
     if (first_switch < 0) finish_run();
 
     restart_at(case_parameter[0], ADDR_DELAY, case_parameter[2], 1);
-    wait_switch(case_parameter[1] - 60);
+    wait_switch(swap_by(8));
     if (first_switch < 0) finish_run();
     wait_sample(first_switch + 20);
     expect_status("after the swap that follows the DELAY change", 1, 1, 0, 0, 2, -1, 0);
 
     restart_at(case_parameter[1], ADDR_NCO2, case_parameter[3], 9);
-    wait_switch(case_count - 60);
+    wait_switch(swap_by(16));
     if (first_switch < 0) finish_run();
     wait_sample(first_switch + 30);
     expect_status("after the swap that follows the NCO change", 1, 1, 0, 0, 3, -1, 0);
@@ -1861,7 +1894,7 @@ module canceller_tb;
     for (int i = 0; i < 17; i++)
       extra_strobes.push_back(stream_start + longint'(SAMPLE_CYCLES * (start + 1 + i) + 1 + i));
     single_block(0);
-    wait_switch(case_count - 100);
+    wait_switch(swap_by(0));
     if (first_switch < 0) finish_run();
     for (int i = 0; i < 17; i++)
       extra_strobes.push_back(stream_start + longint'(SAMPLE_CYCLES * (first_switch + 10 + i) + 17 - i));

@@ -20,6 +20,15 @@ BENCH_WORDS = 1 << 17
 # crossing lands it a few samples later, so the new epoch starts at one of W .. W + 7.
 CANDIDATES = 8
 
+# A solver row takes about 67 N cycles (Canceller specification, Cycles and capacity), and the bench measures
+# about 69 N from the end of capture to the swap. The header carries 75 N, so that a first swap later than
+# that fails and every case still holds the swaps it waits for.
+ROW_CYCLES_PER_UNKNOWN = 75
+SAMPLE_CYCLES = 18
+
+# The first sample cleaned with a new bank comes up to five samples after the swap, as the bench allows.
+SWAP_SLACK = 8
+
 
 # STIMULUS
 
@@ -41,9 +50,25 @@ def true_coefficients(generator, size):
     return values
 
 
-def stream_length(M, samples):
-    # At M = 5 the first solve ends near sample 3,200, so those streams are a third longer
-    return samples if M <= 4 else samples * 4 // 3
+def row_cycles(M):
+    return ROW_CYCLES_PER_UNKNOWN * model.TERMS * M
+
+
+def solve_samples(M, config):
+    length = model.clamp_block_len(config["block_len"])
+    return math.ceil((length - M + 1) * row_cycles(M) / SAMPLE_CYCLES) + SWAP_SLACK
+
+
+def swap_by(M, config, epoch_start=0):
+    """Last sample that may first show the coefficients of an epoch's first block, as the bench computes it."""
+    block_start = epoch_start + model.clamp_delay(config["delay"]) + M
+    return block_start + model.clamp_block_len(config["block_len"]) + solve_samples(M, config)
+
+
+def stream_length(M, config, samples, blocks=1):
+    """At least samples, and room for that many blocks back to back and the checks after the last swap."""
+    block = model.clamp_block_len(config["block_len"]) + solve_samples(M, config)
+    return max(samples, swap_by(M, config) + (blocks - 1) * block + 200)
 
 
 def downlink_stream(M, config, tx, tx_before_dl, generator, noise):
@@ -131,6 +156,7 @@ def write_case(path, M, name, config, tx, dl, tx_before_dl, expectations, gap=No
     first = expectations[0]
     header[20] = centi(first.before_db) & 0xFFFFFFFF
     header[21] = centi(first.after_db) & 0xFFFFFFFF
+    header[22] = row_cycles(M)
     for index, expectation in enumerate(expectations):
         base = 32 + 8 * index
         header[base:base + 8] = [expectation.start, expectation.length, expectation.epoch_start,
@@ -165,7 +191,7 @@ def config_of(control, delay, nco2_step, nco3_step, block_len, forget):
 def case_workload(M, out):
     generator = random.Random(101)
     config = config_of(3, 9, 0x1A2B3C, 0x2F0F0F, 32, 0xFF00)
-    count = 8192
+    count = stream_length(M, config, 8192, blocks=3)
     tx = transmit_stream(generator, count)
     dl = downlink_stream(M, config, tx, True, generator, 24)
     expectation = Expectation(M, config, tx, dl, True, 0, 0, count)
@@ -175,7 +201,7 @@ def case_workload(M, out):
 def case_phases(M, out):
     generator = random.Random(202)
     config = config_of(3, 5, 0x0B1C2D, 0x3A4B5C, 32, 0xFE00)
-    count = stream_length(M, 3072)
+    count = stream_length(M, config, 3072)
     tx = transmit_stream(generator, count)
     dl = downlink_stream(M, config, tx, True, generator, 24)
     before = Expectation(M, config, tx, dl, True, 0, 0, count)
@@ -186,7 +212,7 @@ def case_phases(M, out):
 def case_short_block(M, out):
     generator = random.Random(303)
     config = config_of(3, 7, 0x123456, 0x00ABCD, 20, 0xF000)
-    count = stream_length(M, 3072)
+    count = stream_length(M, config, 3072)
     tx = transmit_stream(generator, count)
     dl = downlink_stream(M, config, tx, True, generator, 24)
     expectation = Expectation(M, config, tx, dl, True, 0, 0, count)
@@ -197,7 +223,7 @@ def case_long_block(M, out):
     # The transmitter is silent between the block and the check window, so the swap falls in the gap.
     generator = random.Random(404)
     config = config_of(3, 6, 0x2468AC, 0x13579B, 0x12C, 0xFF80)
-    window = 24000
+    window = swap_by(M, config) + 64
     count = window + 192
     tx = transmit_stream(generator, count)
     gap_start = config["delay"] + M + 256 + 16
@@ -216,9 +242,9 @@ def case_long_block(M, out):
 
 def case_forget_ends(M, out):
     generator = random.Random(505)
-    count = stream_length(M, 3072)
     low = config_of(3, 8, 0x0FEDCB, 0x21ABCD, 32, 0x8000)
     high = dict(low, forget=0xFFF0)
+    count = stream_length(M, low, 3072)
     tx = transmit_stream(generator, count)
     dl = downlink_stream(M, low, tx, True, generator, 24)
     expectations = [Expectation(M, low, tx, dl, True, 0, 0, count),
@@ -231,9 +257,9 @@ def case_tx_gap(M, out):
     # resumes one cycle later in the slot, which leaves the pairing of transmit and downlink samples as it was.
     generator = random.Random(606)
     config = config_of(3, 9, 0x1A2B3C, 0x2F0F0F, 32, 0xFF00)
-    stop_at = 3000
-    resume_at = 3100
-    count = stream_length(M, 3300)
+    stop_at = swap_by(M, config) + 40
+    resume_at = stop_at + 100
+    count = resume_at + 200
     tx = transmit_stream(generator, count)
     dl = downlink_stream(M, config, tx, True, generator, 24)
     for n in range(stop_at, resume_at):
@@ -250,9 +276,9 @@ def case_restart(M, out):
     config = config_of(3, 9, 0x1A2B3C, 0x2F0F0F, 32, 0xFF00)
     delayed = dict(config, delay=12)
     stepped = dict(delayed, nco2_step=0x0C3A5F)
-    first_change = 2600
-    second_change = 5300
-    count = 7700
+    first_change = swap_by(M, config) + 120
+    second_change = swap_by(M, delayed, first_change + CANDIDATES - 1) + 120
+    count = swap_by(M, stepped, second_change + CANDIDATES - 1) + 200
     tx = transmit_stream(generator, count)
     dl = downlink_stream(M, config, tx, True, generator, 24)
     expectations = [Expectation(M, config, tx, dl, True, 0, 0, first_change + CANDIDATES)]
@@ -272,7 +298,7 @@ def case_saturation(M, out):
     # transmit samples saturate the basis terms and the estimate, and full-scale downlink samples the subtraction.
     generator = random.Random(808)
     config = config_of(3, 6, 0x0F0F0F, 0x070707, 32, 0xFF00)
-    count = stream_length(M, 3072)
+    count = stream_length(M, config, 3072)
     tx = []
     for _ in range(count):
         magnitude = generator.uniform(0.5, 1.0) * 0.2 * 32767

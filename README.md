@@ -43,16 +43,18 @@ passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge
 passed after it: the flow and floorplan checks, the scan shift through all twelve chains, the four-state reset
 simulation of the final netlist, and the Vt report. Its figures stand in `runs/signoff.csv`.
 
-- After r09-signoff the bench's reset pulses moved from the plan's 40 ns to the specified 50 ns. The bench,
-  coverage and mutant checks ran again in CI and gate simulation with `--only bench,gatesim`, and all passed.
+- After r09-signoff the bench changed twice: its reset pulses moved from the plan's 40 ns to the specified 50 ns,
+  and its swap windows now follow the vector files, so that every run also passes at M = 3 to 5. The bench,
+  coverage and mutant checks ran again in CI on the final bench, and gate simulation with `--only bench,gatesim`
+  after the first of the two changes.
 - The RTL is frozen from this state on. A later change needs a reason from a report, a review or a failing test.
 - The design uses M = 2 taps (12 coefficients), because every M from 2 to 5 synthesized above the 50,000 cells
   that the specification estimates and the smallest is nearest (`runs/s01-taps.rst`).
 - The locked limits plan 100,000 cells, twice the specification's estimate, so the size check allows up to
   150,000 synthesized cells. We keep the limits as locked, list this in `signoff/pending` and report the
   specification's figure here.
-- Open, and listed in `signoff/pending`: the bench run at M = 5 (`scripts/bench_at_taps.sh 5`) passes 7 of 11
-  runs. The other four wait for the first swap within windows sized for the shorter solves of M <= 4.
+- The bench also runs on a copy of the RTL at another tap count (`scripts/bench_at_taps.sh M`), and all eleven
+  runs pass at M = 2, 3, 4 and 5.
 - The compute reset's test-mode bypass gate is rebuilt by the scan swap stage, because synthesis wrote it with a
   redundant term that case analysis cannot close (`runs/r07-grid.rst`). Equivalence of the placed netlist with the
   RTL is proved after that stage.
