@@ -45,8 +45,8 @@ simulation of the final netlist, and the Vt report. Its figures stand in `runs/s
 
 - After r09-signoff the bench changed twice: its reset pulses moved from the plan's 40 ns to the specified 50 ns,
   and its swap windows now follow the vector files, so that every run also passes at M = 3 to 5. The bench,
-  coverage and mutant checks ran again in CI on the final bench, and gate simulation with `--only bench,gatesim`
-  after the first of the two changes.
+  coverage and mutant checks ran again in CI on the final bench, and so did gate simulation on the synthesized and
+  final netlists (`--only bench,gatesim`), and all passed.
 - The RTL is frozen from this state on. A later change needs a reason from a report, a review or a failing test.
 - The design uses M = 2 taps (12 coefficients), because every M from 2 to 5 synthesized above the 50,000 cells
   that the specification estimates and the smallest is nearest (`runs/s01-taps.rst`).
