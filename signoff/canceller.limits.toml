@@ -82,3 +82,7 @@ max = 3
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 29002
