@@ -12,8 +12,8 @@ read_liberty {*}$memory_libs
 set_dont_use $synthesis_dont_use
 
 # DESIGN
-# The reset synchronizers stay modules of their own, so that the test-mode bypass mux stays one cell that case
-# analysis closes in functional mode, and is not merged into the reset logic of every register
+# The reset synchronizers stay modules of their own, so that their stages and the kit cells of the test-mode
+# bypass are not merged into the reset logic of the registers they drive
 set_keep_hierarchy reset_sync
 read_rtl -top $design -parameter M=$taps {*}$rtl_files
 
