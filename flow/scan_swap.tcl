@@ -63,61 +63,6 @@ if {[llength $first_stages] < [llength $scan_reset_ports] || [llength $second_st
   error "expected two stages behind each reset pin, found [llength $first_stages] first and [llength $second_stages] second stages"
 }
 
-# RESET BYPASS
-# Synthesis may write a synchronizer's test-mode bypass as a 2-2-2 gate whose third pair is the consensus of
-# the other two (the pin's input of one and the synchronized input of the other, whose selects are inverse).
-# That pair adds nothing to the function but lets the pin reach the reset in functional mode, where test_mode
-# blocks only the first pair, so the gate is rebuilt in its 2-2 form.
-proc inverse {first second} {
-  foreach {net other} [list $first $second $second $first] {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match INV* [[$inst getMaster] getName]] \
-        && [[$inst findITerm A] getNet] eq $other} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-set bypass_gates {}
-foreach port $scan_reset_ports {
-  foreach iterm [loads_through_buffers [[$block findBTerm $port] getNet]] {
-    lappend bypass_gates [$iterm getInst]
-  }
-}
-foreach inst [lsort -unique $bypass_gates] {
-  if {![regexp {^(AO|OA)222(x[0-9]+_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind size]} {
-    continue
-  }
-  set nets {}
-  foreach pin {A1 A2 B1 B2 C1 C2 Y} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  set third [list [dict get $nets C1] [dict get $nets C2]]
-  set consensus 0
-  foreach {a_shared a_select} {A1 A2 A2 A1} {
-    foreach {b_shared b_select} {B1 B2 B2 B1} {
-      if {[lsort [list [dict get $nets $a_shared] [dict get $nets $b_shared]]] eq [lsort $third]
-        && [inverse [dict get $nets $a_select] [dict get $nets $b_select]]} {
-        set consensus 1
-      }
-    }
-  }
-  set twin [$db findMaster ${kind}22$size]
-  if {!$consensus || $twin eq "NULL"} {
-    continue
-  }
-  set name [$inst getName]
-  odb::dbInst_destroy $inst
-  set gate [odb::dbInst_create $block $twin $name]
-  foreach pin {A1 A2 B1 B2 Y} {
-    [$gate findITerm $pin] connect [dict get $nets $pin]
-  }
-  puts "Reset bypass $name rebuilt as [$twin getName]"
-}
-
 # SWAP
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set swapped 0
