@@ -127,13 +127,15 @@ check-flow: $(FLOW_DIR)/scan_stitch.odb
 check-floorplan: $(FLOW_DIR)/scan_stitch.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/scan_stitch.def
 
-# The floorplan check must fail on a layout with a turned memory, a port on the wrong edge and a broken chain
+# The floorplan check must fail on a layout with a turned memory, a core off the frozen outline, a port on the
+# wrong edge and a broken chain
 check-floorplan-bad: $(FLOW_DIR)/scan_stitch.odb
 	mkdir -p $(FLOW_DIR)/bad
 	python3 tests/cases/check_floorplan/make_bad.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/scan_stitch.def $(FLOW_DIR)/bad
 	! python3 scripts/check_floorplan.py $(FLOW_DIR)/bad/floorplan.def $(FLOW_DIR)/bad/scan_stitch.def \
 	  > $(FLOW_DIR)/bad/check.log 2>&1
 	grep -q "u_delay_ram" $(FLOW_DIR)/bad/check.log
+	grep -q "not the frozen" $(FLOW_DIR)/bad/check.log
 	grep -q "dl_data\[0\]" $(FLOW_DIR)/bad/check.log
 	grep -q "chain 3" $(FLOW_DIR)/bad/check.log
 

@@ -16,7 +16,8 @@ read_sdc constraints/canceller_func.sdc
 source $platform_dir/setRC.tcl
 
 # CORE SIZE
-# The core holds the synthesized cells and the memories at the starting utilization, two high for one wide
+# The core is the frozen outline of the settings; the utilization it gives the netlist is reported, and the
+# floorplan check holds it to the starting utilization
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -30,14 +31,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# A width in whole rows keeps the height, twice the width, on the row grid as well
-set core_width [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_height [expr {$core_aspect * $core_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "Core %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of memories" $core_width $core_height $cell_area $macro_area]
+puts [format "Core %.3f x %.3f um holds %.0f um2 of cells and %.0f um2 of memories at %.1f%% utilization" \
+  $core_width $core_height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

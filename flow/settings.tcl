@@ -1,6 +1,6 @@
 # DESIGN
 set design canceller
-set taps [expr {[info exists ::env(M)] ? $::env(M) : 3}]
+set taps [expr {[info exists ::env(M)] ? $::env(M) : 2}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -39,6 +39,11 @@ set synthesis_dont_use [concat $dont_use_cells SDF*]
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
+# The outline is frozen at the RTL freeze. It was sized for the synthesized cells and the memories at the
+# starting utilization, two high for one wide, in whole rows; integration builds on its pins and supply pins, so a
+# later netlist keeps it, and one that no longer gives about that utilization fails the floorplan check.
+set core_width 118.26
+set core_height 236.52
 set core_utilization 0.54
 set core_aspect 2.0
 set core_margin_x 1.08

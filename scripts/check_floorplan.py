@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 SETTINGS = [
-    "core_utilization", "core_aspect", "macro_halo", "macro_pin_pitch", "pin_window",
+    "core_width", "core_height", "core_utilization", "core_aspect", "macro_halo", "macro_pin_pitch", "pin_window",
     "west_column", "east_column", "north_centre", "west_ports", "east_ports", "south_ports",
     "min_routing_layer", "max_routing_layer", "scan_chains", "scan_reset_ports",
     "tech_lef", "cell_lefs", "memory_lefs",
@@ -29,7 +29,7 @@ def read_settings(path):
     for line in lines:
         name, count = line.split()
         values[name] = [next(lines) for _ in range(int(count))]
-    scalar = {"core_utilization", "core_aspect", "macro_halo", "macro_pin_pitch", "pin_window"}
+    scalar = {"core_width", "core_height", "core_utilization", "core_aspect", "macro_halo", "macro_pin_pitch", "pin_window"}
     for name in scalar:
         values[name] = float(values[name][0])
     for name in ("west_ports", "east_ports", "south_ports"):
@@ -149,6 +149,10 @@ def check_floorplan(design, masters, settings, check):
     right = max(row[0] + row[2] for row in design["rows"])
     top = max(row[1] for row in design["rows"]) + ROW_UM
     core_area = (right - left) * (top - bottom)
+    # The outline is frozen: the rows span the settings' core, whatever the netlist
+    check.expect(abs(right - left - settings["core_width"]) <= FLUSH_UM and abs(top - bottom - settings["core_height"]) <= FLUSH_UM,
+                 f"core {right - left:.2f} x {top - bottom:.2f} um is not the frozen "
+                 f"{settings['core_width']:.2f} x {settings['core_height']:.2f} um")
 
     # UTILIZATION
     used = 0.0
