@@ -46,8 +46,14 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     set x [expr {min(max([$box xCenter], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax]) / double($dbu)}]
     set y [expr {min(max([$box yCenter], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax]) / double($dbu)}]
-    insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $repair_buffer -location [list $x $y] \
-      -buffer_name port_buffer -net_name port_net
+    set port_net [get_nets -of_objects [get_ports [$bterm getName]]]
+    set buffer [insert_buffer -net $port_net -buffer_cell $repair_buffer -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_net]
+
+    # Repair later rebuffers these nets and would put gates back on the pin, so the buffer and the pin's net
+    # are left alone from here on
+    set_dont_touch $buffer
+    set_dont_touch $port_net
     puts "Port [$bterm getName] gets a buffer"
   }
 }
