@@ -17,7 +17,7 @@ FUNC_SDC := constraints/canceller_func.sdc
 SHIFT_SDC := constraints/canceller_shift.sdc
 
 .PHONY: synth floorplan place cts route leakage finish gds views picture signoff vt-leakage ci-flow check-flow check-floorplan \
-  check-floorplan-bad early FORCE
+  check-floorplan-bad early handoff-figures handoff-figures-bad FORCE
 
 synth: $(SYNTH_DIR)/canceller.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -74,11 +74,11 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 # The GDS merges the kit's cell layouts into the final DEF, and each timing view is written in a session of its own
 VIEW_DIR := $(FLOW_DIR)/views
 PYTHON_EXE ?= python3
-DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit
 
 gds: $(FLOW_DIR)/final.gds
 views: $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/canceller_ff.lib
-picture: doc/layout.png
+picture: doc/layout.png doc/layout_routed.png
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/gds.log 2>&1
@@ -91,10 +91,27 @@ $(VIEW_DIR)/canceller_ff.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $
 	mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_ff.log 2>&1
 
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+# The integration notes' figures of outline, pins, supply pins, port timing and chains, read from the views
+handoff-figures: $(FLOW_DIR)/final.odb $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/canceller_ff.lib
+	mkdir -p $(FLOW_DIR)/handoff
+	$(PYTHON_EXE) scripts/handoff_figures.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
+	  --lib-ss $(VIEW_DIR)/canceller_ss.lib --lib-ff $(VIEW_DIR)/canceller_ff.lib --settings $(SETTINGS) \
+	  --out $(FLOW_DIR)/handoff/figures.rst
+
+# The figures must fail on a slow view without the setup arcs of dl_data
+handoff-figures-bad: $(FLOW_DIR)/final.odb $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/canceller_ff.lib
+	mkdir -p $(FLOW_DIR)/handoff/bad
+	$(PYTHON_EXE) tests/cases/handoff_figures/make_bad.py $(VIEW_DIR)/canceller_ss.lib $(FLOW_DIR)/handoff/bad/canceller_ss.lib
+	! $(PYTHON_EXE) scripts/handoff_figures.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
+	  --lib-ss $(FLOW_DIR)/handoff/bad/canceller_ss.lib --lib-ff $(VIEW_DIR)/canceller_ff.lib --settings $(SETTINGS) \
+	  --out $(FLOW_DIR)/handoff/bad/figures.rst > $(FLOW_DIR)/handoff/bad/figures.log 2>&1
+	grep -q "dl_data\[0\] has no setup_rising" $(FLOW_DIR)/handoff/bad/figures.log
+
+# The floorplan picture for the README and the routed one for the notes
+$(FLOW_DIR)/layout.png $(FLOW_DIR)/layout_routed.png &: $(FLOW_DIR)/final.odb flow/picture.tcl $(SETTINGS)
 	$(DRAW) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
-doc/layout.png: $(FLOW_DIR)/layout.png
+doc/layout.png doc/layout_routed.png: doc/%: $(FLOW_DIR)/%
 	cp $< $@
 
 # SIGN-OFF
