@@ -17,7 +17,7 @@ FUNC_SDC := constraints/canceller_func.sdc
 SHIFT_SDC := constraints/canceller_shift.sdc
 
 .PHONY: synth floorplan place cts route leakage finish gds views picture signoff vt-leakage ci-flow check-flow check-floorplan \
-  check-floorplan-bad early handoff-figures handoff-figures-bad FORCE
+  check-floorplan-bad early handoff-figures handoff-figures-bad path-groups FORCE
 
 synth: $(SYNTH_DIR)/canceller.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -106,6 +106,33 @@ handoff-figures-bad: $(FLOW_DIR)/final.odb $(VIEW_DIR)/canceller_ss.lib $(VIEW_D
 	  --lib-ss $(FLOW_DIR)/handoff/bad/canceller_ss.lib --lib-ff $(VIEW_DIR)/canceller_ff.lib --settings $(SETTINGS) \
 	  --out $(FLOW_DIR)/handoff/bad/figures.rst > $(FLOW_DIR)/handoff/bad/figures.log 2>&1
 	grep -q "dl_data\[0\] has no setup_rising" $(FLOW_DIR)/handoff/bad/figures.log
+
+# Worst paths of each structure group and the cells left off RVT, from the final layout and sign-off's parasitics.
+# The viewer's release can't read the final database, so the sessions read the DEF written beside it.
+PATHS_DIR := $(FLOW_DIR)/paths
+PARASITICS_DIR := build/signoff-full/parasitics
+PATHS_SESSIONS := SS_func FF_func SS_shift FF_shift
+PATHS_TABLES := $(PATHS_SESSIONS:%=$(PATHS_DIR)/%.tsv)
+SESSION_CORNER = $(firstword $(subst _, ,$*))
+SESSION_MODE = $(lastword $(subst _, ,$*))
+
+path-groups: $(PATHS_TABLES) $(PATHS_DIR)/lvt_cells.tsv
+	cat $(PATHS_TABLES) $(PATHS_DIR)/lvt_summary.tsv
+
+# One corner and one mode per session, since the figures of corners loaded together mix
+$(PATHS_TABLES): $(PATHS_DIR)/%.tsv: $(FLOW_DIR)/final.odb $(PARASITICS_DIR)/$$(SESSION_CORNER).spef \
+  scripts/path_groups.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(PATHS_DIR)
+	PATHS_CORNER=$(SESSION_CORNER) PATHS_MODE=$(SESSION_MODE) PATHS_DB=$(FLOW_DIR)/final.def \
+	  PATHS_SPEF=$(PARASITICS_DIR)/$(SESSION_CORNER).spef PATHS_OUT=$@ \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/path_groups.tcl > $(PATHS_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(PATHS_DIR)/$*.log; exit 1; }
+
+$(PATHS_DIR)/lvt_cells.tsv: $(FLOW_DIR)/final.odb scripts/lvt_cells.tcl $(SETTINGS)
+	mkdir -p $(PATHS_DIR)
+	PATHS_DB=$(FLOW_DIR)/final.def PATHS_OUT=$@ PATHS_SUMMARY=$(PATHS_DIR)/lvt_summary.tsv \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/lvt_cells.tcl > $(PATHS_DIR)/lvt_cells.log 2>&1 \
+	  || { tail -n 20 $(PATHS_DIR)/lvt_cells.log; exit 1; }
 
 # The floorplan picture for the README and the routed one for the notes
 $(FLOW_DIR)/layout.png $(FLOW_DIR)/layout_routed.png &: $(FLOW_DIR)/final.odb flow/picture.tcl $(SETTINGS)
