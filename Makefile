@@ -77,7 +77,7 @@ PYTHON_EXE ?= python3
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit
 
 gds: $(FLOW_DIR)/final.gds
-views: $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/canceller_ff.lib
+views: $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/canceller_ff.lib $(VIEW_DIR)/canceller_shift.sdc
 picture: doc/layout.png doc/layout_routed.png
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
@@ -90,6 +90,10 @@ $(VIEW_DIR)/canceller_ss.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $
 $(VIEW_DIR)/canceller_ff.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $(FUNC_SDC)
 	mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_ff.log 2>&1
+
+$(VIEW_DIR)/canceller_shift.sdc: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $(SHIFT_SDC)
+	mkdir -p $(VIEW_DIR)
+	VIEW_MODE=shift $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_shift.log 2>&1
 
 # The integration notes' figures of outline, pins, supply pins, port timing and chains, read from the views
 handoff-figures: $(FLOW_DIR)/final.odb $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/canceller_ff.lib
@@ -152,12 +156,17 @@ signoff: $(FLOW_DIR)/final.gds views
 	signoff run signoff/canceller.toml --out build/signoff-full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-flow check-floorplan scan-shift vt-leakage
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory path-groups handoff-figures
 
-# Vt shares and TT leakage of the final layout, against the specification's SLVT cap and RVT floor
+# Vt shares and TT leakage of the routed layout before leakage recovery and of the final one, against the
+# specification's SLVT cap and RVT floor
 vt-leakage: $(FLOW_DIR)/final.odb
+	VT_INPUT=$(FLOW_DIR)/route.def openroad -exit -no_init -no_splash -threads 4 scripts/vt_leakage.tcl \
+	  > $(FLOW_DIR)/vt_before.log 2>&1 || { cat $(FLOW_DIR)/vt_before.log; exit 1; }
 	VT_INPUT=$(FLOW_DIR)/final.def openroad -exit -no_init -no_splash -threads 4 scripts/vt_leakage.tcl \
 	  > $(FLOW_DIR)/vt_final.log 2>&1 || { cat $(FLOW_DIR)/vt_final.log; exit 1; }
-	grep -E "^(VT|LEAKAGE) " $(FLOW_DIR)/vt_final.log
+	grep -E "^(VT|LEAKAGE) " $(FLOW_DIR)/vt_before.log | sed 's/^/before recovery: /'
+	grep -E "^(VT|LEAKAGE) " $(FLOW_DIR)/vt_final.log | sed 's/^/final: /'
 
 # CHECKS
 # The flow through global placement must leave every endpoint timed, every constraint matched, every macro

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -13,14 +14,24 @@ set ::clock_tree_built 1
 
 # The models count from the port itself, so the SDC's driving cells are left out, as the chip's own drivers
 # stand in for them
-set sdc [open constraints/canceller_func.sdc]
+set sdc [open constraints/${design}_$mode.sdc]
 set lines [split [read $sdc] "\n"]
 close $sdc
-set view_sdc $view_dir/canceller_views.sdc
+set view_sdc $view_dir/${design}_${mode}_views.sdc
 set sdc [open $view_sdc w]
 puts $sdc [join [lsearch -all -inline -not $lines {set_driving_cell *}] "\n"]
 close $sdc
 read_sdc $view_sdc
+
+# CONSTRAINTS
+# Each mode's constraints are written out resolved, the port budgets counted from the register that the slow
+# corner's tree clocks nearest its mean arrival
+if {$corner eq "slow"} {
+  write_sdc $view_dir/${design}_$mode.sdc
+}
+if {$mode ne "func"} {
+  exit
+}
 
 # PARASITICS
 set suffix [dict get {slow ss fast ff} $corner]
@@ -35,5 +46,4 @@ write_timing_model -library_name ${design}_$suffix $view_dir/${design}_$suffix.l
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   write_verilog -remove_cells [concat $fill_cells $tap_cell] $view_dir/$design.v
-  write_sdc $view_dir/$design.sdc
 }
