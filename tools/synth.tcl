@@ -15,10 +15,7 @@ set_dont_use $synthesis_dont_use
 # The reset synchronizers stay modules of their own, so that their stages and the kit cells of the test-mode
 # bypass are not merged into the reset logic of the registers they drive
 set_keep_hierarchy reset_sync
-
-# Bits of unpacked arrays are counted over the whole array, as the RTL check's reading of the source names them,
-# so that every register pairs by name
-read_rtl -top $design -parameter M=$taps -arrays registers {*}$rtl_files
+read_rtl -top $design -parameter M=$taps {*}$rtl_files
 
 # Registers keep their names and polarity, so that equivalence and the RTL check pair them one to one
 set_register_policy keep
