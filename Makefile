@@ -147,8 +147,10 @@ doc/layout.png doc/layout_routed.png: doc/%: $(FLOW_DIR)/%
 
 # SIGN-OFF
 # A whole run rebuilds the layout and the views, then runs the sign-off command and the project's own checks
+# The release bars leave nothing open. After a change that moves the figures, a run with SIGNOFF_FLAGS=--record
+# writes them to runs/signoff.csv, which is committed before the release run.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --release
 
 # The IR drop check's feed points follow the final die, so they are written from its DEF first
 signoff: $(FLOW_DIR)/final.gds views
