@@ -13,8 +13,8 @@ The plan's 40 ns minimum reset holds only when every synchronizer resolves in tw
 worst-case figure.
 
 Two of those budgets moved in the design as built.
-At M = 3 the cells take about 9,700 um2 rather than 6,500, so the outline grew to a die of 121.23 x 242.46 um, still
-2:1 at 54.0%.
+At M = 2 the cells take about 9,600 um2 rather than 6,500, so the outline grew to a die of 120.42 x 240.84 um, still
+2:1 at 54.1%, and it was frozen there at RTL freeze.
 The solver takes 1,209 cycles a row at N = 18, because each step takes about 67 cycles.
 Every M gave more than 50,000 cells in synthesis, so the design uses the smallest, M = 2, where the solver takes 813
 cycles a row.

@@ -825,8 +825,23 @@ The counts are from synthesis at SS and include the seven macros.
      - 64,736
 
 Every M lies above the 50,000 estimate, so the smallest is nearest, and the design uses M = 2.
-At M = 3 the cells take 9,703.5 um2 and the macros 5,501 um2, 15,204.5 um2 in all, and placement gives 64,671 cells.
 The RTL keeps M as a parameter from 2 to 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Cells
+   * - planning estimate, placed
+     - about 50,000
+   * - ceiling, twice the estimate, since synthesis settings alone move a count by half
+     - 100,000
+   * - sign-off's bound at synthesis, 1.5 times the ceiling
+     - 150,000
+   * - as built at M = 2, synthesized (r10-candidate)
+     - 59,164
+   * - as built at M = 2, placed with taps, buffers and the clock tree (r10-candidate)
+     - 68,678
 
 Port budgets
 ~~~~~~~~~~~~
@@ -890,24 +905,35 @@ Outline
 
 The plan took about 6,500 um2 of cells, which at 54% utilization gives a core of (5,501 + 6,500) / 0.54 =
 22,220 um2, a 2:1 rectangle about 105 um wide and 211 um tall.
-As built at M = 3 the cells take about 9,700 um2, not 6,500, so the outline is larger than planned.
-The flow's floorplan stage sizes the core from the synthesized area at 54% utilization, as a 2:1 rectangle with its
-long edges east and west.
+As built the cells take more, so the outline is larger than planned.
+We sized it at RTL freeze from the netlist of that time (run r07-grid) and froze it there.
 
 .. list-table::
    :header-rows: 1
 
-   * - Outline at M = 3 placement
-     - um
-   * - core
-     - 119.07 x 238.14
+   * - Step
+     - Figure
+   * - standard cells of the netlist, by their outlines
+     - 9,626 um2
+   * - memories
+     - 5,501 um2
+   * - core area at 54% utilization
+     - (9,626 + 5,501) / 0.54 = 28,013 um2
+   * - core width for two high by one wide, in whole rows of 0.27 um
+     - 118.26 um (438 rows)
+   * - core height
+     - 236.52 um
+   * - margins, east and west and north and south
+     - 1.08 um and 2.16 um
    * - die
-     - 121.23 x 242.46
+     - 120.42 x 240.84 um, 29,002 um2
 
-Both are exactly 2:1, and the utilization is 54.0%.
+The floorplan stage takes this core from its settings, so a later netlist keeps the die, the pin windows and the
+supply pins that integration builds on.
+The floorplan check holds the utilization that a netlist gives in it to 54% within one point, so a netlist that no
+longer fits fails the check instead of moving the outline.
+The netlist that was signed off (r10-candidate) takes 9,606 um2 of cells at the floorplan, 54.0% of the core.
 Utilization counts cells and macros over the core at the floorplan, before the clock tree and repair.
-The outline is fixed at RTL freeze from the synthesized area, and at M = 2 the figures follow the flow's floorplan
-stage.
 The SRAM views are abstract and typical-only, so their timing carries a 10% derate, and every figure that rests on
 them is an estimate.
 
@@ -933,7 +959,7 @@ centre (mirrored on the west, unmirrored on the east).
      - ``u_row_ram``, facing the rotation unit
      -
 
-Each column uses 188 um of the core height, which is 238 um at M = 3.
+Each column uses 188 um of the core height, which is 236.52 um.
 If the final height leaves less than 10 um of slack in a column, the delay line moves inward beside the basis
 generator.
 The west window holds 71 pins and the east window 66, on M4 at 0.048 um pitch, and the 28 clock, reset and test pins
