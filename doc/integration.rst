@@ -5,32 +5,351 @@ The canceller is a flat hard macro on ASAP7 that removes the uplink transmitter'
 antenna's samples.
 The modem carries four instances, one for each downlink antenna, on one register ring.
 The block is built with two memory taps (M = 2), as the Canceller specification gives in section Tap count.
-The outline is a 2:1 rectangle with its long edges east and west, sized from the synthesized area and fixed at RTL
-freeze.
-At M = 3 placement the die is 121.23 x 242.46 um, and at M = 2 the figures follow the flow's floorplan stage.
+These notes give what an integrator needs to place, power, time and test it.
+Every figure comes from the release-candidate run r10-candidate on commit 74af055.
+The tables marked as written by ``make handoff-figures`` are the output of ``scripts/handoff_figures.py``, which
+reads the final DEF, the final netlist and the two timing views.
 
-Pins
-----
+Outline and pins
+----------------
+
+The outline was frozen at RTL freeze, and the floorplan takes it from the flow's settings.
+It is a 2:1 rectangle with its long edges east and west, and the origin is at the die's south-west corner.
+
+Written by ``make handoff-figures``. Figures are in um with the origin at the die's south-west corner (0, 0). The core is the extent of the standard cell rows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Count
-   * - west
-     - ``tx_valid``, ``tx_data[31:0]``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``,
-       ``ring_out_valid``, ``ring_out_data[15:0]``, ``node_id[1:0]``
-     - 71
-   * - east
-     - ``dl_valid``, ``dl_data[31:0]``, ``clean_valid``, ``clean_data[31:0]``
-     - 66
-   * - south
-     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
-     - 28
+   * - Box
+     - West x
+     - South y
+     - East x
+     - North y
+     - Width
+     - Height
+   * - Die
+     - 0.000
+     - 0.000
+     - 120.420
+     - 240.840
+     - 120.420
+     - 240.840
+   * - Core
+     - 1.080
+     - 2.160
+     - 119.340
+     - 238.680
+     - 118.260
+     - 236.520
 
-The signal pins on the east and west edges are on M4, in a window of about 20 um in the middle of each edge.
+The signal pins stand in three windows.
+The transmit stream and the ring enter on the west edge and the downlink ports on the east edge, each on M4 in the
+middle of the edge between the memory columns.
+Clock, reset and test pins are on the south edge on M5, with ``clk`` and ``rst_n`` in the middle, where the clock
+tree is rooted.
+
+Written by ``make handoff-figures``. Figures are in um. Each coordinate is a pin centre along its edge, y on the west and east edges and x on the south edge. Groups run from south to north on the long edges and from west to east on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 6 6 10 10 12
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Along
+     - Lowest
+     - Highest
+     - Pitch
+   * - west
+     - ``tx_valid``, ``tx_data*``
+     - M4
+     - 33
+     - y
+     - 117.132
+     - 120.204
+     - 0.096
+   * - west
+     - ``ring_clk``, ``ring_rst_n``, ``node_id*``, ``ring_in_valid``, ``ring_in_data*``, ``ring_out_valid``, ``ring_out_data*``
+     - M4
+     - 38
+     - y
+     - 120.300
+     - 123.852
+     - 0.096
+   * - east
+     - ``dl_valid``, ``dl_data*``
+     - M4
+     - 33
+     - y
+     - 110.316
+     - 113.388
+     - 0.096
+   * - east
+     - ``clean_valid``, ``clean_data*``
+     - M4
+     - 33
+     - y
+     - 120.300
+     - 123.372
+     - 0.096
+   * - south
+     - ``scan_in*``, ``test_mode``, ``scan_en``
+     - M5
+     - 14
+     - x
+     - 30.252
+     - 31.500
+     - 0.096
+   * - south
+     - ``clk``, ``rst_n``
+     - M5
+     - 2
+     - x
+     - 60.204
+     - 61.212
+     - 1.008
+   * - south
+     - ``scan_out*``
+     - M5
+     - 12
+     - x
+     - 63.468
+     - 64.524
+     - 0.096
+
 The signals and their protocol are given in the Canceller interface document.
+
+Layout view and memories
+------------------------
+
+- The GDS holds the routed block with the kit's standard cell layouts merged in.
+- The kit ships no layout for the memories (``fakeram7_256x32``, ``fakeram_256x128``, ``fakeram_256x64``,
+  ``fakeregfile_64x64``), only LEF abstracts and typical Liberty views.
+  The GDS therefore holds the seven memories as empty cells of those names.
+- The chip must merge in their place the memory compiler's layouts of the same names and outlines, with their
+  pins where the LEF abstracts have them.
+- The block's DRC and LVS treat each memory as its LEF abstract.
+  DRC checks the block's own wiring against the memories' pin and obstruction shapes, and LVS traces the metal to
+  the memories' LEF pins.
+  Neither has seen what lies inside a memory, so both must be run again on the chip with the real layouts.
+
+Power
+-----
+
+The block's supply pins are M8 straps across the core, east to west.
+
+Written by ``make handoff-figures``. Figures are in um and come from the supply pins in the DEF. The straps run east to west, and the first centre is the lowest strap's offset from the die's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - Width
+     - Straps
+     - Pitch
+     - First centre y
+     - West x
+     - East x
+   * - VDD
+     - M8
+     - 1.600
+     - 11
+     - 21.600
+     - 8.960
+     - 1.080
+     - 119.340
+   * - VSS
+     - M8
+     - 1.600
+     - 11
+     - 21.600
+     - 6.160
+     - 1.080
+     - 119.340
+
+Inside the block the rows take M1 and M2 rails, with straps on M5 and M6 every 5.4 um and on M7 every 10.8 um.
+Each memory has M5 straps of its own every 1.08 um across its M4 supply bars.
+
+The chip must provide an M9 grid over the block that crosses every M8 pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement on the chip
+     - Value
+   * - M9 straps of each rail, north to south
+     - every 21.6 um
+   * - first VDD strap centre
+     - x = 5.4 um from the block's west edge
+   * - first VSS strap centre
+     - x = 16.2 um from the block's west edge
+   * - the chip's own drop down to the M9 straps over the block
+     - the chip's budget, on top of the block's share
+
+With that grid every crossing of an M9 strap with an M8 pin of the same rail is a feed point, 66 on VDD and 55 on VSS.
+The block's share of the static IR drop is at most 3% a rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop (r10-candidate)
+     - Worst point
+   * - VDD
+     - 1.77% (12.4 mV)
+     - the register file ``u_solver.u_row_ram``
+   * - VSS
+     - 1.92% (13.4 mV)
+     - the register file ``u_solver.u_row_ram``
+
+The drop rests on the memories' stated power, 21 mW in all (4 mW for each 256x128, 3 mW for each 256x64 and 2 mW
+for the 256x32 and the register file), and on the cells' activity in the bench's sustained workload, so it is an
+estimate.
+The block's total power in that workload is 75.3 mW at TT, 45.1 mW of it in the memories (estimate).
+
+The block uses M1 to M7 for signals and M8 for its supply pins, and its LEF abstract obstructs M1 to M8 over the
+whole outline.
+The chip may route over the block only on M9, between its supply straps.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Corner
+   * - ``canceller_ss.lib``
+     - ``func``
+     - SS (0.63 V, 100 C), setup and hold
+   * - ``canceller_ff.lib``
+     - ``func``
+     - FF, hold
+   * - ``canceller_ss.spef``, ``canceller_ff.spef``
+     - both
+     - SS and FF, for flat timing with the netlist
+   * - ``canceller_func.sdc``, ``canceller_shift.sdc``
+     - ``func``, ``shift``
+     - the block's own constraints, for flat timing
+
+The timing views were written one corner a session, from the functional constraints without their driving cells,
+so the fast view holds the fast clock-to-output.
+Shift mode has no timing view, and the chip times scan shift flat with the netlist, the SPEF and the shift
+constraints.
+
+The downlink ports take 65% of the period on the chip side and the transmit stream 400 ps, so the block's side of
+each budget is 316 ps for ``dl_*`` and ``clean_*`` and 504 ps for ``tx_*``, 30 ps of it taken by uncertainty.
+The budgets count from the clock at the registers, on both sides of the boundary, so the chip's tree must deliver
+``clk`` to its own port registers at the block's mean insertion delay.
+
+Written by ``make handoff-figures``. Figures are in ps against the rising edge of clk at the block pins, from the timing views. Each figure is the worst over the bits of the group and over rise and fall. The first entry is the one at the smallest slews and load. The table worst is the largest entry of any table, and the smallest entry for the smallest clock to output, which is the hold side of the outputs. The budget is the block's side of the 904.0 ps period. It counts from the clock at the registers, so the SS first entry of setup is used with the mean insertion delay of 302.8 ps added, and that of the largest clock to output with it taken off. The margin is the budget less what is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 5 9 9 9 9 8 8 8
+
+   * - Ports
+     - Check
+     - Bits
+     - SS first entry
+     - SS table worst
+     - FF first entry
+     - FF table worst
+     - Budget
+     - Used at SS
+     - Margin
+   * - ``dl_valid``, ``dl_data[31:0]``
+     - setup
+     - 33
+     - -39.3
+     - 35.2
+     - -49.1
+     - 2.5
+     - 316.0
+     - 263.5
+     - 52.5
+   * - ``dl_valid``, ``dl_data[31:0]``
+     - hold
+     - 33
+     - 211.7
+     - 290.6
+     - 132.3
+     - 172.5
+     -
+     -
+     -
+   * - ``tx_valid``, ``tx_data[31:0]``
+     - setup
+     - 33
+     - -49.4
+     - 30.3
+     - -56.2
+     - -3.0
+     - 504.0
+     - 253.4
+     - 250.6
+   * - ``tx_valid``, ``tx_data[31:0]``
+     - hold
+     - 33
+     - 179.5
+     - 258.4
+     - 119.1
+     - 159.3
+     -
+     -
+     -
+   * - ``clean_valid``, ``clean_data[31:0]``
+     - clock to output, largest
+     - 33
+     - 400.9
+     - 783.0
+     - 221.5
+     - 389.9
+     - 316.0
+     - 98.1
+     - 217.9
+   * - ``clean_valid``, ``clean_data[31:0]``
+     - clock to output, smallest
+     - 33
+     - 366.9
+     - 366.9
+     - 206.2
+     - 206.2
+     -
+     -
+     -
+
+Written by ``make handoff-figures``. Figures are in ps from the clk pin to the registers, as the range over rise and fall. The port figures above hold this delay, while the constraints count the budgets from the clock at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree path
+     - SS first entry
+     - SS table
+     - FF first entry
+     - FF table
+   * - shortest
+     - 261.6 to 275.0
+     - 261.6 to 353.1
+     - 150.9 to 155.7
+     - 150.9 to 208.3
+   * - longest
+     - 316.4 to 344.1
+     - 316.4 to 422.2
+     - 186.3 to 194.0
+     - 186.3 to 246.4
+
+The block's registers behind ``dl_*`` and ``tx_*`` and in front of ``clean_*`` are the only ones that the ports
+reach, and the cleaned outputs are driven straight from registers.
+Paths through the memories rest on their typical-only views with a 10% derate, so the views' figures on those
+paths are estimates.
+The port arcs do not pass through a memory.
 
 Clocks and resets
 -----------------
@@ -39,125 +358,231 @@ Clocks and resets
   cycles.
 - ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``.
 - In scan shift both clocks run at 10 ns with ``test_mode`` and ``scan_en`` at 1.
-- ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and must stay low for at least 50 ns.
-  Each is synchronized inside the block in both domains, and either can be asserted alone.
-- After ``rst_n`` the block ignores the streams and passes nothing out until its configuration has been loaded, within
-  34 ns of the release.
+- ``rst_n`` and ``ring_rst_n`` are asynchronous and active low.
+  Each must stay low for at least 50 ns, and either may be asserted alone.
+  Each is synchronized inside the block in both domains, and the worst case that the 50 ns covers is 41.8 ns.
+- After ``rst_n`` the block ignores both streams and passes nothing out until its configuration has been loaded,
+  within 34 ns of the release.
 - After ``ring_rst_n`` the registers return to their reset values, which turn the block to pass-through with
-  adaptation off.
-  Until those values arrive with the load that follows the release, the compute side runs on with its configuration.
+  adaptation off, once the transfer that follows the release has landed.
 
-Transmit lead
--------------
-
-The transmit stream must lead the downlink by at least five samples at the block's pins.
-DELAY is set to the lead in samples (5 to 255).
-While the uplink is active ``tx_valid`` must come exactly every 18 cycles, because a gap of 19 cycles or more is taken
-as an idle slot and a zero sample goes in.
-
-Port budgets
-------------
-
-The downlink and cleaned ports take 65% of the period on the chip side, so each side of the boundary has a fixed
-share.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Chip side
-     - Block side
-   * - ``dl_valid``, ``dl_data``
-     - 588 ps from the chip's launching register
-     - 316 ps, 286 ps after uncertainty
-   * - ``clean_valid``, ``clean_data``
-     - 588 ps to the chip's capturing register
-     - 316 ps, 286 ps after uncertainty
-   * - ``tx_valid``, ``tx_data``
-     - 400 ps
-     - 504 ps
-   * - ring ports
-     - 5 ns
-     - 5 ns
-
-Inside the block the downlink port registers sit within a few microns of their pins, and the cleaned outputs are
-driven straight from registers.
-The block uses about 140 ps of its 286 ps on the input side and about 240 ps on the output side.
-Both figures include the block's clock insertion delay from its ``clk`` pin.
-
-Power feed
-----------
-
-The block's supply pins are M8 straps.
-Its 3% static IR drop is judged from feed points where an assumed chip M9 grid crosses the M8 pins, and the chip's
-own drop down to those points is the chip's budget.
-The feed pitch is given in the power grid section below.
-The macros are taken at 21 mW in all (4 mW for each 256x128, 3 mW for each 256x64, 2 mW for the 256x32 and the
-register file).
-The block uses signal layers M1 to M7 only, so the chip can route over it on M8 and above, away from the straps.
-
-Power grid
-~~~~~~~~~~
-
-The supply pins are M8 straps 1.6 um wide that run east to west across the core, with a VDD and a VSS strap
-every 21.6 um.
-We take the chip's M9 straps of each rail every 21.6 um, VDD from x = 5.4 um and VSS from x = 16.2 um, and every
-crossing with an M8 pin of the same rail is a feed point.
-On the present die of 120.42 by 240.84 um that gives 66 feed points on VDD and 55 on VSS.
-Sign-off's feed points are written from the final DEF, so they follow the die if it changes.
-
-Inside the block the rows take M1 and M2 rails, with straps on M5 and M6 every 5.4 um and on M7 every 10.8 um.
-Each memory has M5 straps of its own every 1.08 um across its M4 supply bars.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Feed points
-     - Static drop (r09-signoff)
-     - Worst point
-   * - VDD
-     - 66
-     - 1.76% (12.3 mV)
-     - the register file ``u_solver.u_row_ram``
-   * - VSS
-     - 55
-     - 1.91% (13.4 mV)
-     - the register file ``u_solver.u_row_ram``
-
-The limit is 3% a rail for the block alone, and the chip's own drop down to the feed points comes on top.
-The drop rests on the stated memory power and is an estimate.
-
-Instances and node_id
----------------------
+Instances, ring and node_id
+---------------------------
 
 - The four instances share ``ring_clk`` and ``ring_rst_n`` and are daisy-chained, ``ring_out`` of one to ``ring_in``
   of the next.
 - Each instance's ``node_id`` is strapped to a different value, 0 to 3, and must not change in operation.
 - Each node adds two ``ring_clk`` cycles, so a packet goes round the four instances in eight cycles.
+- A packet is three consecutive valid words followed by at least one idle cycle.
 - Each instance has its own ``clk`` pin, ``rst_n``, streams and scan chains.
 
-Hand-off views
---------------
+Transmit stream
+---------------
+
+- The transmit stream must lead the downlink by at least five samples at the block's pins, and DELAY is set to the
+  lead in samples, 5 to 255.
+- While the uplink is active ``tx_valid`` must come exactly once every 18 cycles.
+- When 18 cycles pass without ``tx_valid``, the block writes a zero sample in the 18th cycle, so an idle uplink
+  fills the delay line with zeros.
+- A sample that comes one cycle late, 19 cycles after the one before, therefore finds a zero written in its slot
+  and goes in one slot later, and so does every sample after it.
+  From then on the block cancels with the transmit sample one newer than DELAY gives, as if DELAY were one less,
+  until the host writes DELAY again, which restarts the canceller.
+  The chip must keep the 18-cycle rule, and a stream that cannot must be realigned by a DELAY write.
+
+Test
+----
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - the routed block with the macro views merged
-   * - LEF
-     - the abstract with pins, supply straps and blockages
-   * - Liberty
-     - timing models at SS and FF
-   * - netlist
-     - the routed netlist with scan stitched
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - the constraints by mode (``func`` and ``shift``)
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 904 ps, ``ring_clk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+   * - capture
+     - 1
+     - 0
+     - both 10 ns
 
-The Makefile builds all six from the final database.
-The SRAM macros have abstract, typical-only views, so their timing carries a 10% derate.
-Every figure that rests on them, including the Liberty models' paths through the SRAMs, is an estimate.
+In ``test_mode`` each reset synchronizer hands its reset to the pin, so the tester controls the resets in capture.
+The block's constraints time ``func`` and ``shift``; capture is not timed by them, and a tester that captures at
+speed must time it flat.
+The scan flops' only output is QN, so each chain inverts an odd or even number of times, as the last column gives.
+
+Written by ``make handoff-figures``. Lengths are in flops, traced through the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Scan input
+     - Scan output
+     - Output sense
+   * - 0
+     - ``clk``
+     - 1326
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - true
+   * - 1
+     - ``clk``
+     - 1326
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - true
+   * - 2
+     - ``clk``
+     - 1326
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - true
+   * - 3
+     - ``clk``
+     - 1326
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - true
+   * - 4
+     - ``clk``
+     - 1326
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - true
+   * - 5
+     - ``clk``
+     - 1326
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - true
+   * - 6
+     - ``clk``
+     - 1326
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - true
+   * - 7
+     - ``clk``
+     - 1326
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - true
+   * - 8
+     - ``clk``
+     - 1326
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - true
+   * - 9
+     - ``clk``
+     - 1326
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - true
+   * - 10
+     - ``clk``
+     - 1326
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - true
+   * - 11
+     - ``ring_clk``
+     - 290
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - true
+
+Vt and leakage record
+---------------------
+
+Leakage recovery takes cells to a higher Vt on the routed database wherever their setup slack allows, and every
+mode and corner is checked after it.
+Shares count cells by number, without taps, fill and the memories, and leakage is at TT, read by
+``make vt-leakage``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r10-candidate)
+     - Limit
+     - Before recovery
+     - After recovery
+   * - RVT share of cells
+     - at least 30%
+     - 95.3%
+     - 99.8%
+   * - LVT share of cells
+     -
+     - 4.7%
+     - 0.2%
+   * - SLVT share of cells
+     - at most 25%
+     - 0.0%
+     - 0.0%
+   * - standard cell leakage at TT
+     - recorded
+     - 9.99 uW
+     - 8.78 uW
+   * - memory leakage at TT (estimate)
+     - recorded
+     - 0.902 mW
+     - 0.902 mW
+   * - block leakage at TT (estimate)
+     - recorded
+     - 0.912 mW
+     - 0.911 mW
+
+Of the 3,221 cells that had more than 20 ps of setup slack, recovery took 3,064 to a higher Vt.
+The 165 LVT cells that stay are the eight clock gates and the logic of the paths with the least slack, most of them
+in the angle unit (72), the filter lanes (48 and 12 more in the filter) and the rotation unit (17).
+
+The memories' leakage comes from their typical Liberty views and is an estimate.
+
+Hand-off views
+--------------
+
+The views are built by ``make gds`` and ``make views`` from the final database, and they are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+     - Corner or mode
+   * - ``final.gds``
+     - the routed block with the kit's cell layouts, the memories as empty cells
+     - layout
+   * - ``views/canceller.lef``
+     - the abstract with pins, supply pins and obstructions on M1 to M8
+     - layout
+   * - ``views/canceller_ss.lib``
+     - timing model of the ports and the clock
+     - SS, ``func``
+   * - ``views/canceller_ff.lib``
+     - timing model of the ports and the clock
+     - FF, ``func``
+   * - ``views/canceller.v``
+     - the routed netlist with scan stitched, without fill and taps
+     - all
+   * - ``views/canceller_ss.spef``
+     - extracted parasitics of the routed block
+     - SS
+   * - ``views/canceller_ff.spef``
+     - extracted parasitics of the routed block
+     - FF
+   * - ``views/canceller_func.sdc``
+     - the block's functional constraints
+     - ``func``
+   * - ``views/canceller_shift.sdc``
+     - the block's shift constraints
+     - ``shift``
