@@ -118,3 +118,12 @@ typical-only views is an estimate.
      - 0
      - 11,711.3
      - 69,155
+   * - `r10-candidate <r10-candidate.rst>`_
+     - clean checkout to GDS, views, whole sign-off (PASS, lock not applied), frozen outline
+     - +10.5 (+13.2)
+     - 0
+     - +11.3 (+10.2)
+     - 0
+     - 0
+     - 11,693.6
+     - 68,678
