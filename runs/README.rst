@@ -127,3 +127,12 @@ typical-only views is an estimate.
      - 0
      - 11,693.6
      - 68,678
+   * - `r11-release <r11-release.rst>`_
+     - clean checkout to GDS, views, whole sign-off with the release bars (PASS)
+     - +10.5 (+13.2)
+     - 0
+     - +11.3 (+10.2)
+     - 0
+     - 0
+     - 11,693.6
+     - 68,678

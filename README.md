@@ -14,6 +14,24 @@ north edge, the placed cells in red, the transmit and ring pins on the west edge
 edge and the clock, reset and scan pins on the south edge. `doc/layout_routed.png` shows the routed block. Both are
 drawn by `make picture` from the final layout.
 
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Release | 1.0, tag `v1.0` |
+| Commit signed off | 12989b0 |
+| Run | r11-release: `make signoff` with the release bars on a clean checkout (`runs/r11-release.rst`) |
+| Verdict | **SIGNOFF PASS**, 29 checks passed, nothing open; frozen, antenna, rebuilt, levels and faults had nothing to judge |
+| Own checks after it | flow and floorplan checks, scan shift on all 12 chains, four-state reset simulation of the final netlist, Vt report, worst paths by group, hand-off figures: all passed |
+| CI | `make ci` passed on 12989b0, 6 steps in 467 s |
+
+Closed: the closure on the frozen design (outline frozen in the settings and held by the floorplan check, one
+default for M, the reset bypass built from kit cells in the RTL, no open rows) and the hand-off notes, views and
+pictures. Open: nothing on the sign-off list. What the runs leave unchecked is listed in `runs/r10-candidate.rst`:
+the memories' inside (abstract views, estimates of their timing, power and leakage), capture mode timing, and the
+filter lanes' own paths in the report by group. The commits after 12989b0 change documents only: this section and
+the record of r11-release.
+
 ## Targets and results
 
 Figures come from the run named in the last column (records in `runs/`). r10-candidate ran on commit 74af055,
@@ -46,7 +64,8 @@ cells and a ceiling of twice that, which the locked limits hold as their cell co
 
 The release candidate r10-candidate ran `make signoff` on a clean checkout and gave **SIGNOFF PASS** (27 checks
 passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge, and the lock had no reference in
-that checkout). The project's own checks passed after it: the flow and floorplan checks, the scan shift through all
+that checkout). The release run r11-release repeated it on 12989b0 with the release bars and the lock compared,
+and passed with the same layout byte for byte. The project's own checks passed after it: the flow and floorplan checks, the scan shift through all
 twelve chains, the four-state reset simulation of the final netlist, the Vt report, the worst paths by group and
 the hand-off figures. Its figures stand in `runs/signoff.csv`. `signoff/pending` is empty.
 
