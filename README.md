@@ -67,7 +67,7 @@ passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge
 that checkout). The release run r11-release repeated it on 12989b0 with the release bars and the lock compared,
 and passed with the same layout byte for byte. The project's own checks passed after it: the flow and floorplan checks, the scan shift through all
 twelve chains, the four-state reset simulation of the final netlist, the Vt report, the worst paths by group and
-the hand-off figures. Its figures stand in `runs/signoff.csv`. `signoff/pending` is empty.
+the hand-off figures. Its figures stand in `runs/signoff.csv`. No item is open, and there is no `signoff/pending`.
 
 - The RTL was frozen at r09-signoff. One change followed: a review of the flow found that the scan swap stage
   rebuilt the compute reset synchronizer's test-mode bypass, which synthesis had written with a redundant term, so
