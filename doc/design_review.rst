@@ -160,3 +160,65 @@ The bench takes its swap windows from the vector file, which bounds the solve at
 runs pass at M = 2, 3, 4 and 5 (the first swap came at sample 1,475 at M = 2 and 3,247 at M = 5).
 At M = 5 the workload measured 2,055 solver cycles a row, a residual of -22.2 dBFS before the first swap and
 -47.1 dBFS after it, with the same interval, latency and drops as at M = 2.
+
+Functional ECO 1
+----------------
+
+The change for a transmit sample one cycle late (release 1.1) was checked the same way before its RTL, against the
+delay line and the Canceller interface.
+Cases E1 to E5 failed on the change as first planned, and the Canceller interface, section Transmit stream, now
+carries each fix.
+The write buffer keeps the stream's order with writes in consecutive cycles, the 5-bit idle counter does not wrap,
+reset and a not-ready configuration reload it, and later configuration loads, restarts and DELAY writes leave the
+write side alone.
+No flop is added, so the clock tree and the scan chains stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``tx_valid`` at cycles 0, 17 (early) and 37 (late). A zero timed from the early sample falls at 36, and the
+       late sample goes in behind it as an extra write, as in release 1.0. Moving the first zero to cycle 19 covers
+       gaps of 17 to 19 only.
+     - high
+     - Zeros keep release 1.0's timing, and a ``tx_valid`` one or two cycles after a zero replaces it at its address
+       without advancing the write count.
+     - ``+test=jitter`` on the patched RTL (early then late and late then early at every phase), against the
+       transmit index that the bench sent; the model's test of early then late
+   * - E2
+     - With ``tx_valid`` one edge before ``dl_valid`` and no jitter at all, a zero moved to cycle 19 lands on the
+       strobe's edge and counts after its read, so every read of the idle stretch takes a slot one off.
+     - high
+     - Zero timing unchanged, and a replacement keeps the zero's timing for the zeros that follow.
+     - ``+test=jitter`` at phase 1 and every other phase, with bursts that end on a late sample and resume on the
+       same grid, idle stretches checked against zeros
+   * - E3
+     - With the transmit strobe nominally on the downlink strobe's edge, an early sample counts before a read that
+       the nominal one counts after, whatever the write side does.
+     - medium
+     - The Canceller interface states the allowed phases, 1 to 17 with jitter and phase 0 with on-time or late
+       samples only.
+     - ``+test=jitter`` at phases 1 to 17 with jitter and phase 0 without early samples; the model's test that an
+       early sample at phase 0 misaligns
+   * - E4
+     - The released final database is filled, so placing ECO cells removes fillers, and a frozen placement check
+       against it fails on each with the goal of no moved start cell.
+     - medium
+     - The ECO and its frozen start are the routed database before fill, and fill comes after the ECO.
+     - sign-off of the ECO configuration, its frozen check and the goal on moved cells
+   * - E5
+     - Reads count from the newest write, so release 1.0's extra write misaligns only the next reads and then heals,
+       while release 1.0's integration notes claimed a shift until DELAY is written. A test that checks alignment
+       after settling passes on release 1.0, and one checked against the patched model alone repeats the rule's own
+       errors.
+     - medium
+     - The integration notes are corrected. The bench checks each strobe's read against the transmit index it sent,
+       and the same run is seen to fail on release 1.0's RTL.
+     - ``+test=jitter`` on both RTLs (``make eco1-bench-release-1-0``); the model's test that release 1.0 heals
+       after max(DELAY, 5) - 5 reads

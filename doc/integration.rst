@@ -381,14 +381,20 @@ Transmit stream
 
 - The transmit stream must lead the downlink by at least five samples at the block's pins, and DELAY is set to the
   lead in samples, 5 to 255.
-- While the uplink is active ``tx_valid`` must come exactly once every 18 cycles.
+- While the uplink is active ``tx_valid`` comes once every 18 cycles.
+  In release 1.1 each sample may come one cycle early or late, at transmit phases 1 to 17, and at phase 0 on time
+  or late only (Canceller interface, section Transmit stream).
 - When 18 cycles pass without ``tx_valid``, the block writes a zero sample in the 18th cycle, so an idle uplink
   fills the delay line with zeros.
-- A sample that comes one cycle late, 19 cycles after the one before, therefore finds a zero written in its slot
-  and goes in one slot later, and so does every sample after it.
-  From then on the block cancels with the transmit sample one newer than DELAY gives, as if DELAY were one less,
-  until the host writes DELAY again, which restarts the canceller.
-  The chip must keep the 18-cycle rule, and a stream that cannot must be realigned by a DELAY write.
+- In release 1.1 a sample one or two cycles after a zero replaces it, so a late sample keeps every read aligned,
+  within a burst, at its end and at a resumption on the same grid.
+  A burst's first sample must not land one or two cycles after an idle zero of another grid, such as the zeros
+  that follow the configuration load 18, 36, 54 and so on cycles after it.
+- In release 1.0 a sample 19 or 20 cycles after the write before goes in behind the zero as an extra write.
+  Each of the next max(DELAY, 5) - 5 reads then takes the transmit sample one newer than DELAY gives, and the last
+  of them takes the zero, after which alignment comes back by itself.
+  A DELAY write does not restore it sooner.
+  Release 1.0's notes said that the shift lasts until DELAY is written again, which was wrong.
 
 Test
 ----

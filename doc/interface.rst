@@ -125,18 +125,91 @@ Transmit stream
 ---------------
 
 Each ``tx_valid`` writes ``tx_data`` into the delay line.
-While the uplink is active ``tx_valid`` comes exactly once every 18 cycles.
-When 18 cycles pass after the last ``tx_valid`` (or after the first configuration load) without another, the block
-writes a zero sample in the 18th cycle instead, and again every 18 cycles while the uplink stays idle.
-A ``tx_valid`` 19 or more cycles after the previous one therefore comes after a zero sample.
+While the uplink is active ``tx_valid`` comes once every 18 cycles.
+From release 1.1 on, each sample may come one cycle early or late, so that the gap between two samples is 16 to 20
+cycles.
 
 DELAY is the lead of the transmit stream over the downlink in samples, at least 5.
 The estimate of downlink sample n is built from the transmit sample that is the max(DELAY, 5)-th most recent write
 when the strobe of n arrives, counting 1 as the most recent.
-A ``tx_valid`` sampled at least one edge before a ``dl_valid`` counts before that strobe's read, and one sampled
-at the same edge or later counts after it.
+A write counts before a strobe's read if it counts at least one edge before the ``dl_valid`` edge, and after it
+otherwise.
+A ``tx_valid`` counts at the edge at which it is sampled, unless it replaces a zero.
 The transmit stream must therefore lead the downlink by at least five samples at the pins, and DELAY is set to
 that lead.
+
+Zeros and late samples
+~~~~~~~~~~~~~~~~~~~~~~
+
+We state the rule of release 1.1 here once.
+
+- When 18 cycles pass after the last write (or after the first configuration load) without ``tx_valid``, the block
+  writes a zero sample.
+  The zero counts at the edge at which a ``tx_valid`` 18 cycles after that write would have been sampled.
+  Zeros follow every 18 cycles while the uplink stays idle.
+- A ``tx_valid`` one or two cycles after a zero replaces that zero.
+  It is written at the zero's address and counts at the zero's edge, so the write count that the reads use does not
+  advance.
+  The next zero still comes 18 cycles after the zero it replaced.
+- Any other ``tx_valid`` is the next sample, as in release 1.0.
+  A ``tx_valid`` in the cycle in which a zero is due is written in its place, and no zero is written.
+
+The zeros keep the timing of release 1.0.
+A zero that came later would cross a read's edge at the end of a burst whose last sample was late.
+
+The transmit phase is the number of edges from a sample's nominal edge to the next ``dl_valid`` edge, 0 to 17, so
+that phase 0 puts both strobes on one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Jitter that keeps every read aligned
+   * - 1 to 17
+     - Each sample one cycle early, on time or one cycle late, within a burst, at its end and at a resumption on
+       the grid of the last burst
+   * - 0
+     - None early.
+       A late sample is aligned, since it replaces a zero that already counts after the read.
+       An early sample counts before a read that its nominal edge counts after, whatever the write side does.
+
+A burst takes its grid from its own samples.
+Its first sample must not land one or two cycles after a zero of another grid, which the first burst after the
+configuration load, or a burst that resumes on a new grid, can do.
+That sample replaces the zero, so the burst counts one or two cycles early, and a later late sample can land three
+cycles after a zero and go in as an extra write, as in release 1.0.
+The zeros of an idle uplink fall 18, 36, 54 and so on cycles after the last write, or after the configuration load
+when there was none.
+
+Where the write side meets itself and a read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.1
+     - Release 1.0
+   * - ``tx_valid`` one or two cycles after a zero
+     - It replaces the zero, and every read stays aligned.
+     - It goes in behind the zero as an extra write.
+       Each of the next max(DELAY, 5) - 5 reads takes the transmit sample one newer than it should, and the last of
+       them takes the zero.
+       Alignment then comes back by itself.
+   * - ``tx_valid`` three or more cycles after a zero
+     - The next sample.
+     - The same.
+   * - a zero that meets a read, and a sample one or two cycles later
+     - The read goes first and the zero goes in the next cycle.
+       The sample then overwrites it at the same address, and both count after that read.
+     - The sample goes in behind the zero as an extra write.
+   * - a sample that replaces a zero and meets a read (phase 0, late sample)
+     - The read goes first and the sample waits one cycle in the buffer, then overwrites the zero.
+       The zero already counted after that read, so the read is unchanged.
+     - The sample goes in behind the zero as an extra write.
+   * - a read of the slot of a zero that a sample replaces (DELAY 5, the newest slot)
+     - At every phase and jitter in the table above, the sample lands before the read takes its slot.
+     - The read takes the newest write, which is the sample, except at phase 1, where a late sample comes on the
+       strobe's edge and counts after the read.
 
 Ring packets
 ------------
@@ -295,6 +368,7 @@ Where requests meet
      - The read wins and the write goes in one cycle later.
        A ``tx_valid`` sampled at the same edge as ``dl_valid`` counts as written after that strobe's read, and one
        sampled at least one edge earlier counts before it.
+       A sample that replaces a zero counts at the zero's edge (Transmit stream).
    * - row memory write port, rotation write-back and the row loader
      - Write-back wins and the loader waits.
        A row starts only when it is fully loaded.

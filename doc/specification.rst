@@ -360,6 +360,12 @@ Each ``tx_valid`` writes ``tx_data`` at the write pointer and advances it.
 If 18 cycles pass after the last write request (or after the first configuration load) with no ``tx_valid``, a zero
 sample is written in the 18th cycle instead and the pointer advances.
 The 18 cycles are counted from the write request, so a one-cycle wait behind a read never moves the next zero.
+From release 1.1 on, a ``tx_valid`` one or two cycles after a zero replaces it: it is written at the zero's address,
+neither the pointer nor the write count that the reads use advances, and the next zero comes 18 cycles after the
+replaced one.
+The idle counter marks the two cycles after a zero, and the two after a replacement, with four of its unused codes,
+so that a replacement that waits behind a read still goes to the zero's address.
+The Canceller interface, section Transmit stream, gives the allowed transmit phases and what release 1.0 did.
 The read has priority on the single port.
 A write that meets a read waits in a one-entry buffer and goes in the next cycle, and a transmit sample in the cycle
 of the read counts as written after the read.
@@ -792,6 +798,8 @@ Each rule below settles a case found by working the design through step by step.
   The minimum reset length is derived from that structure under Resets.
 - In each 18-cycle transmit slot without ``tx_valid`` a zero sample is written, so the estimate falls to zero once the
   last real samples have passed through the delay and the tap history.
+  From release 1.1 on, a sample one or two cycles late replaces the zero of its slot, so one cycle of jitter either
+  way on each sample leaves every read aligned.
 - When DELAY or an NCO step changes, both coefficient banks are zeroed, the current capture or solve is abandoned and
   the clear pass runs before a new block.
   Coefficients fitted to old settings are never applied.
