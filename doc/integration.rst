@@ -6,7 +6,9 @@ antenna's samples.
 The modem carries four instances, one for each downlink antenna, on one register ring.
 The block is built with two memory taps (M = 2), as the Canceller specification gives in section Tap count.
 These notes give what an integrator needs to place, power, time and test it.
-Every figure comes from the release-candidate run r10-candidate on commit 74af055.
+The figures are those of release 1.1, release 1.0 with functional ECO 1, from run r12-eco1, the ECO's sign-off.
+Release 1.0's come from the release-candidate run r10-candidate on commit 74af055, and the ECO moved its port and
+clock figures by at most 1.5 ps, since the router moved wires beside the rerouted nets.
 The tables marked as written by ``make handoff-figures`` are the output of ``scripts/handoff_figures.py``, which
 reads the final DEF, the final netlist and the two timing views.
 
@@ -247,7 +249,7 @@ each budget is 316 ps for ``dl_*`` and ``clean_*`` and 504 ps for ``tx_*``, 30 p
 The budgets count from the clock at the registers, on both sides of the boundary, so the chip's tree must deliver
 ``clk`` to its own port registers at the block's mean insertion delay.
 
-Written by ``make handoff-figures``. Figures are in ps against the rising edge of clk at the block pins, from the timing views. Each figure is the worst over the bits of the group and over rise and fall. The first entry is the one at the smallest slews and load. The table worst is the largest entry of any table, and the smallest entry for the smallest clock to output, which is the hold side of the outputs. The budget is the block's side of the 904.0 ps period. It counts from the clock at the registers, so the SS first entry of setup is used with the mean insertion delay of 302.8 ps added, and that of the largest clock to output with it taken off. The margin is the budget less what is used.
+Written by ``make handoff-figures``. Figures are in ps against the rising edge of clk at the block pins, from the timing views. Each figure is the worst over the bits of the group and over rise and fall. The first entry is the one at the smallest slews and load. The table worst is the largest entry of any table, and the smallest entry for the smallest clock to output, which is the hold side of the outputs. The budget is the block's side of the 904.0 ps period. It counts from the clock at the registers, so the SS first entry of setup is used with the mean insertion delay of 302.1 ps added, and that of the largest clock to output with it taken off. The margin is the budget less what is used.
 
 .. list-table::
    :header-rows: 1
@@ -271,8 +273,8 @@ Written by ``make handoff-figures``. Figures are in ps against the rising edge o
      - -49.1
      - 2.5
      - 316.0
-     - 263.5
-     - 52.5
+     - 262.8
+     - 53.2
    * - ``dl_valid``, ``dl_data[31:0]``
      - hold
      - 33
@@ -286,20 +288,20 @@ Written by ``make handoff-figures``. Figures are in ps against the rising edge o
    * - ``tx_valid``, ``tx_data[31:0]``
      - setup
      - 33
-     - -49.4
-     - 30.3
-     - -56.2
-     - -3.0
+     - -48.5
+     - 31.1
+     - -55.6
+     - -2.4
      - 504.0
-     - 253.4
-     - 250.6
+     - 253.6
+     - 250.4
    * - ``tx_valid``, ``tx_data[31:0]``
      - hold
      - 33
-     - 179.5
-     - 258.4
-     - 119.1
-     - 159.3
+     - 179.0
+     - 257.9
+     - 118.9
+     - 159.1
      -
      -
      -
@@ -311,8 +313,8 @@ Written by ``make handoff-figures``. Figures are in ps against the rising edge o
      - 221.5
      - 389.9
      - 316.0
-     - 98.1
-     - 217.9
+     - 98.8
+     - 217.2
    * - ``clean_valid``, ``clean_data[31:0]``
      - clock to output, smallest
      - 33
@@ -340,10 +342,10 @@ Written by ``make handoff-figures``. Figures are in ps from the clk pin to the r
      - 150.9 to 155.7
      - 150.9 to 208.3
    * - longest
-     - 316.4 to 344.1
-     - 316.4 to 422.2
-     - 186.3 to 194.0
-     - 186.3 to 246.4
+     - 315.0 to 342.6
+     - 315.0 to 420.7
+     - 185.3 to 192.8
+     - 185.3 to 245.1
 
 The block's registers behind ``dl_*`` and ``tx_*`` and in front of ``clean_*`` are the only ones that the ports
 reach, and the cleaned outputs are driven straight from registers.
@@ -519,45 +521,56 @@ Shares count cells by number, without taps, fill and the memories, and leakage i
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r10-candidate)
+   * - Figure
      - Limit
-     - Before recovery
-     - After recovery
+     - Before recovery (r10-candidate)
+     - Release 1.0 (r10-candidate)
+     - Release 1.1 (r12-eco1)
    * - RVT share of cells
      - at least 30%
      - 95.3%
      - 99.8%
+     - 99.7%
    * - LVT share of cells
      -
      - 4.7%
      - 0.2%
+     - 0.3%
    * - SLVT share of cells
      - at most 25%
+     - 0.0%
      - 0.0%
      - 0.0%
    * - standard cell leakage at TT
      - recorded
      - 9.99 uW
      - 8.78 uW
+     - 8.79 uW
    * - memory leakage at TT (estimate)
      - recorded
+     - 0.902 mW
      - 0.902 mW
      - 0.902 mW
    * - block leakage at TT (estimate)
      - recorded
      - 0.912 mW
      - 0.911 mW
+     - 0.911 mW
 
 Of the 3,221 cells that had more than 20 ps of setup slack, recovery took 3,064 to a higher Vt.
 The 165 LVT cells that stay are the eight clock gates and the logic of the paths with the least slack, most of them
 in the angle unit (72), the filter lanes (48 and 12 more in the filter) and the rotation unit (17).
 
+ECO 1 copies its new cones from synthesis of the patched RTL, with their flavours, so 15 of its 190 new cells are
+LVT and release 1.1 has 180 LVT cells.
 The memories' leakage comes from their typical Liberty views and is an estimate.
 
 Hand-off views
 --------------
 
 The views are built by ``make gds`` and ``make views`` from the final database, and they are not committed.
+Release 1.1's are built the same way by ``make eco1-gds eco1-views`` from the ECO's final database, under
+``build/eco1/flow``, with the same names.
 
 .. list-table::
    :header-rows: 1
