@@ -136,3 +136,12 @@ typical-only views is an estimate.
      - 0
      - 11,693.6
      - 68,678
+   * - `r12-eco1 <r12-eco1.rst>`_
+     - functional ECO 1 on release 1.0's routed database, GDS, views, whole sign-off of the ECO (PASS)
+     - +10.5 (+9.7)
+     - 0
+     - +11.3 (+10.2)
+     - 0
+     - 0
+     - (11,701)
+     - 68,768

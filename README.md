@@ -14,6 +14,24 @@ north edge, the placed cells in red, the transmit and ring pins on the west edge
 edge and the clock, reset and scan pins on the south edge. `doc/layout_routed.png` shows the routed block. Both are
 drawn by `make picture` from the final layout.
 
+## Release 1.1
+
+| Item | Value |
+|---|---|
+| Release | 1.1, tag `v1.1`: release 1.0 with functional ECO 1 |
+| Change | a transmit sample one or two cycles after a zero replaces it, so one cycle of jitter either way on each sample keeps every read aligned (Canceller interface, section Transmit stream) |
+| Built as | patches in `eco/` on a copy of the RTL, model and bench, and a scripted ECO on release 1.0's routed database before fill: 190 cells added, 100 removed, none resized or moved |
+| Commit signed off | bb49d45 |
+| Runs | r12-eco1: the ECO's sign-off with its figures recorded (`runs/r12-eco1.rst`); r13-release: `make signoff` with the release bars on a clean checkout, both configurations (`runs/r13-release.rst`) |
+| Verdicts | r12-eco1: **SIGNOFF PASS** for `canceller_eco1`, 29 checks passed |
+| Jitter run | `+test=jitter`: 0 misaligned reads on the patched RTL, 791 on release 1.0's RTL, which fails as it must |
+
+Closed: the ECO for a late transmit sample, with its review cases E1 to E5 (Design review, section Functional ECO
+1), the corrected note on release 1.0's late sample and the allowed transmit phases. Open: nothing on the sign-off
+list of either configuration. Unchecked, as in release 1.0: the memories' inside and capture mode timing; and a
+burst whose first sample lands one or two cycles after an idle zero of another grid, which the interface states as
+a limit (`runs/r12-eco1.rst`).
+
 ## Release 1.0
 
 | Item | Value |
@@ -34,28 +52,30 @@ the record of r11-release.
 
 ## Targets and results
 
-Figures come from the run named in the last column (records in `runs/`). r10-candidate ran on commit 74af055,
-the last commit that changes anything the build reads. Figures that rest on the SRAMs' abstract, typical-only
-timing and power views are estimates.
+Figures come from the runs named in the column heads (records in `runs/`): release 1.0's from r10-candidate on
+commit 74af055, the last commit that changes anything release 1.0's build reads, and release 1.1's from r12-eco1,
+the ECO's sign-off. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
+typical-only timing and power views are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) |
 |---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | r10-candidate |
-| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | r10-candidate |
-| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | r10-candidate |
-| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | r10-candidate |
-| Sample interval | 18 cycles | 18 cycles | bench `+test=workload` |
-| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles | bench `+test=workload` |
-| Dropped samples | 0 | 0 | bench `+test=workload` |
-| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS | bench `+test=workload` |
-| SLVT share | at most 25% | 0.0% | r10-candidate |
-| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | r10-candidate |
-| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | r10-candidate |
-| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | r10-candidate |
-| Outline | 2:1, long edges east and west, 54% at the floorplan, die at most 29,002 um2 | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | r10-candidate |
-| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | r10-candidate |
-| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | r10-candidate |
-| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | r10-candidate |
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) |
+| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF |
+| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner |
+| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) |
+| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles |
+| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles |
+| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 |
+| Misaligned reads with one cycle of transmit jitter | 0 (release 1.1) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) |
+| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS |
+| SLVT share | at most 25% | 0.0% | 0.0% |
+| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% |
+| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) |
+| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) |
+| Outline | 2:1, long edges east and west, 54% at the floorplan, die at most 29,002 um2 | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check |
+| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same |
+| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift |
+| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed |
 
 The cell figures are those of the Canceller specification, section Tap count: an estimate of about 50,000 placed
 cells and a ceiling of twice that, which the locked limits hold as their cell count.
@@ -94,12 +114,16 @@ the hand-off figures. Its figures stand in `runs/signoff.csv`. No item is open, 
 The test command is `make ci`. It runs the sign-off command on the lock, design, bench, coverage and mutants, the
 reference model's unit tests, the four-state reset simulation, the flow through global placement and scan
 stitching with its checks (floorplan, pins, macros, chains, layers, and a seeded bad copy that must fail),
-`signoff run --early` on the placed DEF, and the equivalence proof of the placed netlist against the RTL. It ends
-with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
+`signoff run --early` on the placed DEF, and the equivalence proof of the placed netlist against the RTL. For ECO
+1 it adds the sign-off command's lock, design and bench checks of the patched copy, the patched model's tests and
+the jitter run on release 1.0's RTL, which must fail. It ends with a line `N passed, N failed`. `.ci/run` installs
+what it needs and calls it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make views`: LEF, Liberty
 at SS and FF, netlist, SPEF at SS and FF, SDC for each mode), runs the whole sign-off with the release bars and the
-project's own checks. `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of
+project's own checks, on release 1.0 and then on ECO 1 (`make signoff-eco1`: the patched copy, its synthesis, the
+ECO stage on release 1.0's routed database, its GDS and views, the sign-off of `signoff/canceller_eco1.toml` and
+the same own checks on its layout). `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of
 the release bars. `make` needs these tools on the machine:
 
 - the `signoff` command, which is the project's sign-off;
@@ -119,6 +143,7 @@ the release bars. `make` needs these tools on the machine:
 | `flow/` | layout stages, one Tcl script each, and their settings |
 | `tools/` | everything that names the team's own tools |
 | `scripts/` | the project's own checks and reports (floorplan and scan, chains, Vt and leakage, worst paths by group, hand-off figures, bench at another M) |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of release 1.0 (`canceller.toml`) and of ECO 1 (`canceller_eco1.toml`), locked limits |
+| `eco/` | functional ECO 1: patches of the RTL, model and bench, the patched copy's design description, its make rules |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and a record of each run that decided something |
