@@ -166,3 +166,5 @@ What failed or went unchecked
 - DRC ran on 65 of the die's 325 windows, the deck's default.
 - The memories remain abstract views, so their timing, power, leakage and IR drop are estimates, as in release 1.0.
 - Capture mode is not timed, as in release 1.0.
+- The worst paths by group (``make path-groups``) were not written for the ECO's layout; sign-off's slack check
+  covers it.

@@ -89,6 +89,10 @@ and passed with the same layout byte for byte. The project's own checks passed a
 twelve chains, the four-state reset simulation of the final netlist, the Vt report, the worst paths by group and
 the hand-off figures. Its figures stand in `runs/signoff.csv`. No item is open, and there is no `signoff/pending`.
 
+- `rtl/`, `model/`, `tb/` and the layout scripts of the base stay release 1.0's, so `make` still rebuilds release
+  1.0 exactly. Release 1.1's RTL, model and bench are the copy under `build/eco1` that `make eco1-copy` patches, and
+  its layout is the ECO stage's (`flow/eco1.tcl`), which changes only the delay line's write side and keeps every
+  start cell in place. The path report by group (`make path-groups`) covers release 1.0's layout only.
 - The RTL was frozen at r09-signoff. One change followed: a review of the flow found that the scan swap stage
   rebuilt the compute reset synchronizer's test-mode bypass, which synthesis had written with a redundant term, so
   the laid-out netlist was not the one synthesis wrote. The bypass is now an inverter and an AOI22 of the kit,
