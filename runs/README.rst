@@ -145,3 +145,12 @@ typical-only views is an estimate.
      - 0
      - (11,701)
      - 68,768
+   * - `r13-release <r13-release.rst>`_
+     - clean checkout to GDS, views, whole sign-off of release 1.0 and of ECO 1 with the release bars (PASS, both)
+     - +10.5 (+9.7)
+     - 0
+     - +11.3 (+10.2)
+     - 0
+     - 0
+     - (11,701)
+     - 68,768

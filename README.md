@@ -21,9 +21,11 @@ drawn by `make picture` from the final layout.
 | Release | 1.1, tag `v1.1`: release 1.0 with functional ECO 1 |
 | Change | a transmit sample one or two cycles after a zero replaces it, so one cycle of jitter either way on each sample keeps every read aligned (Canceller interface, section Transmit stream) |
 | Built as | patches in `eco/` on a copy of the RTL, model and bench, and a scripted ECO on release 1.0's routed database before fill: 190 cells added, 100 removed, none resized or moved |
-| Commit signed off | bb49d45 |
+| Commit signed off | 0fdc098 |
 | Runs | r12-eco1: the ECO's sign-off with its figures recorded (`runs/r12-eco1.rst`); r13-release: `make signoff` with the release bars on a clean checkout, both configurations (`runs/r13-release.rst`) |
-| Verdicts | r12-eco1: **SIGNOFF PASS** for `canceller_eco1`, 29 checks passed |
+| Verdicts | r13-release: **SIGNOFF PASS** for `canceller` (29 checks passed, record 22 of 22 equal) and for `canceller_eco1` (30 passed, record 23 of 23 equal), nothing open; r12-eco1: **SIGNOFF PASS** for `canceller_eco1`, 29 passed, figures recorded |
+| Own checks after it | on both layouts: flow and floorplan checks, scan shift on all 12 chains, four-state reset simulation of the final netlist, Vt and leakage report, hand-off figures: all passed |
+| CI | `make ci` passed on 0fdc098, 7 steps in 701 s |
 | Jitter run | `+test=jitter`: 0 misaligned reads on the patched RTL, 791 on release 1.0's RTL, which fails as it must |
 
 Closed: the ECO for a late transmit sample, with its review cases E1 to E5 (Design review, section Functional ECO
@@ -87,7 +89,9 @@ passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge
 that checkout). The release run r11-release repeated it on 12989b0 with the release bars and the lock compared,
 and passed with the same layout byte for byte. The project's own checks passed after it: the flow and floorplan checks, the scan shift through all
 twelve chains, the four-state reset simulation of the final netlist, the Vt report, the worst paths by group and
-the hand-off figures. Its figures stand in `runs/signoff.csv`. No item is open, and there is no `signoff/pending`.
+the hand-off figures. Its figures stand in `runs/signoff.csv`. The release run of release 1.1, r13-release on 0fdc098, signed off both
+release 1.0 and ECO 1 with the release bars and found both records again (section Release 1.1). No item is open,
+and there is no `signoff/pending`.
 
 - `rtl/`, `model/`, `tb/` and the layout scripts of the base stay release 1.0's, so `make` still rebuilds release
   1.0 exactly. Release 1.1's RTL, model and bench are the copy under `build/eco1` that `make eco1-copy` patches, and
