@@ -146,8 +146,7 @@ doc/layout.png doc/layout_routed.png: doc/%: $(FLOW_DIR)/%
 	cp $< $@
 
 # SIGN-OFF
-# A whole run rebuilds the layout and the views, then runs the sign-off command and the project's own checks, first
-# on release 1.0's layout and then on ECO 1's
+# A whole run rebuilds the layout and the views, then runs the sign-off command and the project's own checks
 # The release bars leave nothing open. After a change that moves the figures, a run with SIGNOFF_FLAGS=--record
 # writes them to runs/signoff.csv, which is committed before the release run.
 SIGNOFF_JOBS ?= 8
@@ -160,7 +159,6 @@ signoff: $(FLOW_DIR)/final.gds views
 	$(MAKE) --no-print-directory check-flow check-floorplan scan-shift vt-leakage
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory path-groups handoff-figures
-	$(MAKE) --no-print-directory signoff-eco1
 
 # Vt shares and TT leakage of the routed layout before leakage recovery and of the final one, against the
 # specification's SLVT cap and RVT floor
@@ -206,12 +204,11 @@ early: $(FLOW_DIR)/detail_place.odb
 # CONTINUOUS INTEGRATION
 # The steps run in this order, each in its own make, and the first failure ends the run
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff model-tests ci-eco1 xprop-rtl ci-flow early ci-equiv
+CI_STEPS := ci-signoff model-tests xprop-rtl ci-flow early ci-equiv
 
 include tools/equiv.mk
 include tools/xprop.mk
 include tools/scan_shift.mk
-include eco/eco1.mk
 
 .PHONY: ci ci-signoff model-tests ci-equiv
 

@@ -75,7 +75,8 @@
       "+test=restart",
       "+test=tx_gap",
       "+test=ring_reset_mid_packet",
-      "+test=drops"
+      "+test=drops",
+      "+test=jitter"
     ]
   },
   "spec": "doc/specification.rst",

@@ -220,5 +220,5 @@ No flop is added, so the clock tree and the scan chains stay as they are.
      - medium
      - The integration notes are corrected. The bench checks each strobe's read against the transmit index it sent,
        and the same run is seen to fail on release 1.0's RTL.
-     - ``+test=jitter`` on both RTLs (``make eco1-bench-release-1-0``); the model's test that release 1.0 heals
+     - ``+test=jitter`` on both RTLs (``make eco1-bench-release-1-0`` at 0fdc098); the model's test that release 1.0 heals
        after max(DELAY, 5) - 5 reads

@@ -569,8 +569,8 @@ Hand-off views
 --------------
 
 The views are built by ``make gds`` and ``make views`` from the final database, and they are not committed.
-Release 1.1's are built the same way by ``make eco1-gds eco1-views`` from the ECO's final database, under
-``build/eco1/flow``, with the same names.
+Release 1.1's were built the same way at commit 0fdc098 by ``make eco1-gds eco1-views`` from the ECO's final
+database, with the same names.
 
 .. list-table::
    :header-rows: 1

@@ -373,6 +373,103 @@ class Canceller:
         return result
 
 
+
+# DELAY LINE WRITE SIDE
+# The sample model pairs each downlink sample with the transmit sample of its own index. This part follows the
+# delay line cycle by cycle, with the write buffer and the port registers of the RTL, to give the slot that each
+# read takes. Edges are clock edges at the pins; a read serves the estimate of the sample LEAD strobes later.
+
+ZERO = "zero"
+SLOT_CYCLES = 18
+AFTER_ZERO_1 = 25
+AFTER_ZERO_2 = 26
+REPLACED_2 = 29
+REPLACED_3 = 30
+
+
+def _next_idle(idle, ready, write_event, tx_valid, replaces, release):
+    if not ready:
+        return 1
+    if release == "1.0":
+        return 1 if write_event else (idle + 1) % 32
+    if replaces:
+        return REPLACED_2 if idle == AFTER_ZERO_1 else REPLACED_3
+    if write_event:
+        return 1 if tx_valid else AFTER_ZERO_1
+    if idle == AFTER_ZERO_1:
+        return AFTER_ZERO_2
+    if idle in (AFTER_ZERO_2, REPLACED_2):
+        return 3
+    if idle == REPLACED_3:
+        return 4
+    return (idle + 1) % 32
+
+
+def delay_line_reads(tx_edges, dl_edges, delay, release="1.1", ready_edge=0):
+    """What each read takes: {dl edge: transmit index, ZERO, or None for a slot never written}.
+
+    tx_edges maps the edge of each tx_valid to its transmit index; dl_edges are accepted strobes, 18 or more
+    cycles apart. The configuration counts as loaded from ready_edge on. release "1.0" writes every tx_valid as
+    a new sample; "1.1" lets one that comes one or two cycles after a zero replace it.
+    """
+    if release not in ("1.0", "1.1"):
+        raise ValueError(f"release {release}")
+    strobes = set(dl_edges)
+    last = max(list(tx_edges) + list(dl_edges)) + 8
+    idle = 1
+    head = 0
+    head_at_strobe = 0
+    write_address = 0
+    buffer_valid = False
+    buffer_data = None
+    ready = False
+    ram = {}
+    request = None
+    reads = {}
+    for cycle in range(last):
+        if request is not None:
+            write, address, data = request
+            if write:
+                ram[address] = data
+            else:
+                reads[data] = ram.get(address)
+        request = None
+
+        tx_valid = cycle in tx_edges
+        read_start = (cycle - 1) in strobes
+        write_event = ready and (tx_valid or idle == SLOT_CYCLES)
+        replaces = release == "1.1" and ready and tx_valid and idle in (AFTER_ZERO_1, AFTER_ZERO_2)
+        buffer_replaces = release == "1.1" and idle in (REPLACED_2, REPLACED_3)
+        write_data = tx_edges[cycle] if tx_valid else ZERO
+
+        next_buffer_valid = buffer_valid
+        next_buffer_data = buffer_data
+        next_write_address = write_address
+        if read_start:
+            request = (False, (head_at_strobe - (delay - LEAD)) % 256, cycle - 1)
+            next_buffer_valid = buffer_valid or write_event
+            if write_event:
+                next_buffer_data = write_data
+        elif buffer_valid or write_event:
+            in_place = buffer_replaces if buffer_valid else replaces
+            address = (write_address - 1) % 256 if in_place else write_address
+            request = (True, address, buffer_data if buffer_valid else write_data)
+            if not in_place:
+                next_write_address = (write_address + 1) % 256
+            next_buffer_valid = buffer_valid and write_event
+            if buffer_valid and write_event:
+                next_buffer_data = write_data
+
+        head_at_strobe = head
+        head = (head + (1 if write_event and not replaces else 0)) % 256
+        idle = _next_idle(idle, ready, write_event, tx_valid, replaces, release)
+        write_address = next_write_address
+        buffer_valid = next_buffer_valid
+        buffer_data = next_buffer_data
+        ready = cycle + 1 > ready_edge
+    return reads
+
+
 # SELF-TEST
 
 def synthetic_case(M, block_len, seed=1, count=None):

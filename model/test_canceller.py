@@ -328,3 +328,108 @@ def test_first_block_cancels(block_len):
     before = model.power_db(result.clean_with(None)[settled:])
     residual = model.power_db(result.clean_with(block.coeffs)[settled:])
     assert before - residual > 30
+
+
+# DELAY LINE WRITE SIDE
+
+BASE_EDGE = 400
+
+
+def stream(lead, count, jitter=None, silent=()):
+    """Transmit sample k nominally lead edges before downlink strobe k; jitter[k] > 0 is late."""
+    jitter = jitter or {}
+    tx_edges = {}
+    for k in range(count):
+        if k not in silent:
+            tx_edges[BASE_EDGE + model.SLOT_CYCLES * k - lead + jitter.get(k, 0)] = k
+    dl_edges = [BASE_EDGE + model.SLOT_CYCLES * n for n in range(count)]
+    return tx_edges, dl_edges
+
+
+def misaligned(lead, count, delay, release, jitter=None, silent=(), ready_edge=None):
+    """Reads that do not take the transmit sample of their own index (a silent index reads as a zero)."""
+    tx_edges, dl_edges = stream(lead, count, jitter, silent)
+    if ready_edge is None:
+        ready_edge = min(tx_edges) - 5
+    reads = model.delay_line_reads(tx_edges, dl_edges, delay, release, ready_edge)
+    shift = delay - 1 if lead >= 1 else delay
+    wrong = []
+    for n, edge in enumerate(dl_edges):
+        index = n + model.LEAD - shift
+        if index < 1 or index >= count - 1:
+            continue
+        expected = model.ZERO if index in silent else index
+        if reads[edge] != expected:
+            wrong.append((n, expected, reads[edge]))
+    return wrong
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1"])
+@pytest.mark.parametrize("delay", [5, 9])
+def test_steady_stream_aligned_at_every_phase(release, delay):
+    for lead in range(model.SLOT_CYCLES):
+        assert misaligned(lead, 40, delay, release) == []
+
+
+@pytest.mark.parametrize("delay", [5, 6, 9, 12])
+def test_jitter_aligned_after_eco(delay):
+    generator = random.Random(delay)
+    release_1_0_misses = 0
+    for lead in range(1, model.SLOT_CYCLES):
+        for _ in range(20):
+            jitter = {k: generator.choice((-1, 0, 1)) for k in range(1, 50)}
+            assert misaligned(lead, 50, delay, "1.1", jitter) == [], (lead, jitter)
+            release_1_0_misses += bool(misaligned(lead, 50, delay, "1.0", jitter))
+    assert release_1_0_misses > 0
+
+
+@pytest.mark.parametrize("delay", [5, 9])
+def test_late_samples_aligned_at_phase_zero(delay):
+    generator = random.Random(delay)
+    for _ in range(40):
+        jitter = {k: generator.choice((0, 1)) for k in range(1, 50)}
+        assert misaligned(0, 50, delay, "1.1", jitter) == [], jitter
+
+
+def test_early_then_late():
+    # Gaps of 17 and 20 cycles: the zero timed from the early sample comes two cycles before the late one
+    jitter = {10: -1, 11: 1}
+    assert misaligned(5, 40, 9, "1.1", jitter) == []
+    assert misaligned(5, 40, 9, "1.0", jitter) != []
+
+
+@pytest.mark.parametrize("delay", [6, 9, 12])
+def test_late_sample_heals_by_itself_in_release_1_0(delay):
+    wrong = misaligned(5, 60, delay, "1.0", {20: 1})
+    assert len(wrong) == delay - 5
+    assert [read for _, _, read in wrong[:-1]] == [expected + 1 for _, expected, _ in wrong[:-1]]
+    assert wrong[-1][2] == model.ZERO
+    assert misaligned(5, 60, delay, "1.1", {20: 1}) == []
+
+
+@pytest.mark.parametrize("lead", range(1, 18))
+def test_late_at_burst_end_and_resumption(lead):
+    silent = range(20, 32)
+    jitter = {19: 1, 32: 1, 33: -1}
+    assert misaligned(lead, 50, 9, "1.1", jitter, silent) == []
+    assert misaligned(lead, 50, 9, "1.0", jitter, silent) != []
+
+
+def test_late_sample_behind_a_buffered_zero():
+    # At a lead of 17 cycles every write meets the read of the strobe before, so the zero waits in the buffer
+    for k in (10, 20, 21):
+        assert misaligned(17, 40, 9, "1.1", {k: 1}) == []
+
+
+def test_phase_zero_takes_no_early_sample():
+    assert misaligned(0, 40, 9, "1.1", {12: -1}) != []
+    assert misaligned(0, 40, 9, "1.1", {12: 1, 20: 1, 21: 1}) == []
+
+
+def test_burst_absorbed_by_an_idle_zero():
+    # A first sample two cycles after an idle zero off its grid replaces that zero, so the stream counts two
+    # cycles early and a later late sample lands three cycles after a zero
+    tx_edges, _ = stream(8, 40)
+    first = min(tx_edges)
+    assert misaligned(8, 40, 9, "1.1", {12: 1}, ready_edge=first - 2 - model.SLOT_CYCLES) != []
+    assert misaligned(8, 40, 9, "1.1", {12: 1}, ready_edge=first - 5) == []

@@ -19,24 +19,3 @@ canceller,setup_slack_ns,0.013249
 canceller,synth_cells,59164
 canceller,timed_endpoints,58338
 canceller,wire_length_um,379896
-canceller_eco1,bench_dropped_samples,0
-canceller_eco1,bench_latency_cycles,2
-canceller_eco1,bench_misaligned_reads,0
-canceller_eco1,bench_residual_after_dbfs,-58.8
-canceller_eco1,bench_residual_before_dbfs,-31.4
-canceller_eco1,bench_sample_interval_cycles,18
-canceller_eco1,bench_solver_row_cycles,829
-canceller_eco1,bench_write_to_use_ns,37.1
-canceller_eco1,cell_area_um2,11701
-canceller_eco1,core_area_um2,27970.9
-canceller_eco1,die_area_um2,29002
-canceller_eco1,excepted_endpoints,4510
-canceller_eco1,exceptions,16
-canceller_eco1,hold_slack_ns,0.01016
-canceller_eco1,max_delays_ns,0.904
-canceller_eco1,period_ns,0.904
-canceller_eco1,power_mw,75.3162
-canceller_eco1,setup_slack_ns,0.00968
-canceller_eco1,synth_cells,59714
-canceller_eco1,timed_endpoints,58338
-canceller_eco1,wire_length_um,380571

@@ -66,6 +66,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [power]
+workload = "test=workload"
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_256x32 = 2.0
@@ -84,5 +85,13 @@ figure = "bench_dropped_samples"
 max = 0
 
 [[goal]]
+figure = "bench_misaligned_reads"
+max = 0
+
+[[goal]]
 figure = "die_area_um2"
 max = 29002
+
+[[goal]]
+figure = "power_mw"
+max = 55

@@ -29,6 +29,12 @@ SAMPLE_CYCLES = 18
 # The first sample cleaned with a new bank comes up to five samples after the swap, as the bench allows.
 SWAP_SLACK = 8
 
+# Transmit schedule words: bits 1:0 timing, bits 12:8 lead in cycles, bits 20:16 phase. An array with this
+# flag holds one word per sample.
+SCHEDULE_FLAG = 8
+TIMING_CODES = {0: 0, -1: 1, 1: 2}
+TIMING_IDLE = 3
+
 
 # STIMULUS
 
@@ -91,9 +97,10 @@ def downlink_stream(M, config, tx, tx_before_dl, generator, noise):
 # EXPECTATIONS
 
 class Expectation:
-    """Cleaned samples of one epoch from its first block, over global samples start .. start + length - 1."""
+    """Cleaned samples of one epoch from its first block, or from the coefficients given, over global samples
+    start .. start + length - 1."""
 
-    def __init__(self, M, config, tx, dl, tx_before_dl, epoch_start, start, length):
+    def __init__(self, M, config, tx, dl, tx_before_dl, epoch_start, start, length, coeffs=None):
         canceller = model.Canceller(M, config)
         result = canceller.run(tx[epoch_start:], dl[epoch_start:], tx_before_dl)
         block = result.blocks[0] if result.blocks else None
@@ -109,6 +116,8 @@ class Expectation:
         self.tx_before_dl = tx_before_dl
         if block and not block.complete:
             raise ValueError(f"streams end before the first block of the epoch at {epoch_start} ends")
+        if coeffs is not None:
+            self.coeffs = coeffs
         clean = result.clean_with(self.coeffs)
         self.words = [model.to_word(clean[n - epoch_start]) for n in range(start, start + length)]
 
@@ -127,14 +136,17 @@ def centi(value):
     return round(100 * value)
 
 
-def write_case(path, M, name, config, tx, dl, tx_before_dl, expectations, gap=None, parameters=()):
+def write_case(path, M, name, config, tx, dl, tx_before_dl, expectations, gap=None, parameters=(), schedule=None):
     count = len(tx)
     gap_start, gap_end = gap if gap else (count, count)
     for n in range(gap_start, gap_end):
         if tx[n] != (0, 0) or dl[n] != (0, 0):
             raise ValueError(f"{name}: sample {n} in the gap is not zero")
-    if len(expectations) > ARRAY_SLOTS:
-        raise ValueError(f"{name}: {len(expectations)} expectation arrays")
+    arrays = len(expectations) + (1 if schedule else 0)
+    if arrays > ARRAY_SLOTS:
+        raise ValueError(f"{name}: {arrays} arrays")
+    if schedule and len(schedule) != count:
+        raise ValueError(f"{name}: schedule of {len(schedule)} samples for {count}")
 
     header = [0] * HEADER_WORDS
     header[0] = MAGIC
@@ -143,7 +155,7 @@ def write_case(path, M, name, config, tx, dl, tx_before_dl, expectations, gap=No
     header[3] = count
     header[4] = gap_start
     header[5] = gap_end
-    header[6] = len(expectations)
+    header[6] = arrays
     header[7] = 1 if tx_before_dl else 0
     header[8] = config["control"]
     header[9] = config["delay"]
@@ -162,11 +174,16 @@ def write_case(path, M, name, config, tx, dl, tx_before_dl, expectations, gap=No
         header[base:base + 8] = [expectation.start, expectation.length, expectation.epoch_start,
                                  expectation.fill, expectation.block_start, expectation.block_len,
                                  expectation.flags(), expectation.rows]
+    if schedule:
+        base = 32 + 8 * len(expectations)
+        header[base:base + 8] = [0, count, 0, 0, 0, 0, SCHEDULE_FLAG, 0]
 
     kept = list(range(0, gap_start)) + list(range(gap_end, count))
     body = header + [model.to_word(tx[n]) for n in kept] + [model.to_word(dl[n]) for n in kept]
     for expectation in expectations:
         body += expectation.words
+    if schedule:
+        body += schedule
     if len(body) > BENCH_WORDS:
         raise ValueError(f"{name}: {len(body)} words, the bench holds {BENCH_WORDS}")
 
@@ -269,6 +286,50 @@ def case_tx_gap(M, out):
                parameters=[stop_at, resume_at])
 
 
+def jitter_phase(generator, lead, idle):
+    """Jitter of one phase's samples in cycles, None where the uplink is idle."""
+    # At lead 18 an early sample would count before the previous strobe's read, so on-time samples
+    # take the place of early ones there.
+    early = -1 if lead < SAMPLE_CYCLES else 0
+    choices = [early, 0, 1]
+    settle = [0] * 9
+
+    # Late, early then late, late then early, two late, random, late at the end
+    burst = [0] * 12 + [1] + settle + [early, 1] + settle + [1, early] + settle + [1, 1] + settle
+    burst += [generator.choice(choices) for _ in range(16)] + [1]
+    resumption = [1] + settle + [generator.choice(choices) for _ in range(8)] + [0]
+    return burst + [None] * idle + resumption + [None] * idle
+
+
+def case_jitter(M, out):
+    # After a steady first block at lead 5, every transmit lead from 1 to 18 cycles (18 is the edge of the
+    # previous strobe) gets a burst with jittered strobes, an idle stretch, a resumption on the same grid
+    # and another idle stretch. Leads grow from phase to phase. The first array pairs every read with the
+    # transmit sample of its own index, the second and third with the sample one older and one newer.
+    generator = random.Random(909)
+    config = config_of(3, 9, 0x1A2B3C, 0x2F0F0F, 32, 0xFF00)
+    # Longer than DELAY + M + 2 samples, so the reads after a burst's end take zeros
+    idle = config["delay"] + M + 5
+    steady = swap_by(M, config) + 24
+    timing = [(0, 5, 0)] * steady + [(None, 5, 0)] * idle
+    first_phase = len(timing)
+    for lead in range(1, SAMPLE_CYCLES + 1):
+        timing += [(jitter, lead, lead) for jitter in jitter_phase(generator, lead, idle)]
+    count = len(timing)
+    tx = transmit_stream(generator, count)
+    dl = downlink_stream(M, config, tx, True, generator, 24)
+    for n, (jitter, _, _) in enumerate(timing):
+        if jitter is None:
+            tx[n] = (0, 0)
+    aligned = Expectation(M, config, tx, dl, True, 0, 0, count)
+    older = Expectation(M, config, tx, dl, False, 0, 0, count, coeffs=aligned.coeffs)
+    newer = Expectation(M, config, tx[1:] + [(0, 0)], dl, True, 0, 0, count, coeffs=aligned.coeffs)
+    schedule = [(TIMING_IDLE if jitter is None else TIMING_CODES[jitter]) | (lead << 8) | (phase << 16)
+                for jitter, lead, phase in timing]
+    write_case(os.path.join(out, "jitter.hex"), M, "jitter", config, tx, dl, True, [aligned, older, newer],
+               parameters=[first_phase, SAMPLE_CYCLES], schedule=schedule)
+
+
 def case_restart(M, out):
     # First epoch, then a DELAY change on the strobe of first_change and an NCO step change on
     # the strobe of second_change; each lands on one of CANDIDATES samples.
@@ -332,6 +393,7 @@ CASES = {
     "long_block": case_long_block,
     "forget_ends": case_forget_ends,
     "tx_gap": case_tx_gap,
+    "jitter": case_jitter,
     "restart": case_restart,
     "saturation": case_saturation,
 }

@@ -14,13 +14,26 @@ north edge, the placed cells in red, the transmit and ring pins on the west edge
 edge and the clock, reset and scan pins on the south edge. `doc/layout_routed.png` shows the routed block. Both are
 drawn by `make picture` from the final layout.
 
+## Releases
+
+| Release | Tag | Commit signed off | Rebuild | Signed off against |
+|---|---|---|---|---|
+| 1.0 | `v1.0` | 12989b0 | check out 12989b0 and run `make signoff` | the limits locked then (no power goal) |
+| 1.1 | `v1.1` | 0fdc098 | check out 0fdc098 and run `make signoff`: release 1.0, then ECO 1 on its routed database | the limits locked then (no power goal, no workload named) |
+
+Main now carries release 1.1's function folded into `rtl/`, `model/`, `tb/` and `tests/cases/`: functional ECO 1's
+patches, the jitter run among the bench's twelve runs and its case data with the generator. The ECO's patches,
+stage and sign-off configuration left main with the fold, since they rebuild only from release 1.0's routed
+database; the commits above rebuild both releases. A new implementation from this RTL is built by `make` as before.
+The limits in force now add a power goal and the workload run, which neither release was signed off against.
+
 ## Release 1.1
 
 | Item | Value |
 |---|---|
 | Release | 1.1, tag `v1.1`: release 1.0 with functional ECO 1 |
 | Change | a transmit sample one or two cycles after a zero replaces it, so one cycle of jitter either way on each sample keeps every read aligned (Canceller interface, section Transmit stream) |
-| Built as | patches in `eco/` on a copy of the RTL, model and bench, and a scripted ECO on release 1.0's routed database before fill: 190 cells added, 100 removed, none resized or moved |
+| Built as | patches (then in `eco/`) on a copy of the RTL, model and bench, and a scripted ECO on release 1.0's routed database before fill: 190 cells added, 100 removed, none resized or moved |
 | Commit signed off | 0fdc098 |
 | Runs | r12-eco1: the ECO's sign-off with its figures recorded (`runs/r12-eco1.rst`); r13-release: `make signoff` with the release bars on a clean checkout, both configurations (`runs/r13-release.rst`) |
 | Verdicts | r13-release: **SIGNOFF PASS** for `canceller` (29 checks passed, record 22 of 22 equal) and for `canceller_eco1` (30 passed, record 23 of 23 equal), nothing open; r12-eco1: **SIGNOFF PASS** for `canceller_eco1`, 29 passed, figures recorded |
@@ -93,10 +106,10 @@ the hand-off figures. Its figures stand in `runs/signoff.csv`. The release run o
 release 1.0 and ECO 1 with the release bars and found both records again (section Release 1.1). No item is open,
 and there is no `signoff/pending`.
 
-- `rtl/`, `model/`, `tb/` and the layout scripts of the base stay release 1.0's, so `make` still rebuilds release
-  1.0 exactly. Release 1.1's RTL, model and bench are the copy under `build/eco1` that `make eco1-copy` patches, and
-  its layout is the ECO stage's (`flow/eco1.tcl`), which changes only the delay line's write side and keeps every
-  start cell in place. The path report by group (`make path-groups`) covers release 1.0's layout only.
+- `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 1.1's function (section Releases). At 0fdc098 they
+  were release 1.0's, and release 1.1 was a patched copy with an ECO stage on release 1.0's layout, which changed
+  only the delay line's write side and kept every start cell in place. The path report by group (`make
+  path-groups`) was written for release 1.0's layout only.
 - The RTL was frozen at r09-signoff. One change followed: a review of the flow found that the scan swap stage
   rebuilt the compute reset synchronizer's test-mode bypass, which synthesis had written with a redundant term, so
   the laid-out netlist was not the one synthesis wrote. The bypass is now an inverter and an AOI22 of the kit,
@@ -122,16 +135,13 @@ and there is no `signoff/pending`.
 The test command is `make ci`. It runs the sign-off command on the lock, design, bench, coverage and mutants, the
 reference model's unit tests, the four-state reset simulation, the flow through global placement and scan
 stitching with its checks (floorplan, pins, macros, chains, layers, and a seeded bad copy that must fail),
-`signoff run --early` on the placed DEF, and the equivalence proof of the placed netlist against the RTL. For ECO
-1 it adds the sign-off command's lock, design and bench checks of the patched copy, the patched model's tests and
-the jitter run on release 1.0's RTL, which must fail. It ends with a line `N passed, N failed`. `.ci/run` installs
+`signoff run --early` on the placed DEF, and the equivalence proof of the placed netlist against the RTL. The
+bench's twelve runs include the jitter run. It ends with a line `N passed, N failed`. `.ci/run` installs
 what it needs and calls it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make views`: LEF, Liberty
 at SS and FF, netlist, SPEF at SS and FF, SDC for each mode), runs the whole sign-off with the release bars and the
-project's own checks, on release 1.0 and then on ECO 1 (`make signoff-eco1`: the patched copy, its synthesis, the
-ECO stage on release 1.0's routed database, its GDS and views, the sign-off of `signoff/canceller_eco1.toml` and
-the same own checks on its layout). `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of
+project's own checks. `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of
 the release bars. `make` needs these tools on the machine:
 
 - the `signoff` command, which is the project's sign-off;
@@ -151,7 +161,6 @@ the release bars. `make` needs these tools on the machine:
 | `flow/` | layout stages, one Tcl script each, and their settings |
 | `tools/` | everything that names the team's own tools |
 | `scripts/` | the project's own checks and reports (floorplan and scan, chains, Vt and leakage, worst paths by group, hand-off figures, bench at another M) |
-| `signoff/` | sign-off configurations of release 1.0 (`canceller.toml`) and of ECO 1 (`canceller_eco1.toml`), locked limits |
-| `eco/` | functional ECO 1: patches of the RTL, model and bench, the patched copy's design description, its make rules |
+| `signoff/` | sign-off configuration (`canceller.toml`) and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and a record of each run that decided something |
