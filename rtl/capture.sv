@@ -189,21 +189,23 @@ module capture (
   end
 
   sram_256x128 u_capture_ram_a (
-    .clk   (clk),
-    .ce    (ram_a_ce),
-    .we    (ram_a_we),
-    .addr  (ram_a_addr),
-    .wdata (ram_a_wdata),
-    .rdata (ram_a_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_a_ce),
+    .we      (ram_a_we),
+    .addr    (ram_a_addr),
+    .wdata   (ram_a_wdata),
+    .rdata   (ram_a_rdata)
   );
 
   sram_256x128 u_capture_ram_b (
-    .clk   (clk),
-    .ce    (ram_b_ce),
-    .we    (ram_b_we),
-    .addr  (ram_b_addr),
-    .wdata ({32'd0, ram_b_wdata}),
-    .rdata (ram_b_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_b_ce),
+    .we      (ram_b_we),
+    .addr    (ram_b_addr),
+    .wdata   ({32'd0, ram_b_wdata}),
+    .rdata   (ram_b_rdata)
   );
 
   assign cap_rd_data = {ram_b_rdata, ram_a_rdata};

@@ -162,12 +162,13 @@ module delay_line (
   end
 
   sram_256x32 u_delay_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (sample)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (ram_wdata),
+    .rdata   (sample)
   );
 
   // READ DATA

@@ -1,6 +1,7 @@
-// Register file with one read and one write port, read data registered at the macro pins.
+// Register file with one read and one write port, a clock gate on each, and read data registered at the macro pins.
 module regfile_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ren,
   input  logic [5:0]  raddr,
   output logic [63:0] rdata,
@@ -9,13 +10,38 @@ module regfile_64x64 (
   input  logic [63:0] wdata
 );
 
+  logic        macro_rclk;
+  logic        macro_wclk;
   logic        read_issued;
+  logic        read_clk;
   logic [63:0] macro_rdata;
+
+  // MACRO CLOCKS
+  // Each port's clock pin sees an edge only in a cycle that uses that port
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_read_port_gate (
+    .clk         (clk),
+    .enable      (ren),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (macro_rclk)
+  );
+
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_write_port_gate (
+    .clk         (clk),
+    .enable      (wen),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (macro_wclk)
+  );
 
   // Full-word writes only, so the bit mask is tied high
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (macro_rclk),
+    .wclk      (macro_wclk),
     .ren_in    (ren),
     .wen_in    (wen),
     .raddr_in  (raddr),
@@ -30,7 +56,17 @@ module regfile_64x64 (
     read_issued <= ren;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_issued) begin
       rdata <= macro_rdata;
     end

@@ -95,6 +95,7 @@ module solver #(
 
   sram_256x64 u_factor_ram_0 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(bank_ce[0]),
     .we(bank_we[0]),
     .addr(bank_addr[0]),
@@ -104,6 +105,7 @@ module solver #(
 
   sram_256x64 u_factor_ram_1 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(bank_ce[1]),
     .we(bank_we[1]),
     .addr(bank_addr[1]),
@@ -113,6 +115,7 @@ module solver #(
 
   sram_256x64 u_factor_ram_2 (
     .clk(gclk),
+    .scan_en(scan_en),
     .ce(bank_ce[2]),
     .we(bank_we[2]),
     .addr(bank_addr[2]),
@@ -122,6 +125,7 @@ module solver #(
 
   regfile_64x64 u_row_ram (
     .clk(gclk),
+    .scan_en(scan_en),
     .ren(row_ren),
     .raddr(row_raddr),
     .rdata(row_rdata),

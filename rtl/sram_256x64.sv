@@ -1,6 +1,7 @@
-// Single-port 64-bit SRAM with read data registered at the macro pins.
+// Single-port 64-bit SRAM with its own clock gate and read data registered at the macro pins.
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,11 +9,25 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic        macro_clk;
   logic        read_issued;
+  logic        read_clk;
   logic [63:0] macro_rdata;
 
+  // MACRO CLOCK
+  // The macro sees an edge only in a cycle that accesses it, and holds its read word on rd_out until the next
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_macro_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
@@ -21,12 +36,22 @@ module sram_256x64 (
   );
 
   // READ DATA REGISTER
-  // The macro also drives rd_out on a write, so only a read updates rdata
+  // The read flag and data register stay on the unit's clock, since they load one edge after the access
   always_ff @(posedge clk) begin
     read_issued <= ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_issued) begin
       rdata <= macro_rdata;
     end
