@@ -2,6 +2,7 @@
 module angle_unit (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [15:0] beta,
   input  logic        diag_valid,
   input  logic [23:0] diag,
@@ -86,6 +87,23 @@ module angle_unit (
   logic [17:0]       cosine;
   logic [23:0]       power_ur;
   logic [23:0]       power_ui;
+  logic [3:0]        stage_clk;
+  logic [3:0]        stage_load;
+
+  // one gate for each multiplier stage, open while that stage carries an operation
+  for (genvar stage = 0; stage < PRODUCT_LATENCY; stage++) begin : g_stage
+    assign stage_load[stage] = operation[stage] != OP_NONE;
+
+    clock_gate #(
+      .RESET(1'b0)
+    ) u_stage_gate (
+      .clk(clk),
+      .enable(stage_load[stage]),
+      .reset(1'b0),
+      .test_enable(scan_en),
+      .gclk(stage_clk[stage])
+    );
+  end
 
   product_sum #(
     .COUNT(2),
@@ -94,7 +112,8 @@ module angle_unit (
     .SUM_WIDTH(50),
     .STAGES(PRODUCT_LATENCY)
   ) u_product (
-    .clk(clk),
+    .stage_clk(stage_clk),
+    .stage_load(stage_load),
     .multiplicand(multiplicand),
     .multiplier(multiplier),
     .addend(addend),

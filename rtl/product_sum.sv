@@ -8,7 +8,8 @@ module product_sum #(
   parameter int FIRST_LEVELS = 2,         // compressor levels beside the Booth select
   parameter int STAGES = 4                // register stages, the last one holds the carry-propagate sum
 ) (
-  input  logic                              clk,
+  input  logic [STAGES-1:0]                 stage_clk,    // clock of each register stage, gated on its load
+  input  logic [STAGES-1:0]                 stage_load,
   input  logic [COUNT-1:0][A_WIDTH-1:0]     multiplicand,
   input  logic [COUNT-1:0][B_WIDTH-1:0]     multiplier,
   input  logic [SUM_WIDTH-1:0]              addend,
@@ -51,6 +52,17 @@ module product_sum #(
       return 1'b1;
     end
     return level > FIRST_LEVELS && (level - FIRST_LEVELS) % MIDDLE == 0;
+  endfunction
+
+  function automatic int stage_of(input int level);
+    int stage;
+    stage = 0;
+    for (int lower = 1; lower < level; lower++) begin
+      if (registered_level(lower)) begin
+        stage++;
+      end
+    end
+    return stage;
   endfunction
 
   // Sign extension of every partial product is replaced by an inverted sign bit and this constant.
@@ -154,11 +166,14 @@ module product_sum #(
     end
 
     if (registered_level(level)) begin : g_register
+      localparam int STAGE = stage_of(level);
       logic [SUM_WIDTH-1:0] stage_rows [OUT_ROWS];
 
-      always_ff @(posedge clk) begin
-        for (int row = 0; row < OUT_ROWS; row++) begin
-          stage_rows[row] <= reduced[row];
+      always_ff @(posedge stage_clk[STAGE]) begin
+        if (stage_load[STAGE]) begin
+          for (int row = 0; row < OUT_ROWS; row++) begin
+            stage_rows[row] <= reduced[row];
+          end
         end
       end
 
@@ -175,8 +190,10 @@ module product_sum #(
   end
 
   // CARRY-PROPAGATE SUM
-  always_ff @(posedge clk) begin
-    sum <= g_level[LEVELS].rows_out[0] + g_level[LEVELS].rows_out[1];
+  always_ff @(posedge stage_clk[STAGES-1]) begin
+    if (stage_load[STAGES-1]) begin
+      sum <= g_level[LEVELS].rows_out[0] + g_level[LEVELS].rows_out[1];
+    end
   end
 
 endmodule

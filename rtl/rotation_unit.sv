@@ -4,6 +4,7 @@ module rotation_unit #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [TAG_WIDTH-1:0] in_tag,
   input  logic                 in_round,
@@ -46,10 +47,64 @@ module rotation_unit #(
   logic [43:0]          rounding;
   logic [43:0]          sum_rr;
   logic [43:0]          sum_ri;
+  logic                 operand_clk;
+  logic [TAG_WIDTH-1:0] operand_tag;
+  logic [3:0]           stage_clk;
+  logic [3:0]           stage_load;
+  logic                 output_clk;
+
+  // CLOCK GATES
+  // Every bank loads only with its valid bit, and every reader takes it only under the matching valid,
+  // so holding a bank between loads changes no output.
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_operand_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(operand_clk)
+  );
+
+  // one gate for each tree stage, shared by the four trees and the tag
+  for (genvar stage = 0; stage < TREE_LATENCY; stage++) begin : g_stage
+    logic [TAG_WIDTH-1:0] stage_tag;
+
+    assign stage_load[stage] = valid[stage];
+
+    clock_gate #(
+      .RESET(1'b0)
+    ) u_stage_gate (
+      .clk(clk),
+      .enable(valid[stage]),
+      .reset(1'b0),
+      .test_enable(scan_en),
+      .gclk(stage_clk[stage])
+    );
+
+    always_ff @(posedge stage_clk[stage]) begin
+      if (valid[stage]) begin
+        stage_tag <= tag[stage];
+      end
+    end
+
+    assign tag[stage+1] = stage_tag;
+  end
+
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_output_gate (
+    .clk(clk),
+    .enable(valid[TREE_LATENCY]),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(output_clk)
+  );
 
   // OPERANDS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (in_valid) begin
+      operand_tag <= in_tag;
       rr <= in_rr;
       ri <= in_ri;
       ur <= in_ur;
@@ -77,12 +132,7 @@ module rotation_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag[0] <= in_tag;
-    for (int stage = 1; stage <= TREE_LATENCY; stage++) begin
-      tag[stage] <= tag[stage-1];
-    end
-  end
+  assign tag[0] = operand_tag;
 
   // PRODUCT TREES
   // Rr' = cb*Rr + sr*ur + si*ui
@@ -94,7 +144,8 @@ module rotation_unit #(
     .NEGATE(3'b000),
     .STAGES(TREE_LATENCY)
   ) u_tree_rr (
-    .clk(clk),
+    .stage_clk(stage_clk),
+    .stage_load(stage_load),
     .multiplicand({ui, ur, rr}),
     .multiplier({si, sr, cb}),
     .addend(rounding),
@@ -110,7 +161,8 @@ module rotation_unit #(
     .NEGATE(3'b100),
     .STAGES(TREE_LATENCY)
   ) u_tree_ri (
-    .clk(clk),
+    .stage_clk(stage_clk),
+    .stage_load(stage_load),
     .multiplicand({ur, ui, ri}),
     .multiplier({si, sr, cb}),
     .addend(rounding),
@@ -126,7 +178,8 @@ module rotation_unit #(
     .NEGATE(3'b010),
     .STAGES(TREE_LATENCY)
   ) u_tree_ur (
-    .clk(clk),
+    .stage_clk(stage_clk),
+    .stage_load(stage_load),
     .multiplicand({ri, rr, ur}),
     .multiplier({sbi, sbr, c}),
     .addend(rounding),
@@ -142,7 +195,8 @@ module rotation_unit #(
     .NEGATE(3'b110),
     .STAGES(TREE_LATENCY)
   ) u_tree_ui (
-    .clk(clk),
+    .stage_clk(stage_clk),
+    .stage_load(stage_load),
     .multiplicand({rr, ri, ui}),
     .multiplier({sbi, sbr, c}),
     .addend(rounding),
@@ -168,12 +222,14 @@ module rotation_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    out_tag <= tag[TREE_LATENCY];
-    out_rr <= saturate(sum_rr);
-    out_ri <= saturate(sum_ri);
-    out_ur <= saturate(sum_ur);
-    out_ui <= saturate(sum_ui);
+  always_ff @(posedge output_clk) begin
+    if (valid[TREE_LATENCY]) begin
+      out_tag <= tag[TREE_LATENCY];
+      out_rr <= saturate(sum_rr);
+      out_ri <= saturate(sum_ri);
+      out_ur <= saturate(sum_ur);
+      out_ui <= saturate(sum_ui);
+    end
   end
 
 endmodule

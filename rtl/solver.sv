@@ -416,6 +416,7 @@ module solver #(
   ) u_rotation (
     .clk(gclk),
     .reset(clear),
+    .scan_en(scan_en),
     .in_valid(rotate_valid),
     .in_tag(rotate_tag),
     .in_round(~element_tag[2].back),
@@ -512,6 +513,7 @@ module solver #(
   angle_unit u_angle (
     .clk(gclk),
     .reset(clear),
+    .scan_en(scan_en),
     .beta(beta),
     .diag_valid(angle_diag_valid),
     .diag(angle_diag),
