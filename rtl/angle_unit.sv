@@ -7,6 +7,7 @@ module angle_unit (
   input  logic        diag_valid,
   input  logic [23:0] diag,
   output logic        prep_empty,
+  input  logic        start_window,     // high in every cycle that can raise start
   input  logic        start,
   input  logic [23:0] start_ur,
   input  logic [23:0] start_ui,
@@ -90,6 +91,89 @@ module angle_unit (
   logic [3:0]        stage_clk;
   logic [3:0]        stage_load;
 
+  // CLOCK GATES
+  // Each bank keeps its own load condition. The enables cover those conditions from state registers alone,
+  // so no gate waits on the issue logic.
+  logic operand_enable;
+  logic operand_clk;
+  logic result_enable;
+  logic result_clk;
+  logic diag_clk;
+  logic start_enable;
+  logic start_clk;
+  logic root_enable;
+  logic root_clk;
+  logic quotient_enable;
+  logic quotient_clk;
+
+  assign operand_enable = (main_state == MAIN_DIVIDE && divide_done[0]) || main_state == MAIN_SCALE
+                        || (main_state == MAIN_IDLE && prep_state == PREP_READY)
+                        || (~prep_busy && (prep_state == PREP_LOADED || prep_state == PREP_SQUARE));
+  assign result_enable = operation[PRODUCT_LATENCY] != OP_NONE;
+  assign start_enable = start_window || start_pending;
+  assign root_enable = main_state == MAIN_POWER || main_state == MAIN_SQRT || main_state == MAIN_ROOT;
+  assign quotient_enable = main_state == MAIN_DIVIDE && divide_done[0];
+
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_operand_gate (
+    .clk(clk),
+    .enable(operand_enable),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(operand_clk)
+  );
+
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_result_gate (
+    .clk(clk),
+    .enable(result_enable),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(result_clk)
+  );
+
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_diag_gate (
+    .clk(clk),
+    .enable(diag_valid),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(diag_clk)
+  );
+
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_start_gate (
+    .clk(clk),
+    .enable(start_enable),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(start_clk)
+  );
+
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_root_gate (
+    .clk(clk),
+    .enable(root_enable),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(root_clk)
+  );
+
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_quotient_gate (
+    .clk(clk),
+    .enable(quotient_enable),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(quotient_clk)
+  );
+
   // one gate for each multiplier stage, open while that stage carries an operation
   for (genvar stage = 0; stage < PRODUCT_LATENCY; stage++) begin : g_stage
     assign stage_load[stage] = operation[stage] != OP_NONE;
@@ -148,7 +232,7 @@ module angle_unit (
   assign power_ui = start_pending ? ui : start_ui;
 
   // operands
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     case (issue)
       OP_A: begin
         multiplicand <= {24'd0, diag_held};
@@ -239,16 +323,28 @@ module angle_unit (
 
   assign prep_empty = prep_state == PREP_EMPTY;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge diag_clk) begin
     if (prep_state == PREP_EMPTY && diag_valid) begin
       diag_held <= diag;
     end
+  end
+
+  // PRODUCT RESULTS
+  always_ff @(posedge result_clk) begin
     if (operation[PRODUCT_LATENCY] == OP_A) begin
       a_next <= product[39:16];
     end
     if (operation[PRODUCT_LATENCY] == OP_A2) begin
       a_square <= product[45:0];
     end
+
+    case (operation[PRODUCT_LATENCY])
+      OP_CB: cb <= product[33:16];
+      OP_SBR: sbr <= product[33:16];
+      OP_SBI: sbi <= product[33:16];
+      default: begin
+      end
+    endcase
   end
 
   // SQUARE ROOT
@@ -287,6 +383,7 @@ module angle_unit (
     rounding_divider u_divider (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .start(divide_go),
       .numerator(numerator[lane]),
       .divisor(divide_by),
@@ -375,7 +472,7 @@ module angle_unit (
   end
 
   // datapath of the sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_clk) begin
     if (start) begin
       ur <= start_ur;
       ui <= start_ui;
@@ -383,15 +480,23 @@ module angle_unit (
     if (main_state == MAIN_IDLE && main_issue) begin
       a_current <= a_next;
     end
+  end
 
+  always_ff @(posedge clk) begin
+    if (main_state == MAIN_POWER && operation[PRODUCT_LATENCY] == OP_P) begin
+      sqrt_count <= 5'd24;
+    end else if (main_state == MAIN_SQRT) begin
+      sqrt_count <= sqrt_count - 5'd1;
+    end
+  end
+
+  always_ff @(posedge root_clk) begin
     if (main_state == MAIN_POWER && operation[PRODUCT_LATENCY] == OP_P) begin
       radicand <= {product[47:0], 2'b00};
       partial <= '0;
       root_bits <= '0;
-      sqrt_count <= 5'd24;
     end else if (main_state == MAIN_SQRT) begin
       radicand <= {radicand[47:0], 2'b00};
-      sqrt_count <= sqrt_count - 5'd1;
       if (trial[28]) begin
         partial <= widened[26:0];
         root_bits <= {root_bits[23:0], 1'b0};
@@ -405,7 +510,9 @@ module angle_unit (
       root <= rounded[25:23] != '0 ? 24'h7fffff : {1'b0, rounded[22:0]};
       zero <= root_bits == '0;
     end
+  end
 
+  always_ff @(posedge quotient_clk) begin
     if (main_state == MAIN_DIVIDE && divide_done[0] && divide_angle) begin
       c <= cosine;
       sr <= zero ? 18'h00000 : quotient[1];
@@ -415,14 +522,6 @@ module angle_unit (
       quotient_r <= quotient[0];
       quotient_i <= quotient[1];
     end
-
-    case (operation[PRODUCT_LATENCY])
-      OP_CB: cb <= product[33:16];
-      OP_SBR: sbr <= product[33:16];
-      OP_SBI: sbi <= product[33:16];
-      default: begin
-      end
-    endcase
   end
 
 endmodule

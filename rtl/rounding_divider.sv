@@ -2,6 +2,7 @@
 module rounding_divider (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [49:0] numerator,        // signed
   input  logic [23:0] divisor,          // positive
@@ -31,6 +32,8 @@ module rounding_divider (
   logic        negative_next;
   logic        overflow_next;
   logic [17:0] quotient_next;
+  logic        setup_clk;
+  logic        iterate_clk;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -58,13 +61,37 @@ module rounding_divider (
     end
   end
 
+  // CLOCK GATES
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_setup_gate (
+    .clk(clk),
+    .enable(start),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(setup_clk)
+  );
+
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_iterate_gate (
+    .clk(clk),
+    .enable(setup || iterate),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(iterate_clk)
+  );
+
   // SETUP
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     if (start) begin
       numerator_high <= numerator[49:17];
       low_sum <= {7'd0, numerator[16:0], 1'b0} + {1'b0, divisor};
       divisor_held <= divisor;
     end
+  end
+
+  always_ff @(posedge iterate_clk) begin
     if (setup) begin
       upper <= {numerator_high[32], numerator_high} + {27'd0, low_sum[24:18]} + {10'd0, divisor_held};
     end
@@ -86,7 +113,7 @@ module rounding_divider (
     quotient_next = {quotient_bits[16:0], fits};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge iterate_clk) begin
     if (setup) begin
       low_bits <= low_sum[17:0];
     end else if (iterate) begin

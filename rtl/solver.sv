@@ -470,6 +470,7 @@ module solver #(
   logic        angle_diag_valid;
   logic [23:0] angle_diag;
   logic        prep_empty;
+  logic        angle_start_window;
   logic        angle_start;
   logic [23:0] angle_start_ur;
   logic [23:0] angle_start_ui;
@@ -497,6 +498,8 @@ module solver #(
     end
   end
 
+  assign angle_start_window = start_valid[2] || out_valid;
+
   // the first output of step i is element i+1, whose angle comes next
   always_comb begin
     if (start_valid[2]) begin
@@ -518,6 +521,7 @@ module solver #(
     .diag_valid(angle_diag_valid),
     .diag(angle_diag),
     .prep_empty(prep_empty),
+    .start_window(angle_start_window),
     .start(angle_start),
     .start_ur(angle_start_ur),
     .start_ui(angle_start_ui),
