@@ -80,6 +80,18 @@ module solver #(
     .gclk(gclk)
   );
 
+  // BANK CLOCKS
+  // Each bank below keeps its own load condition, and its gate opens on that condition or a superset of it.
+  logic block_clk;
+  logic element_clk [3];
+  logic writeback_clk;
+  logic bank_enable;
+  logic bank_clk;
+  logic divisor_clk;
+  logic coefficient_clk;
+  logic capture_enable;
+  logic capture_clk;
+
   // MEMORIES
   logic [2:0]       bank_ce;
   logic [2:0]       bank_we;
@@ -153,7 +165,17 @@ module solver #(
 
   assign working = mode != MODE_IDLE && mode != MODE_SWAP;
 
-  always_ff @(posedge gclk) begin
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_block_gate (
+    .clk(gclk),
+    .enable(block_start),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (block_start && !busy) begin
       length <= block_len;
       beta <= forget;
@@ -458,12 +480,25 @@ module solver #(
     end
   end
 
-  always_ff @(posedge gclk) begin
-    writeback_bank <= out_tag.bank;
-    writeback_address <= out_tag.address;
-    writeback_index <= out_tag.index;
-    writeback_factor <= {out_rr, out_ri};
-    writeback_row <= {out_ur, out_ui};
+  // Every reader of the write-back registers waits for writeback_valid, so they load only with out_valid.
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_writeback_gate (
+    .clk(gclk),
+    .enable(out_valid),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(writeback_clk)
+  );
+
+  always_ff @(posedge writeback_clk) begin
+    if (out_valid) begin
+      writeback_bank <= out_tag.bank;
+      writeback_address <= out_tag.address;
+      writeback_index <= out_tag.index;
+      writeback_factor <= {out_rr, out_ri};
+      writeback_row <= {out_ur, out_ui};
+    end
   end
 
   // ANGLE UNIT
@@ -594,7 +629,19 @@ module solver #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  assign bank_enable = writeback_valid || stream_active || clearing || diagonal_pending || fetch_pending;
+
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_bank_gate (
+    .clk(gclk),
+    .enable(bank_enable),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     for (int bank = 0; bank < 3; bank++) begin
       if (writeback_hit[bank]) begin
         bank_addr[bank] <= writeback_address;
@@ -643,13 +690,44 @@ module solver #(
     end
   end
 
+  // The rotation operands take the element tag only under element_valid[2], so each stage loads with its valid.
+  for (genvar stage = 0; stage < 3; stage++) begin : g_element_stage
+    logic         load;
+    element_tag_t incoming;
+    element_tag_t held;
+
+    if (stage == 0) begin : g_first
+      assign load = stream_active;
+      assign incoming = '{back: stream_back, first: stream_first, index: stream_index, bank: stream_bank,
+                          address: stream_address};
+    end else begin : g_next
+      assign load = element_valid[stage-1];
+      assign incoming = element_tag[stage-1];
+    end
+
+    clock_gate #(
+      .RESET(1'b0)
+    ) u_element_gate (
+      .clk(gclk),
+      .enable(load),
+      .reset(1'b0),
+      .test_enable(scan_en),
+      .gclk(element_clk[stage])
+    );
+
+    always_ff @(posedge element_clk[stage]) begin
+      if (load) begin
+        held <= incoming;
+      end
+    end
+
+    assign element_tag[stage] = held;
+  end
+
   always_ff @(posedge gclk) begin
-    element_tag[0] <= '{back: stream_back, first: stream_first, index: stream_index, bank: stream_bank,
-                        address: stream_address};
     side_bank[0] <= fetch_bank;
     side_divisor[0] <= fetch_divisor;
     for (int stage = 1; stage < 3; stage++) begin
-      element_tag[stage] <= element_tag[stage-1];
       side_bank[stage] <= side_bank[stage-1];
       side_divisor[stage] <= side_divisor[stage-1];
     end
@@ -746,7 +824,6 @@ module solver #(
         LOAD_WAIT: begin
           load_wait <= load_wait + 2'd1;
           if (load_wait == 2'd3) begin
-            capture_word <= cap_rd_data[223:0];
             load_term <= load_tap == '0 ? 3'd6 : 3'd0;
             load_state <= LOAD_WRITE;
           end
@@ -779,6 +856,24 @@ module solver #(
           end
         end
       endcase
+    end
+  end
+
+  assign capture_enable = load_state == LOAD_WAIT && load_wait == 2'd3;
+
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_capture_gate (
+    .clk(gclk),
+    .enable(capture_enable),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    if (!clear && capture_enable) begin
+      capture_word <= cap_rd_data[223:0];
     end
   end
 
@@ -1012,7 +1107,17 @@ module solver #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_divisor_gate (
+    .clk(gclk),
+    .enable(side_valid[2] && side_divisor[2]),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
     if (side_valid[2] && side_divisor[2]) begin
       divisor <= factor_word_side[47:24];
     end
@@ -1032,7 +1137,17 @@ module solver #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  clock_gate #(
+    .RESET(1'b0)
+  ) u_coefficient_gate (
+    .clk(gclk),
+    .enable(store_weight),
+    .reset(1'b0),
+    .test_enable(scan_en),
+    .gclk(coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
     if (store_weight) begin
       coef_index <= step;
       coef_data <= {quotient_r, quotient_i};
