@@ -43,7 +43,7 @@ module basis_generator (
 
   logic signed [15:0] sample_real;
   logic signed [15:0] sample_imag;
-  logic signed [15:0] value [13];
+  logic [12:0][15:0]  value;
 
   logic signed [15:0] power_a;
   logic signed [15:0] power_b;
@@ -241,14 +241,16 @@ module basis_generator (
 
   // POWER UNIT
   dot_product #(.WIDTH_A(16)) u_power_unit (
-    .clk    (gclk),
-    .a      (power_a),
-    .b      (power_b),
-    .c      (power_c),
-    .d      (power_d),
-    .negate (power_negate),
-    .round  (1'b1),
-    .result (power_result)
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .load    (power_store_pipe[2:0]),
+    .a       (power_a),
+    .b       (power_b),
+    .c       (power_c),
+    .d       (power_d),
+    .negate  (power_negate),
+    .round   (1'b1),
+    .result  (power_result)
   );
 
   // Targets travel beside the operand register and the three product stages
@@ -271,9 +273,23 @@ module basis_generator (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    for (int v = 0; v < 13; v++) begin
-      if (power_target_pipe[3] == 4'(v + 1)) begin
+  // Each value loads once per sample behind its own gate
+  for (genvar v = 0; v < 13; v++) begin : g_value
+    logic value_clk;
+    logic value_load;
+
+    assign value_load = power_target_pipe[3] == 4'(v + 1);
+
+    clock_gate #(.RESET(1'b0)) u_value_gate (
+      .clk         (gclk),
+      .enable      (value_load),
+      .reset       (1'b0),
+      .test_enable (scan_en),
+      .gclk        (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      if (value_load) begin
         value[v] <= narrow(power_result[32:15]);
       end
     end
@@ -392,14 +408,16 @@ module basis_generator (
 
   // MIX UNIT
   dot_product #(.WIDTH_A(16)) u_mix_unit (
-    .clk    (gclk),
-    .a      (mix_a),
-    .b      (mix_b),
-    .c      (mix_c),
-    .d      (mix_d),
-    .negate (mix_negate),
-    .round  (1'b1),
-    .result (mix_result)
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .load    (mix_store_pipe[2:0]),
+    .a       (mix_a),
+    .b       (mix_b),
+    .c       (mix_c),
+    .d       (mix_d),
+    .negate  (mix_negate),
+    .round   (1'b1),
+    .result  (mix_result)
   );
 
   always_ff @(posedge clk) begin
@@ -423,13 +441,24 @@ module basis_generator (
 
   // BASIS TERMS
   // Target 2t+1 is the I half and 2t+2 the Q half of term t
-  always_ff @(posedge gclk) begin
-    for (int t = 0; t < 6; t++) begin
-      if (mix_target_pipe[3] == 4'(2 * t + 1)) begin
-        terms[32*t+16 +: 16] <= narrow(mix_result[32:15]);
-      end
-      if (mix_target_pipe[3] == 4'(2 * t + 2)) begin
-        terms[32*t +: 16] <= narrow(mix_result[32:15]);
+  // Each half term loads once per sample behind its own gate, half h from target h+1
+  for (genvar h = 0; h < 12; h++) begin : g_term
+    logic term_clk;
+    logic term_load;
+
+    assign term_load = mix_target_pipe[3] == 4'(h + 1);
+
+    clock_gate #(.RESET(1'b0)) u_term_gate (
+      .clk         (gclk),
+      .enable      (term_load),
+      .reset       (1'b0),
+      .test_enable (scan_en),
+      .gclk        (term_clk)
+    );
+
+    always_ff @(posedge term_clk) begin
+      if (term_load) begin
+        terms[32*(h/2)+16*(1-h%2) +: 16] <= narrow(mix_result[32:15]);
       end
     end
   end

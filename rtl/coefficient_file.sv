@@ -7,6 +7,7 @@ module coefficient_file #(
   input  logic            upper_clk,      // lane 1 clock, active entries N/2 to N-1
   input  logic            reset,
   input  logic            restart,
+  input  logic            scan_en,
   input  logic            write_enable,
   input  logic [4:0]      write_index,
   input  logic [35:0]     write_data,
@@ -14,6 +15,10 @@ module coefficient_file #(
   output logic [N*18-1:0] active_lower,   // entries 0 to N/2-1
   output logic [N*18-1:0] active_upper    // entries N/2 to N-1
 );
+
+  logic        active_lower_clk;
+  logic        active_upper_clk;
+  logic        active_enable;
 
   logic [35:0] shadow [N];
 
@@ -29,7 +34,25 @@ module coefficient_file #(
   end
 
   // ACTIVE BANK
-  always_ff @(posedge lower_clk) begin
+  assign active_enable = swap | restart;
+
+  clock_gate u_active_gate_0 (
+    .clk         (lower_clk),
+    .enable      (active_enable),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gclk        (active_lower_clk)
+  );
+
+  clock_gate u_active_gate_1 (
+    .clk         (upper_clk),
+    .enable      (active_enable),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gclk        (active_upper_clk)
+  );
+
+  always_ff @(posedge active_lower_clk) begin
     for (int i = 0; i < N / 2; i++) begin
       if (reset || restart) begin
         active_lower[36*i +: 36] <= '0;
@@ -39,7 +62,7 @@ module coefficient_file #(
     end
   end
 
-  always_ff @(posedge upper_clk) begin
+  always_ff @(posedge active_upper_clk) begin
     for (int i = 0; i < N / 2; i++) begin
       if (reset || restart) begin
         active_upper[36*i +: 36] <= '0;

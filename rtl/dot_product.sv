@@ -3,6 +3,8 @@ module dot_product #(
   parameter int WIDTH_A = 16
 ) (
   input  logic                      clk,
+  input  logic                      scan_en,
+  input  logic [2:0]                load,     // stage s takes its input
   input  logic signed [WIDTH_A-1:0] a,
   input  logic signed [15:0]        b,
   input  logic signed [WIDTH_A-1:0] c,
@@ -22,6 +24,35 @@ module dot_product #(
   logic [WIDTH-1:0] stage_one    [8];
   logic [WIDTH-1:0] stage_two    [3];
   logic [WIDTH-1:0] rows         [17];
+
+  logic             stage_one_clk;
+  logic             stage_two_clk;
+  logic             stage_three_clk;
+
+  // CLOCK GATES
+  clock_gate #(.RESET(1'b0)) u_stage_one_gate (
+    .clk         (clk),
+    .enable      (load[0]),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (stage_one_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_stage_two_gate (
+    .clk         (clk),
+    .enable      (load[1]),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (stage_two_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_stage_three_gate (
+    .clk         (clk),
+    .enable      (load[2]),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (stage_three_clk)
+  );
 
   // CARRY-SAVE ADDERS
   function automatic logic [WIDTH-1:0] sum3(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y,
@@ -87,8 +118,10 @@ module dot_product #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_one <= second_level;
+  always_ff @(posedge stage_one_clk) begin
+    if (load[0]) begin
+      stage_one <= second_level;
+    end
   end
 
   // STAGE TWO: EIGHT ROWS TO THREE
@@ -108,13 +141,17 @@ module dot_product #(
     fifth_level[2] = fourth_level[3];
   end
 
-  always_ff @(posedge clk) begin
-    stage_two <= fifth_level;
+  always_ff @(posedge stage_two_clk) begin
+    if (load[1]) begin
+      stage_two <= fifth_level;
+    end
   end
 
   // STAGE THREE: LAST ROW AND CARRY-PROPAGATE ADD
-  always_ff @(posedge clk) begin
-    result <= sum3(stage_two[0], stage_two[1], stage_two[2]) + carry3(stage_two[0], stage_two[1], stage_two[2]);
+  always_ff @(posedge stage_three_clk) begin
+    if (load[2]) begin
+      result <= sum3(stage_two[0], stage_two[1], stage_two[2]) + carry3(stage_two[0], stage_two[1], stage_two[2]);
+    end
   end
 
 endmodule

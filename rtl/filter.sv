@@ -28,6 +28,11 @@ module filter #(
   logic               lower_clk;
   logic               upper_clk;
   logic               shadow_clk;
+  logic               history_lower_clk;
+  logic               history_upper_clk;
+  logic               sum_low_clk;
+  logic               sum_high_clk;
+  logic               estimate_clk;
   logic               lane_enable;
   logic               shadow_enable;
 
@@ -129,6 +134,46 @@ module filter #(
     .gclk        (shadow_clk)
   );
 
+  clock_gate #(.RESET(1'b0)) u_history_gate_0 (
+    .clk         (lower_clk),
+    .enable      (terms_valid),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (history_lower_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_history_gate_1 (
+    .clk         (upper_clk),
+    .enable      (terms_valid),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (history_upper_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_sum_low_gate (
+    .clk         (lower_clk),
+    .enable      (tail[4]),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (sum_low_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_sum_high_gate (
+    .clk         (lower_clk),
+    .enable      (tail[5]),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (sum_high_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_estimate_gate (
+    .clk         (lower_clk),
+    .enable      (tail[6]),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (estimate_clk)
+  );
+
   // TAP HISTORY
   // Element 6k+t holds term t of the sample k strobes back
   for (genvar i = 0; i < N; i++) begin : g_history
@@ -141,13 +186,13 @@ module filter #(
       assign incoming = history_upper[32*(i-6-HALF) +: 32];
     end
     if (i < HALF) begin : g_lower
-      always_ff @(posedge lower_clk) begin
+      always_ff @(posedge history_lower_clk) begin
         if (terms_valid) begin
           history_lower[32*i +: 32] <= incoming;
         end
       end
     end else begin : g_upper
-      always_ff @(posedge upper_clk) begin
+      always_ff @(posedge history_upper_clk) begin
         if (terms_valid) begin
           history_upper[32*(i-HALF) +: 32] <= incoming;
         end
@@ -162,6 +207,7 @@ module filter #(
     .upper_clk    (upper_clk),
     .reset        (reset),
     .restart      (restart),
+    .scan_en      (scan_en),
     .write_enable (coef_we),
     .write_index  (coef_index),
     .write_data   (coef_data),
@@ -175,6 +221,7 @@ module filter #(
     .clk              (lower_clk),
     .reset            (reset),
     .restart          (restart),
+    .scan_en          (scan_en),
     .start            (terms_valid),
     .taps             (history_lower),
     .coefficients     (active_lower),
@@ -186,6 +233,7 @@ module filter #(
     .clk              (upper_clk),
     .reset            (reset),
     .restart          (restart),
+    .scan_en          (scan_en),
     .start            (terms_valid),
     .taps             (history_upper),
     .coefficients     (active_upper),
@@ -195,15 +243,21 @@ module filter #(
 
   // LANE SUM
   // Split at bit 20 like the accumulators, low half first
-  always_ff @(posedge lower_clk) begin
+  always_ff @(posedge sum_low_clk) begin
     if (tail[4]) begin
       {sum_carry_real, sum_real[19:15]} <= 6'(({1'b0, lower_real[19:0]} + {1'b0, upper_real[19:0]}) >> 15);
       {sum_carry_imag, sum_imag[19:15]} <= 6'(({1'b0, lower_imag[19:0]} + {1'b0, upper_imag[19:0]}) >> 15);
     end
+  end
+
+  always_ff @(posedge sum_high_clk) begin
     if (tail[5]) begin
       sum_real[39:20] <= lower_real[39:20] + upper_real[39:20] + 20'(sum_carry_real);
       sum_imag[39:20] <= lower_imag[39:20] + upper_imag[39:20] + 20'(sum_carry_imag);
     end
+  end
+
+  always_ff @(posedge estimate_clk) begin
     if (tail[6]) begin
       estimate <= {narrow(sum_real[39:15]), narrow(sum_imag[39:15])};
       estimate_tag <= tag_sum;
@@ -211,10 +265,14 @@ module filter #(
   end
 
   // SAMPLE TAG
-  always_ff @(posedge lower_clk) begin
+  // The lane tag loads with the newest taps, on their gate
+  always_ff @(posedge history_lower_clk) begin
     if (terms_valid) begin
       tag_lanes <= terms_tag;
     end
+  end
+
+  always_ff @(posedge lower_clk) begin
     if (running && count == 5'(HALF)) begin
       tag_sum <= tag_lanes;
     end

@@ -6,6 +6,7 @@ module mac_lane #(
   input  logic                  clk,            // lane clock, gated
   input  logic                  reset,
   input  logic                  restart,
+  input  logic                  scan_en,
   input  logic                  start,
   input  logic [TERMS*32-1:0]   taps,           // {I[15:0], Q[15:0]} each
   input  logic [TERMS*36-1:0]   coefficients,   // {I[17:0], Q[17:0]} each
@@ -13,7 +14,12 @@ module mac_lane #(
   output logic [39:0]           accumulator_imag
 );
 
+  logic               operand_clk;
+  logic               low_clk;
+  logic               high_clk;
+
   logic [TERMS-1:0]   select;
+  logic               selecting;
   logic [31:0]        tap_selected;
   logic [35:0]        coefficient_selected;
   logic [31:0]        tap;
@@ -41,6 +47,33 @@ module mac_lane #(
     end
   end
 
+  assign selecting = |select;
+
+  // CLOCK GATES
+  clock_gate #(.RESET(1'b0)) u_operand_gate (
+    .clk         (clk),
+    .enable      (selecting),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_low_gate (
+    .clk         (clk),
+    .enable      (valid[3]),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (low_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_high_gate (
+    .clk         (clk),
+    .enable      (valid_high),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (high_clk)
+  );
+
   // OPERAND MUX
   always_comb begin
     tap_selected = '0;
@@ -51,34 +84,41 @@ module mac_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    tap <= tap_selected;
-    coefficient <= coefficient_selected;
-    round <= ROUND & select[0];
+  // The operands hold between samples, as the product stages and the accumulators take them only under valid
+  always_ff @(posedge operand_clk) begin
+    if (selecting) begin
+      tap <= tap_selected;
+      coefficient <= coefficient_selected;
+      round <= ROUND & select[0];
+    end
   end
 
   // PRODUCTS
   // Real part wr*ur - wi*ui, imaginary part wr*ui + wi*ur
   dot_product #(.WIDTH_A(18)) u_real (
-    .clk    (clk),
-    .a      (coefficient[35:18]),
-    .b      (tap[31:16]),
-    .c      (coefficient[17:0]),
-    .d      (tap[15:0]),
-    .negate (1'b1),
-    .round  (round),
-    .result (product_real)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (valid[2:0]),
+    .a       (coefficient[35:18]),
+    .b       (tap[31:16]),
+    .c       (coefficient[17:0]),
+    .d       (tap[15:0]),
+    .negate  (1'b1),
+    .round   (round),
+    .result  (product_real)
   );
 
   dot_product #(.WIDTH_A(18)) u_imag (
-    .clk    (clk),
-    .a      (coefficient[35:18]),
-    .b      (tap[15:0]),
-    .c      (coefficient[17:0]),
-    .d      (tap[31:16]),
-    .negate (1'b0),
-    .round  (round),
-    .result (product_imag)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (valid[2:0]),
+    .a       (coefficient[35:18]),
+    .b       (tap[15:0]),
+    .c       (coefficient[17:0]),
+    .d       (tap[31:16]),
+    .negate  (1'b0),
+    .round   (round),
+    .result  (product_imag)
   );
 
   // Valid and first flags travel beside the operand register and the three product stages
@@ -89,7 +129,7 @@ module mac_lane #(
       valid_high <= 1'b0;
       first_high <= 1'b0;
     end else begin
-      valid <= {valid[2:0], |select};
+      valid <= {valid[2:0], selecting};
       first <= {first[2:0], select[0]};
       valid_high <= valid[3];
       first_high <= first[3];
@@ -99,7 +139,7 @@ module mac_lane #(
   // ACCUMULATORS
   // Each 40-bit sum is split at bit 20: the low half adds first and hands its carry to the high
   // half one cycle later, so neither add is wider than 21 bits.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge low_clk) begin
     if (valid[3]) begin
       if (first[3]) begin
         {carry_real, accumulator_real[19:0]} <= {1'b0, product_real[19:0]};
@@ -113,7 +153,7 @@ module mac_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge high_clk) begin
     if (valid_high) begin
       if (first_high) begin
         accumulator_real[39:20] <= product_real_high;
