@@ -30,6 +30,10 @@ module capture (
 
   logic         gclk;
   logic         enable;
+  logic         block_clk;
+  logic         pending_clk;
+  logic         write_a_clk;
+  logic         write_b_clk;
 
   logic         issuing;
   logic [8:0]   remaining;
@@ -82,7 +86,15 @@ module capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate #(.RESET(1'b0)) u_block_gate (
+    .clk         (clk),
+    .enable      (work_start),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (work_start && capture_next && !busy) begin
       block_len <= cfg_block_len;
       forget <= cfg_forget;
@@ -131,7 +143,7 @@ module capture (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge pending_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (write_b) begin
         if (write_a && 3'(i + 1) == pending_count) begin
@@ -154,6 +166,31 @@ module capture (
     .reset       (reset),
     .test_enable (scan_en),
     .gclk        (gclk)
+  );
+
+  // Row data banks load only on their writes, not on the solver's reads
+  clock_gate #(.RESET(1'b0)) u_pending_gate (
+    .clk         (gclk),
+    .enable      (write_a | write_b),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (pending_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_write_a_gate (
+    .clk         (gclk),
+    .enable      (write_a),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (write_a_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_write_b_gate (
+    .clk         (gclk),
+    .enable      (write_b),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (write_b_clk)
   );
 
   // SRAM REQUESTS
@@ -179,12 +216,22 @@ module capture (
     end else begin
       if (write_a) begin
         ram_a_addr <= row_a[7:0];
-        ram_a_wdata <= terms[127:0];
       end
       if (write_b) begin
         ram_b_addr <= row_b[7:0];
-        ram_b_wdata <= {received_data, pending_terms[0]};
       end
+    end
+  end
+
+  always_ff @(posedge write_a_clk) begin
+    if (write_a && !cap_rd_en) begin
+      ram_a_wdata <= terms[127:0];
+    end
+  end
+
+  always_ff @(posedge write_b_clk) begin
+    if (write_b && !cap_rd_en) begin
+      ram_b_wdata <= {received_data, pending_terms[0]};
     end
   end
 

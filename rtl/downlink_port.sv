@@ -3,6 +3,7 @@ module downlink_port (
   input  logic        clk,
   input  logic        reset,
   input  logic        restart,
+  input  logic        scan_en,
   input  logic        dl_valid,
   input  logic [31:0] dl_data,
   output logic        strobe,
@@ -20,6 +21,12 @@ module downlink_port (
 );
 
   localparam int DEPTH = 4;
+
+  logic        near_clk;
+  logic        edge_clk;
+  logic        queue_clk;
+  logic        received_near_clk;
+  logic        received_clk;
 
   logic [31:0] data_port;
 
@@ -61,11 +68,35 @@ module downlink_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    estimate_near <= estimate;
-    estimate_tag_near <= estimate_tag;
-    estimate_edge <= estimate_near;
-    estimate_tag_edge <= estimate_tag_near;
+  // Each stage loads only with its valid, as the queue takes the estimate only on a push
+  clock_gate #(.RESET(1'b0)) u_near_gate (
+    .clk         (clk),
+    .enable      (estimate_valid),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (near_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_edge_gate (
+    .clk         (clk),
+    .enable      (estimate_valid_near),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (edge_clk)
+  );
+
+  always_ff @(posedge near_clk) begin
+    if (estimate_valid) begin
+      estimate_near <= estimate;
+      estimate_tag_near <= estimate_tag;
+    end
+  end
+
+  always_ff @(posedge edge_clk) begin
+    if (estimate_valid_near) begin
+      estimate_edge <= estimate_near;
+      estimate_tag_edge <= estimate_tag_near;
+    end
   end
 
   // ESTIMATE QUEUE
@@ -81,7 +112,16 @@ module downlink_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A pop needs an accepted strobe, so accept covers it in the enable
+  clock_gate #(.RESET(1'b0)) u_queue_gate (
+    .clk         (clk),
+    .enable      (push | accept),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (pop) begin
         if (push && 3'(i + 1) == queue_count) begin
@@ -145,9 +185,33 @@ module downlink_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    received_data_near <= data_port;
-    received_data <= received_data_near;
+  // The capture reads the received sample only under received_valid, so each stage loads only with its valid
+  clock_gate #(.RESET(1'b0)) u_received_near_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (received_near_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_received_gate (
+    .clk         (clk),
+    .enable      (received_valid_near),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (received_clk)
+  );
+
+  always_ff @(posedge received_near_clk) begin
+    if (accept) begin
+      received_data_near <= data_port;
+    end
+  end
+
+  always_ff @(posedge received_clk) begin
+    if (received_valid_near) begin
+      received_data <= received_data_near;
+    end
   end
 
   // CHECKS

@@ -3,11 +3,18 @@ module nco (
   input  logic        clk,
   input  logic        reset,
   input  logic        restart,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [23:0] step,
   output logic [15:0] cosine,
   output logic [15:0] sine
 );
+
+  logic        phase_clk;
+  logic        index_clk;
+  logic        direct_clk;
+  logic        mirror_clk;
+  logic        output_clk;
 
   logic [23:0] phase;
   logic [1:0]  quadrant;
@@ -283,9 +290,50 @@ module nco (
     endcase
   endfunction
 
+  // CLOCK GATES
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (start | restart),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gclk        (phase_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_index_gate (
+    .clk         (clk),
+    .enable      (start | lookup[0]),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (index_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_direct_gate (
+    .clk         (clk),
+    .enable      (lookup[0]),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (direct_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_mirror_gate (
+    .clk         (clk),
+    .enable      (lookup[1]),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (mirror_clk)
+  );
+
+  clock_gate #(.RESET(1'b0)) u_output_gate (
+    .clk         (clk),
+    .enable      (lookup[2]),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
   // PHASE ACCUMULATOR
   // The sample that starts an epoch uses phase zero
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase_clk) begin
     if (reset || restart) begin
       phase <= '0;
     end else if (start) begin
@@ -303,7 +351,7 @@ module nco (
   end
 
   // Two lookups per sample, T[k] and then T[255-k]
-  always_ff @(posedge clk) begin
+  always_ff @(posedge index_clk) begin
     if (start) begin
       index <= phase[21:14];
       quadrant <= phase[23:22];
@@ -312,13 +360,13 @@ module nco (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge direct_clk) begin
     if (lookup[0]) begin
       value_direct <= quarter_sine(index);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mirror_clk) begin
     if (lookup[1]) begin
       value_mirror <= quarter_sine(index);
     end
@@ -330,7 +378,7 @@ module nco (
   assign sine_negative = quadrant[1];
   assign cosine_negative = quadrant[1] ^ quadrant[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (lookup[2]) begin
       sine <= sine_negative ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
       cosine <= cosine_negative ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};

@@ -4,6 +4,7 @@ module sample_control #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        cfg_load,
   input  logic        cfg_ready,
   input  logic        cfg_enable,
@@ -26,6 +27,8 @@ module sample_control #(
   input  logic        block_done,
   output logic [31:0] status_word
 );
+
+  logic        copy_clk;
 
   logic        loaded;
   logic [7:0]  delay_copy;
@@ -60,18 +63,32 @@ module sample_control #(
   always_ff @(posedge clk) begin
     if (reset) begin
       loaded <= 1'b0;
-      delay_copy <= 8'd5;
-      nco2_step_copy <= '0;
-      nco3_step_copy <= '0;
       restart <= 1'b0;
     end else begin
       restart <= cfg_load & loaded & epoch_change;
       if (cfg_load) begin
         loaded <= 1'b1;
-        delay_copy <= cfg_delay;
-        nco2_step_copy <= cfg_nco2_step;
-        nco3_step_copy <= cfg_nco3_step;
       end
+    end
+  end
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (cfg_load),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gclk        (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (reset) begin
+      delay_copy <= 8'd5;
+      nco2_step_copy <= '0;
+      nco3_step_copy <= '0;
+    end else if (cfg_load) begin
+      delay_copy <= cfg_delay;
+      nco2_step_copy <= cfg_nco2_step;
+      nco3_step_copy <= cfg_nco3_step;
     end
   end
 
