@@ -12,19 +12,31 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_t
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# MEMORY CLOCK PINS
-# The tree builder would give the memories a tree of their own, clocked well ahead of the flops. Their clock pins
-# are taken off before the tree is built and hung on the register tree afterwards.
+# MEMORY CLOCK GATES
+# Each memory's clock pin is driven by a gate of its own. The tree builder would clock those gates on a tree of
+# their own, well ahead of the flops, so the gates' clock pins are taken off before the tree is built and hung on
+# the register tree afterwards.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isClocked] || [string match *clk [[$iterm getMTerm] getName]]} {
-      lappend memory_clocks $iterm [$iterm getNet]
-      $iterm disconnect
+    if {!([$iterm isClocked] || [string match *clk [[$iterm getMTerm] getName]])} {
+      continue
     }
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "memory pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend memory_clocks $gate_clock [$gate_clock getNet]
+    $gate_clock disconnect
   }
 }
 
@@ -69,8 +81,8 @@ set_dont_touch $root
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell {*}$cts_args
 
-# Each memory's clock pins, 25 fF apiece, get a buffer of their own beside the memory. It hangs on the net that
-# feeds the leaf buffer nearest the pins, so the memory is clocked with the registers of that leaf.
+# Each memory gate hangs on the net that feeds the leaf buffer nearest it, in that buffer's place, so the memory
+# is clocked with the registers of that leaf
 proc leaf_nets {net} {
   set leaves {}
   set drives_register 0
@@ -92,16 +104,12 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-set memory_pins {}
-foreach {iterm net} $memory_clocks {
-  dict lappend memory_pins [[$iterm getInst] getName] $iterm
-  dict set memory_nets [[$iterm getInst] getName] $net
-}
-dict for {name iterms} $memory_pins {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
+foreach {gate_clock net} $memory_clocks {
+  set gate [$gate_clock getInst]
+  lassign [$gate getLocation] x y
   set best ""
   set best_distance inf
-  foreach leaf [leaf_nets [dict get $memory_nets $name]] {
+  foreach leaf [leaf_nets $net] {
     foreach driver [$leaf getITerms] {
       if {[$driver isOutputSignal]} {
         lassign [$driver getAvgXY] found driver_x driver_y
@@ -113,15 +121,13 @@ dict for {name iterms} $memory_pins {
       }
     }
   }
-  set feed [[$best findITerm A] getNet]
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $feed
-    lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+  set feed [$best findITerm A]
+  if {$feed eq "NULL"} {
+    set feed [$best findITerm GCLK]
   }
-  insert_buffer -load_pins $pins -buffer_cell [[$best getMaster] getName] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-    -buffer_name memory_clock -net_name memory_clock
-  puts [format "Memory %s clocked beside leaf buffer %s, %.1f um away" $name [$best getName] [expr {$best_distance / $dbu}]]
+  $gate_clock connect [$feed getNet]
+  puts [format "Memory gate %s clocked beside leaf buffer %s, %.1f um away" [$gate getName] [$best getName] \
+    [expr {$best_distance / $dbu}]]
 }
 
 # REPAIR
