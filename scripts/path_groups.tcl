@@ -151,11 +151,28 @@ if {$mode eq "func"} {
   set rotation [matching_cells {u_solver.u_rotation.* u_solver.u_angle.*}]
   set factor [matching_cells u_solver.u_factor_ram_*.u_macro]
   set crossings [matching_cells {u_ring.u_*reset_sync*second_stage* u_ring.u_config.* u_ring.u_status.*}]
+
+  # The lanes' own multiply-accumulate paths run between the lanes' flops, apart from the paths into the gates
+  set lane_registers [get_cells -quiet -filter "ref_name =~ SDFH*" u_filter.u_lane_*]
+  if {![llength $lane_registers]} {
+    puts "PATHS FAIL no flop of the filter lanes in $database"
+    exit 1
+  }
+  set gate_enables {}
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    lappend gate_enables [sta::find_pin [get_full_name $gate]/ENA]
+  }
+  if {![llength $gate_enables]} {
+    puts "PATHS FAIL no clock gate in $database"
+    exit 1
+  }
   set groups [list \
     downlink_in [list [list -from [matching_ports {dl_valid dl_data[*]}]]] \
     clean_out [list [list -to [matching_ports {clean_valid clean_data[*]}]]] \
     transmit_in [list [list -from [matching_ports {tx_valid tx_data[*]}]]] \
     filter [list [list -from $filter] [list -to $filter]] \
+    filter_lanes [list [list -from $lane_registers -to $lane_registers]] \
+    gate_enables [list [list -to $gate_enables]] \
     basis_nco [list [list -from $basis] [list -to $basis]] \
     rotation [list [list -from $rotation] [list -to $rotation]] \
     factor_memory_loop [list [list -from $factor] [list -to $factor]] \
