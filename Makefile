@@ -16,7 +16,8 @@ SETTINGS := flow/settings.tcl
 FUNC_SDC := constraints/canceller_func.sdc
 SHIFT_SDC := constraints/canceller_shift.sdc
 
-.PHONY: synth floorplan place cts route leakage finish gds views picture signoff vt-leakage ci-flow check-flow check-floorplan \
+.PHONY: synth floorplan place cts route leakage finish gds views picture signoff vt-leakage power-table power-table-bad ci-flow \
+  check-flow check-floorplan \
   check-floorplan-bad early handoff-figures handoff-figures-bad path-groups FORCE
 
 synth: $(SYNTH_DIR)/canceller.v
@@ -114,7 +115,7 @@ handoff-figures-bad: $(FLOW_DIR)/final.odb $(VIEW_DIR)/canceller_ss.lib $(VIEW_D
 # Worst paths of each structure group and the cells left off RVT, from the final layout and sign-off's parasitics.
 # The viewer's release can't read the final database, so the sessions read the DEF written beside it.
 PATHS_DIR := $(FLOW_DIR)/paths
-PARASITICS_DIR := build/signoff-full/parasitics
+PARASITICS_DIR = $(SIGNOFF_DIR)/parasitics
 PATHS_SESSIONS := SS_func FF_func SS_shift FF_shift
 PATHS_TABLES := $(PATHS_SESSIONS:%=$(PATHS_DIR)/%.tsv)
 SESSION_CORNER = $(firstword $(subst _, ,$*))
@@ -150,15 +151,34 @@ doc/layout.png doc/layout_routed.png: doc/%: $(FLOW_DIR)/%
 # The release bars leave nothing open. After a change that moves the figures, a run with SIGNOFF_FLAGS=--record
 # writes them to runs/signoff.csv, which is committed before the release run.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR := build/signoff-full
 SIGNOFF_FLAGS ?= --release
 
 # The IR drop check's feed points follow the final die, so they are written from its DEF first
 signoff: $(FLOW_DIR)/final.gds views
 	$(PYTHON_EXE) scripts/power_sources.py $(FLOW_DIR)/final.def signoff/canceller.toml
-	signoff run signoff/canceller.toml --out build/signoff-full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/canceller.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-flow check-floorplan scan-shift vt-leakage
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) --no-print-directory path-groups handoff-figures
+	$(MAKE) --no-print-directory path-groups handoff-figures power-table power-table-bad
+
+# Power by unit, memory and kind, and each clock gate's flops and open share, from sign-off's power of the
+# workload run and the final netlist
+POWER_TABLE = $(PYTHON_EXE) scripts/power_table.py --netlist $(FLOW_DIR)/final.v --limits signoff/canceller.limits.toml \
+  --activity $(SIGNOFF_DIR)/activity/activity.tcl \
+  --power-mw $$($(PYTHON_EXE) -c "import json; print(json.load(open('$(SIGNOFF_DIR)/report.json'))['figures']['power_mw'])")
+
+power-table: $(FLOW_DIR)/final.odb
+	mkdir -p $(FLOW_DIR)/power
+	$(POWER_TABLE) --instances $(SIGNOFF_DIR)/power/instances.tsv --out $(FLOW_DIR)/power/tables.rst
+
+# The table must fail on a copy of the instance power with one row cut short
+power-table-bad: $(FLOW_DIR)/final.odb
+	mkdir -p $(FLOW_DIR)/power/bad
+	$(PYTHON_EXE) tests/cases/power_table/make_bad.py $(SIGNOFF_DIR)/power/instances.tsv $(FLOW_DIR)/power/bad/instances.tsv
+	! $(POWER_TABLE) --instances $(FLOW_DIR)/power/bad/instances.tsv --out $(FLOW_DIR)/power/bad/tables.rst \
+	  > $(FLOW_DIR)/power/bad/table.log 2>&1
+	grep -q "has 5 columns, not 6" $(FLOW_DIR)/power/bad/table.log
 
 # Vt shares and TT leakage of the routed layout before leakage recovery and of the final one, against the
 # specification's SLVT cap and RVT floor
