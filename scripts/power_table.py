@@ -89,7 +89,8 @@ def read_activity(path):
         if not match:
             fail(f"{path}:{number}: cannot read {line!r}")
         try:
-            rates[match.group(1)] = float(match.group(2))
+            # Tcl escapes the brackets of array names
+            rates[match.group(1).replace("\\[", "[").replace("\\]", "]")] = float(match.group(2))
         except ValueError:
             fail(f"{path}:{number}: toggle rate of {match.group(1)} is not a number")
     return rates
