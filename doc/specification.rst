@@ -61,8 +61,9 @@ Both edges of each reset are synchronized in every domain that uses it by a two-
 ``reset_sync``, and everything behind the synchronizer resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset.
 Synchronous logic and clock gates see only the synchronized reset.
-The ``clock_gate`` wrapper ORs its domain's reset into the enable, so every gated register sees clock edges while its
-reset is asserted.
+A ``clock_gate`` over registers with a reset opens on a copy of the synchronized reset registered beside the gate,
+so every gated register sees clock edges while its reset is asserted, from the second edge of the reset on.
+The reset tree therefore ends at flops and never at a gate's enable.
 In ``test_mode`` the synchronizer is bypassed and the reset follows the pin.
 
 .. list-table::
@@ -156,8 +157,9 @@ the plan's 40 ns looked sufficient.
 
 We specify a minimum low time of 50 ns (5 ``ring_clk`` periods, 56 ``clk`` periods) on each reset pin.
 It covers the 41.8 ns with 8 ns to spare for the tolerance of ``ring_clk``.
-Every register that resets synchronously needs only one edge with its reset asserted, and the clock gates pass that
-edge.
+Every register that resets synchronously needs only one edge with its reset asserted.
+A gate's registered copy of the reset opens it one edge after the reset, so a register behind a gate takes its reset
+from the second edge on, and the 56 ``clk`` periods leave 55 such edges.
 
 Units and data flow
 -------------------
@@ -985,9 +987,56 @@ Clock tree
   must arrive within 30 ps of their mean.
 - The SRAM clock pins hang on the register tree, not on a separate macro tree.
 - The ``ring_clk`` tree is small and stays in the west part of the die with the ring node.
-- Clock gates are instantiated in the RTL through ``clock_gate``, one for each enable group (delay line, basis
-  generator, filter lane 0, filter lane 1, capture, solver, shadow coefficient bank, configuration copy).
-  The test enable of each gate is ``scan_en``.
+- The clock gates (section Clock gating) are placed by the placer beside their loads, and the tree builder gives
+  each gate's output a tree of its own.
+- Each memory's gate takes its clock from the net that feeds the leaf buffer nearest it, so the memory is clocked
+  with the registers of that leaf.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gating is the block's main power saving.
+Every gate is a ``clock_gate`` in the RTL, an ASAP7 ICG with ``scan_en`` on its test enable, so shift mode clocks
+every flop.
+There are 130 gates at three levels.
+
+- Units: the eight gates of release 1.0 (delay line, basis generator, filter lanes 0 and 1, capture, solver,
+  shadow coefficient bank, configuration copy) stay over their units' control logic (state machines, counters and
+  valid bits).
+- Memories: each macro's clock pin has a gate of its own inside its wrapper, opened by the chip enable that the
+  macro samples at that edge.
+  The register file has a gate for each port, opened by its read or write enable.
+  The wrapper's read flag stays on the unit's clock, and its read data register has a gate opened by the read flag,
+  because both load one edge after the access, when the macro's gate is closed.
+- Register banks: each bank of at least 8 flops that loads on an enable has its own gate.
+  These are the solver's rotation and angle stages, operands and results, the dividers, the filter lanes' operand,
+  product and accumulator stages, the tap history, the lane sums and the active coefficient banks, the basis
+  generator's product stages, values and terms, the NCOs' phase and lookup registers, the downlink port's estimate,
+  received and queue registers, and the capture's row and block registers.
+
+Each gate follows these rules.
+
+- Its enable is the OR of every condition under which a flop of its bank can change: the load enable, and
+  ``restart`` or the solver's clear directly where the bank has such a branch.
+  Only the reset comes from a registered copy (section Resets).
+- Each gated bank keeps its own load condition in its ``always_ff``, and that condition implies the enable.
+  The gate therefore only saves power, and an enable stuck open changes no output.
+- A pipeline stage that loaded in every cycle loads on the valid bit that travels with its data, and every reader
+  uses it only under that valid.
+- Registers that load in every cycle stay on their unit's clock, the downlink port's input, difference and output
+  registers among them.
+- Enables come from registers of the previous cycle through at most a few gates, and meet setup against the gate's
+  own early clock.
+
+Power
+~~~~~
+
+The block must draw at most 55 mW at TT on the sustained workload (``+test=workload``), over the whole run, with
+the final layout's parasitics.
+That figure includes the memories' stated power of 21 mW (4 mW for each 256x128, 3 mW for each 256x64, 2 mW for
+the 256x32 and for the register file), which the gates do not change.
+The memory views' own power is almost all clock-pin power, so each macro's gate saves it in every cycle without an
+access.
 
 Power grid
 ~~~~~~~~~~
