@@ -15,7 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 # MEMORY CLOCK GATES
 # Each memory's clock pin is driven by a gate of its own. The tree builder would clock those gates on a tree of
 # their own, well ahead of the flops, so the gates' clock pins are taken off before the tree is built and hung on
-# the register tree afterwards.
+# the register tree afterwards. The placer leaves a gate where its enable pulls it, up to 25 um from the pin, so
+# each gate is sized to drive that wire.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -37,8 +38,10 @@ foreach inst [$block getInsts] {
     set gate_clock [$gate findITerm CLK]
     lappend memory_clocks $gate_clock [$gate_clock getNet]
     $gate_clock disconnect
+    $gate swapMaster [[ord::get_db] findMaster $memory_gate_cell]
   }
 }
+detailed_placement
 
 # PORT BUFFERS
 # Synthesis left a few inputs that feed gates straight from the pin, so each gets a buffer of its own beside it.

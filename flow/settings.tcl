@@ -110,6 +110,8 @@ set repair_buffer BUFx2_ASAP7_75t_R
 # The trunk comes up from the south pin to a root buffer at the die's centre, and the tree is estimated on M5
 set clock_root_cell BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# A memory's clock pin takes 25 fF
+set memory_gate_cell ICGx4_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_trunk_layers M5-M7
 set hold_margin 15
