@@ -1,6 +1,7 @@
 M ?= 2
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+SIGNOFF_DIR := build/signoff-full
 export M
 
 include tools/flow.mk
@@ -151,7 +152,6 @@ doc/layout.png doc/layout_routed.png: doc/%: $(FLOW_DIR)/%
 # The release bars leave nothing open. After a change that moves the figures, a run with SIGNOFF_FLAGS=--record
 # writes them to runs/signoff.csv, which is committed before the release run.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_DIR := build/signoff-full
 SIGNOFF_FLAGS ?= --release
 
 # The IR drop check's feed points follow the final die, so they are written from its DEF first
