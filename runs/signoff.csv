@@ -1,21 +1,22 @@
 name,figure,value
 canceller,bench_dropped_samples,0
 canceller,bench_latency_cycles,2
+canceller,bench_misaligned_reads,0
 canceller,bench_residual_after_dbfs,-58.8
 canceller,bench_residual_before_dbfs,-31.4
 canceller,bench_sample_interval_cycles,18
 canceller,bench_solver_row_cycles,829
 canceller,bench_write_to_use_ns,37.1
-canceller,cell_area_um2,11693.6
+canceller,cell_area_um2,13278.6
 canceller,core_area_um2,27970.9
 canceller,die_area_um2,29002
-canceller,excepted_endpoints,4510
+canceller,excepted_endpoints,4522
 canceller,exceptions,16
-canceller,hold_slack_ns,0.010161
+canceller,hold_slack_ns,0.010943
 canceller,max_delays_ns,0.904
 canceller,period_ns,0.904
-canceller,power_mw,75.3091
-canceller,setup_slack_ns,0.013249
-canceller,synth_cells,59164
-canceller,timed_endpoints,58338
-canceller,wire_length_um,379896
+canceller,power_mw,38.3262
+canceller,setup_slack_ns,0.026164
+canceller,synth_cells,70995
+canceller,timed_endpoints,61098
+canceller,wire_length_um,451761
