@@ -222,3 +222,61 @@ No flop is added, so the clock tree and the scan chains stay as they are.
        and the same run is seen to fail on release 1.0's RTL.
      - ``+test=jitter`` on both RTLs (``make eco1-bench-release-1-0`` at 0fdc098); the model's test that release 1.0 heals
        after max(DELAY, 5) - 5 reads
+
+Power recovery (release 2.0)
+----------------------------
+
+The plan for release 2.0 gates each memory's clock pin on its accesses and each register bank on its load, where
+release 1.1 had eight gates over whole units that stayed open most of the time.
+It was checked the same way before its RTL, against the RTL of release 1.1, the memories' models and their views.
+Cases P1 to P4 failed on the plan as first written, and the Canceller specification, section Clock gating, now
+carries each fix.
+The registered chip enable as the macro gate's enable meets the edge at which the macro samples an access, also for
+back-to-back accesses and for the replacement writes of release 1.1, and a registered copy of the reset is safe for
+the reset itself, since its one extra edge after release loads only banks whose valid bits are already clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Each memory wrapper clocks the macro, its read flag and its read data register from one clock. A gate open
+       only in access cycles gives no edge when the read data must load, so the delay line hands the basis
+       generator the previous strobe's word, and the solver's reads of captured rows, factor banks and row file go
+       stale.
+     - high
+     - The macro's gate sits inside the wrapper on the macro's clock pin alone. The read flag stays on the unit's
+       clock, and the read data register has its own gate from the read flag.
+     - every bench run on the RTL, and sign-off's gate-level runs of all twelve on the synthesized and the final
+       netlist (an isolated read with no write after it occurs in the workload)
+   * - P2
+     - ``restart`` is high for one cycle after a ring write of DELAY or an NCO step. A bank gated from its load
+       enable alone (the coefficient banks from the swap, an NCO phase from its start) gets no edge for its
+       ``restart`` clear, so the lanes subtract the old alignment's fit after the new epoch fills. A registered
+       copy of ``restart`` opens one edge too late.
+     - high
+     - A gate's enable is the OR of every condition under which its bank can change, ``restart`` and the solver's
+       clear directly. Only the reset comes from a registered copy.
+     - ``+test=restart`` (a write of DELAY and of an NCO step during a block, checked against the model) and
+       ``+test=ring_writes``
+   * - P3
+     - Gating a bank whose only load condition is the gate (``clean_data``, loaded in every cycle) lets an enable
+       stuck open change the register between samples. The mutant proof judges outputs in every cycle, and the
+       locked bench checks ``clean_data`` only with ``clean_valid``, so such a mutant survives with no test to add.
+     - high
+     - Gated banks keep their own load condition, which implies the gate's enable, so an enable stuck open is
+       provably equal. Registers that load in every cycle, the downlink port's among them, stay ungated.
+     - sign-off's mutants at the release bars on release 2.0's RTL, with the survivors set against release 1.1's
+       (run record of release 2.0)
+   * - P4
+     - ``+test=jitter`` and its case data existed only in the ECO's copy, so with the ECO's configuration off main
+       nothing checks transmit jitter, and a run listed without its data fails.
+     - medium
+     - The jitter run is the twelfth run in ``design.json``, its case data is committed with its generator, and the
+       limits hold ``bench_misaligned_reads`` at 0.
+     - ``+test=jitter`` in every sign-off, and the goal on misaligned reads

@@ -154,3 +154,30 @@ typical-only views is an estimate.
      - 0
      - (11,701)
      - 68,768
+   * - `r14-fold <r14-fold.rst>`_
+     - folded RTL to GDS, sign-off's power alone (74.2 mW)
+     - +20.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 11,536.8
+     - 68,523
+   * - `r15-gates <r15-gates.rst>`_
+     - gated RTL to GDS, views, whole sign-off (FAIL: slew at the memory gates)
+     - +20.1 (+24.7)
+     - 0
+     - +10.8 (+9.7)
+     - 0
+     - 0
+     - 13,581.2
+     - 86,849
+   * - `r16-candidate <r16-candidate.rst>`_
+     - gated RTL to GDS, views, whole sign-off with figures recorded (PASS, lock not applied), 38.3 mW
+     - +20.4 (+26.2)
+     - 0
+     - +11.0 (+10.9)
+     - 0
+     - 0
+     - 13,278.6
+     - 85,161
