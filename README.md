@@ -20,12 +20,30 @@ drawn by `make picture` from the final layout.
 |---|---|---|---|---|
 | 1.0 | `v1.0` | 12989b0 | check out 12989b0 and run `make signoff` | the limits locked then (no power goal) |
 | 1.1 | `v1.1` | 0fdc098 | check out 0fdc098 and run `make signoff`: release 1.0, then ECO 1 on its routed database | the limits locked then (no power goal, no workload named) |
+| 2.0 | `v2.0` | d68d73e | check out d68d73e and run `make signoff` | the limits in force, with the power goal of 55 mW on the workload run |
 
-Main now carries release 1.1's function folded into `rtl/`, `model/`, `tb/` and `tests/cases/`: functional ECO 1's
-patches, the jitter run among the bench's twelve runs and its case data with the generator. The ECO's patches,
+Release 2.0 carries release 1.1's function folded into `rtl/`, `model/`, `tb/` and `tests/cases/`: functional ECO
+1's patches, the jitter run among the bench's twelve runs and its case data with the generator. The ECO's patches,
 stage and sign-off configuration left main with the fold, since they rebuild only from release 1.0's routed
-database; the commits above rebuild both releases. A new implementation from this RTL is built by `make` as before.
-The limits in force now add a power goal and the workload run, which neither release was signed off against.
+database; the commits above rebuild each release. Releases 1.0 and 1.1 were signed off against the limits in force
+then, which had neither the power goal nor the workload run.
+
+## Release 2.0
+
+| Item | Value |
+|---|---|
+| Release | 2.0, tag `v2.0`: release 1.1's function, bit for bit, with clock gating throughout |
+| Change | 130 clock gates at three levels (Canceller specification, section Clock gating): one on each memory's clock pin, opened by its accesses, 107 over register banks, opened by their loads, and the eight unit gates over control logic; each gate's reset term from a copy of the reset registered beside it |
+| Built as | a new implementation from the RTL on the frozen outline, at 58% utilization of the same core |
+| Power on the workload at TT | **38.3 mW** (goal at most 55 mW; release 1.1's RTL laid out again drew 74.2 mW), 21.0 mW of it the memories' stated power (estimate) |
+| Commit signed off | d68d73e |
+| Runs | r14-fold: the folded RTL's layout and power, the before of the record; r15-gates: the first layout, failed on slew at the memory gates; r16-candidate: the whole sign-off with the figures recorded (`runs/r16-candidate.rst`); r17-release: `make signoff` with the release bars on a clean checkout (`runs/r17-release.rst`) |
+| Verdicts | r16-candidate: **SIGNOFF PASS**, 27 checks passed, figures recorded; r17-release: see the record |
+| Own checks after it | flow and floorplan checks, scan shift on all 12 chains, four-state reset simulation of the final netlist, Vt and leakage report, worst paths by group, hand-off figures, power table and its bad input |
+
+Closed: the power recovery with its review cases P1 to P4 (Design review, section Power recovery). Open: nothing on
+the sign-off list; `tb/pending` is empty. Unchecked: the memories' inside and capture mode timing, as in release
+1.1. Seven mutants survive within the bars, the same as in release 1.1 (`runs/r16-candidate.rst`).
 
 ## Release 1.1
 
@@ -68,62 +86,64 @@ the record of r11-release.
 ## Targets and results
 
 Figures come from the runs named in the column heads (records in `runs/`): release 1.0's from r10-candidate on
-commit 74af055, the last commit that changes anything release 1.0's build reads, and release 1.1's from r12-eco1,
-the ECO's sign-off. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
+commit 74af055, the last commit that changes anything release 1.0's build reads, release 1.1's from r12-eco1,
+the ECO's sign-off, and release 2.0's from r16-candidate. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
 typical-only timing and power views are estimates.
 
-| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) |
-|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) |
-| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF |
-| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner |
-| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) |
-| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles |
-| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles |
-| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 |
-| Misaligned reads with one cycle of transmit jitter | 0 (release 1.1) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) |
-| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS |
-| SLVT share | at most 25% | 0.0% | 0.0% |
-| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% |
-| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) |
-| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) |
-| Outline | 2:1, long edges east and west, 54% at the floorplan, die at most 29,002 um2 | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check |
-| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same |
-| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift |
-| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed |
+| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) | Release 2.0 (r16-candidate) |
+|---|---|---|---|---|
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) | +26.2 ps (shift mode +186.5 ps) |
+| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF | +26.5 ps at SS, +10.9 ps at FF |
+| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner | met in every mode and corner |
+| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) | 9.4 ps (mean insertion 378.5 ps at SS) |
+| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles |
+| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles |
+| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 |
+| Misaligned reads with one cycle of transmit jitter | 0 (release 1.1) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) |
+| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS |
+| SLVT share | at most 25% | 0.0% | 0.0% | 0.0% |
+| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) |
+| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) | cells 10.84 uW, block with memories 0.913 mW (estimate) |
+| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) | 0.62% VDD, 0.72% VSS (estimate) |
+| Outline | 2:1, long edges east and west, die at most 29,002 um2, 54% at the floorplan (58% from release 2.0) | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check | the same outline, 58.2% at the floorplan |
+| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same | the same |
+| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift | 2 x 1,328 and 9 x 1,327 on `clk`, 290 on `ring_clk`, all shift |
+| Power on the workload at TT | at most 55 mW (release 2.0) | 75.3 mW (estimate) | 75.3 mW (estimate) | 38.3 mW (estimate) |
+| Clock gates | throughout | 8 | 8 | 130 |
+| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed | 70,995 synthesized, 85,161 placed |
 
 The cell figures are those of the Canceller specification, section Tap count: an estimate of about 50,000 placed
 cells and a ceiling of twice that, which the locked limits hold as their cell count.
 
 ## Status
 
-The release candidate r10-candidate ran `make signoff` on a clean checkout and gave **SIGNOFF PASS** (27 checks
-passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge, and the lock had no reference in
-that checkout). The release run r11-release repeated it on 12989b0 with the release bars and the lock compared,
-and passed with the same layout byte for byte. The project's own checks passed after it: the flow and floorplan checks, the scan shift through all
-twelve chains, the four-state reset simulation of the final netlist, the Vt report, the worst paths by group and
-the hand-off figures. Its figures stand in `runs/signoff.csv`. The release run of release 1.1, r13-release on 0fdc098, signed off both
-release 1.0 and ECO 1 with the release bars and found both records again (section Release 1.1). No item is open,
-and there is no `signoff/pending`.
+Release 2.0 was signed off by r16-candidate, which ran `make signoff` with its figures recorded and gave **SIGNOFF
+PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record had nothing to judge there).
+The project's own checks passed after it: the flow and floorplan checks, the scan shift through all twelve chains,
+the four-state reset simulation of the final netlist, the Vt and leakage report, the worst paths by group, the
+hand-off figures and the power table with its bad input. Its figures stand in `runs/signoff.csv`, and the release
+run r17-release repeats it on a clean checkout beside the lock (section Release 2.0). No item is open, there is no
+`signoff/pending`, and `tb/pending` is empty. Releases 1.0 and 1.1 were signed off by r11-release and r13-release.
 
-- `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 1.1's function (section Releases). At 0fdc098 they
-  were release 1.0's, and release 1.1 was a patched copy with an ECO stage on release 1.0's layout, which changed
-  only the delay line's write side and kept every start cell in place. The path report by group (`make
-  path-groups`) was written for release 1.0's layout only.
-- The RTL was frozen at r09-signoff. One change followed: a review of the flow found that the scan swap stage
+- `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 2.0 (section Releases). At 0fdc098 they were release
+  1.0's, and release 1.1 was a patched copy with an ECO stage on release 1.0's layout.
+- The RTL of release 1.0 was frozen at r09-signoff. Release 2.0 changed it again, for clock gating alone, and was
+  laid out anew. One change followed the first freeze: a review of the flow found that the scan swap stage
   rebuilt the compute reset synchronizer's test-mode bypass, which synthesis had written with a redundant term, so
   the laid-out netlist was not the one synthesis wrote. The bypass is now an inverter and an AOI22 of the kit,
   instantiated in `reset_sync` as `clock_gate` holds its cell, and the stage no longer edits it. Sign-off's
   crossing check, equivalence of the placed netlist with the RTL, the four-state reset simulation and the bench
   passed on it (`runs/r10-candidate.rst`).
 - The outline is frozen: the floorplan takes the core from `flow/settings.tcl`, and the floorplan check fails a
-  netlist that no longer gives about 54% in it.
+  netlist that no longer gives about 58% in it (54% up to release 1.1; release 2.0's gated banks keep their own
+  load conditions, which add a multiplexer to each of their flops).
 - The design uses M = 2 taps (12 coefficients), because every M from 2 to 5 synthesized above the 50,000 cells
   that the specification estimates and the smallest is nearest (`runs/s01-taps.rst`).
-- The bench also runs on a copy of the RTL at another tap count (`scripts/bench_at_taps.sh M`), and all eleven
-  runs pass at M = 2, 3, 4 and 5.
+- The bench also runs on a copy of the RTL at another tap count (`scripts/bench_at_taps.sh M`). Release 1.0's
+  eleven runs passed at M = 2, 3, 4 and 5; this was not run again for releases 1.1 and 2.0, whose jitter case
+  data is written at M = 2 only.
 - The RTL check pairs one bit of the power unit's carry-save stage by function only, so the stage is listed for it
-  in `signoff/canceller.toml`, and two of its 45,456 compare points rest on random runs.
+  in `signoff/canceller.toml`, and in release 1.0 two of its 45,456 compare points rested on random runs.
 - The kit ships no layout for the memories. The GDS holds them as empty cells, DRC and LVS saw only their LEF
   abstracts, and the chip must merge their layouts (Canceller integration notes, section Layout view and memories).
 - SRAM timing, power and leakage rest on the kit's abstract, typical-only views with a 10% derate, so the IR drop,
@@ -135,13 +155,15 @@ and there is no `signoff/pending`.
 The test command is `make ci`. It runs the sign-off command on the lock, design, bench, coverage and mutants, the
 reference model's unit tests, the four-state reset simulation, the flow through global placement and scan
 stitching with its checks (floorplan, pins, macros, chains, layers, and a seeded bad copy that must fail),
-`signoff run --early` on the placed DEF, and the equivalence proof of the placed netlist against the RTL. The
+`signoff run --early` on the placed DEF, and the equivalence proof of the placed netlist against the RTL, with a
+bad copy whose first scan flop has its scan enable tied high. The
 bench's twelve runs include the jitter run. It ends with a line `N passed, N failed`. `.ci/run` installs
 what it needs and calls it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make views`: LEF, Liberty
 at SS and FF, netlist, SPEF at SS and FF, SDC for each mode), runs the whole sign-off with the release bars and the
-project's own checks. `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of
+project's own checks, the last of them the power table (`make power-table`: power by unit, memory and kind, and
+each clock gate's flops and open share, from sign-off's power of the workload run). `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of
 the release bars. `make` needs these tools on the machine:
 
 - the `signoff` command, which is the project's sign-off;
@@ -160,7 +182,7 @@ the release bars. `make` needs these tools on the machine:
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout stages, one Tcl script each, and their settings |
 | `tools/` | everything that names the team's own tools |
-| `scripts/` | the project's own checks and reports (floorplan and scan, chains, Vt and leakage, worst paths by group, hand-off figures, bench at another M) |
+| `scripts/` | the project's own checks and reports (floorplan and scan, chains, Vt and leakage, worst paths by group, hand-off figures, power table, bench at another M) |
 | `signoff/` | sign-off configuration (`canceller.toml`) and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and a record of each run that decided something |
