@@ -6,9 +6,10 @@ antenna's samples.
 The modem carries four instances, one for each downlink antenna, on one register ring.
 The block is built with two memory taps (M = 2), as the Canceller specification gives in section Tap count.
 These notes give what an integrator needs to place, power, time and test it.
-The figures are those of release 1.1, release 1.0 with functional ECO 1, from run r12-eco1, the ECO's sign-off.
-Release 1.0's come from the release-candidate run r10-candidate on commit 74af055, and the ECO moved its port and
-clock figures by at most 1.5 ps, since the router moved wires beside the rerouted nets.
+The figures are those of release 2.0, release 1.1's function with clock gating throughout, from run
+r16-candidate, its sign-off with the figures recorded.
+Release 2.0 is a new layout on the same outline, pins and supply pins as releases 1.0 and 1.1, but its clock tree
+is one gate deeper, so its insertion delay and port timing differ from theirs (section Timing).
 The tables marked as written by ``make handoff-figures`` are the output of ``scripts/handoff_figures.py``, which
 reads the final DEF, the final netlist and the two timing views.
 
@@ -118,8 +119,8 @@ Written by ``make handoff-figures``. Figures are in um. Each coordinate is a pin
      - M5
      - 12
      - x
-     - 63.468
-     - 64.524
+     - 63.276
+     - 64.332
      - 0.096
 
 The signals and their protocol are given in the Canceller interface document.
@@ -199,19 +200,23 @@ The block's share of the static IR drop is at most 3% a rail.
    :header-rows: 1
 
    * - Rail
-     - Static drop (r10-candidate)
+     - Static drop (r16-candidate)
      - Worst point
    * - VDD
-     - 1.77% (12.4 mV)
+     - 0.62% (4.3 mV)
      - the register file ``u_solver.u_row_ram``
    * - VSS
-     - 1.92% (13.4 mV)
-     - the register file ``u_solver.u_row_ram``
+     - 0.72% (5.0 mV)
+     - a hold buffer on the east edge, at (119.0, 112.3)
 
 The drop rests on the memories' stated power, 21 mW in all (4 mW for each 256x128, 3 mW for each 256x64 and 2 mW
 for the 256x32 and the register file), and on the cells' activity in the bench's sustained workload, so it is an
 estimate.
-The block's total power in that workload is 75.3 mW at TT, 45.1 mW of it in the memories (estimate).
+The block's total power in that workload is 38.3 mW at TT, 23.5 mW of it in the memories (estimate), against
+75.3 mW in releases 1.0 and 1.1.
+Each memory's clock pin has a gate of its own that opens only in the cycles that access it, and 107 more gates
+hold the register banks' clocks while they do not load (Canceller specification, section Clock gating).
+The power therefore follows the traffic: in the workload the memories' gates are open 0.4 to 11% of the cycles.
 
 The block uses M1 to M7 for signals and M8 for its supply pins, and its LEF abstract obstructs M1 to M8 over the
 whole outline.
@@ -248,8 +253,10 @@ The downlink ports take 65% of the period on the chip side and the transmit stre
 each budget is 316 ps for ``dl_*`` and ``clean_*`` and 504 ps for ``tx_*``, 30 ps of it taken by uncertainty.
 The budgets count from the clock at the registers, on both sides of the boundary, so the chip's tree must deliver
 ``clk`` to its own port registers at the block's mean insertion delay.
+That delay is 378.5 ps at SS in release 2.0, against 302.1 ps in release 1.1, since most registers now sit behind
+a bank gate below their unit's gate; a chip balanced to release 1.1's views must be balanced again.
 
-Written by ``make handoff-figures``. Figures are in ps against the rising edge of clk at the block pins, from the timing views. Each figure is the worst over the bits of the group and over rise and fall. The first entry is the one at the smallest slews and load. The table worst is the largest entry of any table, and the smallest entry for the smallest clock to output, which is the hold side of the outputs. The budget is the block's side of the 904.0 ps period. It counts from the clock at the registers, so the SS first entry of setup is used with the mean insertion delay of 302.1 ps added, and that of the largest clock to output with it taken off. The margin is the budget less what is used.
+Written by ``make handoff-figures``. Figures are in ps against the rising edge of clk at the block pins, from the timing views. Each figure is the worst over the bits of the group and over rise and fall. The first entry is the one at the smallest slews and load. The table worst is the largest entry of any table, and the smallest entry for the smallest clock to output, which is the hold side of the outputs. The budget is the block's side of the 904.0 ps period. It counts from the clock at the registers, so the SS first entry of setup is used with the mean insertion delay of 378.5 ps added, and that of the largest clock to output with it taken off. The margin is the budget less what is used.
 
 .. list-table::
    :header-rows: 1
@@ -268,60 +275,60 @@ Written by ``make handoff-figures``. Figures are in ps against the rising edge o
    * - ``dl_valid``, ``dl_data[31:0]``
      - setup
      - 33
-     - -39.3
-     - 35.2
-     - -49.1
-     - 2.5
+     - -144.6
+     - -79.5
+     - -99.9
+     - -58.0
      - 316.0
-     - 262.8
-     - 53.2
+     - 233.9
+     - 82.1
    * - ``dl_valid``, ``dl_data[31:0]``
      - hold
      - 33
-     - 211.7
-     - 290.6
-     - 132.3
-     - 172.5
+     - 278.3
+     - 357.0
+     - 165.9
+     - 205.7
      -
      -
      -
    * - ``tx_valid``, ``tx_data[31:0]``
      - setup
      - 33
-     - -48.5
-     - 31.1
-     - -55.6
-     - -2.4
+     - -116.4
+     - -40.1
+     - -86.7
+     - -33.7
      - 504.0
-     - 253.6
-     - 250.4
+     - 262.1
+     - 241.9
    * - ``tx_valid``, ``tx_data[31:0]``
      - hold
      - 33
-     - 179.0
-     - 257.9
-     - 118.9
-     - 159.1
+     - 233.2
+     - 311.9
+     - 146.5
+     - 186.3
      -
      -
      -
    * - ``clean_valid``, ``clean_data[31:0]``
      - clock to output, largest
      - 33
-     - 400.9
-     - 783.0
-     - 221.5
-     - 389.9
+     - 505.3
+     - 878.7
+     - 272.9
+     - 436.0
      - 316.0
-     - 98.8
-     - 217.2
+     - 126.7
+     - 189.3
    * - ``clean_valid``, ``clean_data[31:0]``
      - clock to output, smallest
      - 33
-     - 366.9
-     - 366.9
-     - 206.2
-     - 206.2
+     - 439.8
+     - 439.8
+     - 243.7
+     - 243.7
      -
      -
      -
@@ -337,15 +344,15 @@ Written by ``make handoff-figures``. Figures are in ps from the clk pin to the r
      - FF first entry
      - FF table
    * - shortest
-     - 261.6 to 275.0
-     - 261.6 to 353.1
-     - 150.9 to 155.7
-     - 150.9 to 208.3
+     - 320.8 to 330.1
+     - 320.8 to 408.1
+     - 183.5 to 189.9
+     - 183.5 to 241.9
    * - longest
-     - 315.0 to 342.6
-     - 315.0 to 420.7
-     - 185.3 to 192.8
-     - 185.3 to 245.1
+     - 413.3 to 436.3
+     - 413.3 to 514.2
+     - 232.3 to 238.4
+     - 232.3 to 290.3
 
 The block's registers behind ``dl_*`` and ``tx_*`` and in front of ``clean_*`` are the only ones that the ports
 reach, and the cleaned outputs are driven straight from registers.
@@ -384,11 +391,11 @@ Transmit stream
 - The transmit stream must lead the downlink by at least five samples at the block's pins, and DELAY is set to the
   lead in samples, 5 to 255.
 - While the uplink is active ``tx_valid`` comes once every 18 cycles.
-  In release 1.1 each sample may come one cycle early or late, at transmit phases 1 to 17, and at phase 0 on time
+  From release 1.1 on each sample may come one cycle early or late, at transmit phases 1 to 17, and at phase 0 on time
   or late only (Canceller interface, section Transmit stream).
 - When 18 cycles pass without ``tx_valid``, the block writes a zero sample in the 18th cycle, so an idle uplink
   fills the delay line with zeros.
-- In release 1.1 a sample one or two cycles after a zero replaces it, so a late sample keeps every read aligned,
+- From release 1.1 on a sample one or two cycles after a zero replaces it, so a late sample keeps every read aligned,
   within a burst, at its end and at a resumption on the same grid.
   A burst's first sample must not land one or two cycles after an idle zero of another grid, such as the zeros
   that follow the configuration load 18, 36, 54 and so on cycles after it.
@@ -439,70 +446,70 @@ Written by ``make handoff-figures``. Lengths are in flops, traced through the fi
      - Output sense
    * - 0
      - ``clk``
-     - 1326
+     - 1328
      - ``scan_in[0]``
      - ``scan_out[0]``
      - true
    * - 1
      - ``clk``
-     - 1326
+     - 1328
      - ``scan_in[1]``
      - ``scan_out[1]``
      - true
    * - 2
      - ``clk``
-     - 1326
+     - 1327
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - true
+     - inverted
    * - 3
      - ``clk``
-     - 1326
+     - 1327
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - true
+     - inverted
    * - 4
      - ``clk``
-     - 1326
+     - 1327
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - true
+     - inverted
    * - 5
      - ``clk``
-     - 1326
+     - 1327
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - true
+     - inverted
    * - 6
      - ``clk``
-     - 1326
+     - 1327
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - true
+     - inverted
    * - 7
      - ``clk``
-     - 1326
+     - 1327
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - true
+     - inverted
    * - 8
      - ``clk``
-     - 1326
+     - 1327
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - true
+     - inverted
    * - 9
      - ``clk``
-     - 1326
+     - 1327
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - true
+     - inverted
    * - 10
      - ``clk``
-     - 1326
+     - 1327
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - true
+     - inverted
    * - 11
      - ``ring_clk``
      - 290
@@ -526,18 +533,26 @@ Shares count cells by number, without taps, fill and the memories, and leakage i
      - Before recovery (r10-candidate)
      - Release 1.0 (r10-candidate)
      - Release 1.1 (r12-eco1)
+     - Before recovery, release 2.0 (r16-candidate)
+     - Release 2.0 (r16-candidate)
    * - RVT share of cells
      - at least 30%
      - 95.3%
      - 99.8%
+     - 99.7%
+     - 97.7%
      - 99.7%
    * - LVT share of cells
      -
      - 4.7%
      - 0.2%
      - 0.3%
+     - 2.3%
+     - 0.3%
    * - SLVT share of cells
      - at most 25%
+     - 0.0%
+     - 0.0%
      - 0.0%
      - 0.0%
      - 0.0%
@@ -546,8 +561,12 @@ Shares count cells by number, without taps, fill and the memories, and leakage i
      - 9.99 uW
      - 8.78 uW
      - 8.79 uW
+     - 11.93 uW
+     - 10.84 uW
    * - memory leakage at TT (estimate)
      - recorded
+     - 0.902 mW
+     - 0.902 mW
      - 0.902 mW
      - 0.902 mW
      - 0.902 mW
@@ -556,19 +575,25 @@ Shares count cells by number, without taps, fill and the memories, and leakage i
      - 0.912 mW
      - 0.911 mW
      - 0.911 mW
+     - 0.914 mW
+     - 0.913 mW
 
-Of the 3,221 cells that had more than 20 ps of setup slack, recovery took 3,064 to a higher Vt.
+In release 1.0, of the 3,221 cells that had more than 20 ps of setup slack, recovery took 3,064 to a higher Vt.
 The 165 LVT cells that stay are the eight clock gates and the logic of the paths with the least slack, most of them
 in the angle unit (72), the filter lanes (48 and 12 more in the filter) and the rotation unit (17).
 
 ECO 1 copies its new cones from synthesis of the patched RTL, with their flavours, so 15 of its 190 new cells are
 LVT and release 1.1 has 180 LVT cells.
+Release 2.0 keeps 279 LVT cells after recovery, 115 of them clock gates that repair sized up to drive their
+banks' trees, and its cell leakage rose with the gated banks' hold multiplexers.
 The memories' leakage comes from their typical Liberty views and is an estimate.
 
 Hand-off views
 --------------
 
 The views are built by ``make gds`` and ``make views`` from the final database, and they are not committed.
+The timing views of release 2.0 model the clock gates inside the block, so the chip sees only the ports' arcs
+against ``clk``, with the deeper tree's insertion delay in them.
 Release 1.1's were built the same way at commit 0fdc098 by ``make eco1-gds eco1-views`` from the ECO's final
 database, with the same names.
 
