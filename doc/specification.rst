@@ -940,9 +940,11 @@ We sized it at RTL freeze from the netlist of that time (run r07-grid) and froze
 
 The floorplan stage takes this core from its settings, so a later netlist keeps the die, the pin windows and the
 supply pins that integration builds on.
-The floorplan check holds the utilization that a netlist gives in it to 54% within one point, so a netlist that no
-longer fits fails the check instead of moving the outline.
-The netlist that was signed off (r10-candidate) takes 9,606 um2 of cells at the floorplan, 54.0% of the core.
+The floorplan check holds the utilization that a netlist gives in it to the settings' figure within one point, so
+a netlist that no longer fits fails the check instead of moving the outline.
+Release 1.0's netlist (r10-candidate) took 9,606 um2 of cells at the floorplan, 54.0% of the core.
+Release 2.0's gated banks keep their own load conditions, which add a hold multiplexer in front of each of their
+flops, so its netlist takes 10,775 um2 (r16-candidate), 58.2% of the same core, and the check holds 58%.
 Utilization counts cells and macros over the core at the floorplan, before the clock tree and repair.
 The SRAM views are abstract and typical-only, so their timing carries a 10% derate, and every figure that rests on
 them is an estimate.
@@ -985,7 +987,7 @@ Clock tree
 
 - The ``clk`` tree is rooted at the centre of the die and balanced across the east and west port registers, which
   must arrive within 30 ps of their mean.
-- The SRAM clock pins hang on the register tree, not on a separate macro tree.
+- The SRAM clock gates hang on the register tree, not on a separate macro tree.
 - The ``ring_clk`` tree is small and stays in the west part of the die with the ring node.
 - The clock gates (section Clock gating) are placed by the placer beside their loads, and the tree builder gives
   each gate's output a tree of its own.
