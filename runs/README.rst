@@ -181,3 +181,12 @@ typical-only views is an estimate.
      - 0
      - 13,278.6
      - 85,161
+   * - `r17-release <r17-release.rst>`_
+     - clean checkout to GDS, views, whole sign-off with the release bars (PASS), 38.3 mW
+     - +20.4 (+26.2)
+     - 0
+     - +11.0 (+10.9)
+     - 0
+     - 0
+     - 13,278.6
+     - 85,161

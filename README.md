@@ -38,8 +38,9 @@ then, which had neither the power goal nor the workload run.
 | Power on the workload at TT | **38.3 mW** (goal at most 55 mW; release 1.1's RTL laid out again drew 74.2 mW), 21.0 mW of it the memories' stated power (estimate) |
 | Commit signed off | d68d73e |
 | Runs | r14-fold: the folded RTL's layout and power, the before of the record; r15-gates: the first layout, failed on slew at the memory gates; r16-candidate: the whole sign-off with the figures recorded (`runs/r16-candidate.rst`); r17-release: `make signoff` with the release bars on a clean checkout (`runs/r17-release.rst`) |
-| Verdicts | r16-candidate: **SIGNOFF PASS**, 27 checks passed, figures recorded; r17-release: see the record |
-| Own checks after it | flow and floorplan checks, scan shift on all 12 chains, four-state reset simulation of the final netlist, Vt and leakage report, worst paths by group, hand-off figures, power table and its bad input |
+| Verdicts | r17-release: **SIGNOFF PASS** with the release bars, 29 checks passed, lock compared, record 23 of 23 equal, nothing open; r16-candidate: **SIGNOFF PASS**, 27 checks passed, figures recorded |
+| Own checks after it | flow and floorplan checks, scan shift on all 12 chains, four-state reset simulation of the final netlist, Vt and leakage report, worst paths by group, hand-off figures, power table and its bad input: all passed in both runs |
+| CI | `make ci` passed on d68d73e, 6 steps in 1,072 s |
 
 Closed: the power recovery with its review cases P1 to P4 (Design review, section Power recovery). Open: nothing on
 the sign-off list; `tb/pending` is empty. Unchecked: the memories' inside and capture mode timing, as in release
@@ -121,8 +122,10 @@ Release 2.0 was signed off by r16-candidate, which ran `make signoff` with its f
 PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record had nothing to judge there).
 The project's own checks passed after it: the flow and floorplan checks, the scan shift through all twelve chains,
 the four-state reset simulation of the final netlist, the Vt and leakage report, the worst paths by group, the
-hand-off figures and the power table with its bad input. Its figures stand in `runs/signoff.csv`, and the release
-run r17-release repeats it on a clean checkout beside the lock (section Release 2.0). No item is open, there is no
+hand-off figures and the power table with its bad input. Its figures stand in `runs/signoff.csv`. The release
+run r17-release repeated it on a clean checkout of d68d73e beside the lock, with the release bars, and passed with
+the same layout byte for byte (section Release 2.0). The commits after d68d73e change documents, run records and
+the README only. No item is open, there is no
 `signoff/pending`, and `tb/pending` is empty. Releases 1.0 and 1.1 were signed off by r11-release and r13-release.
 
 - `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 2.0 (section Releases). At 0fdc098 they were release
