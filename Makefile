@@ -18,6 +18,7 @@ FUNC_SDC := constraints/canceller_func.sdc
 SHIFT_SDC := constraints/canceller_shift.sdc
 
 .PHONY: synth floorplan place cts route leakage finish gds views picture signoff vt-leakage power-table power-table-bad ci-flow \
+  hold-muxes hold-muxes-bad \
   check-flow check-floorplan \
   check-floorplan-bad early handoff-figures handoff-figures-bad path-groups FORCE
 
@@ -179,6 +180,23 @@ power-table-bad: $(FLOW_DIR)/final.odb
 	! $(POWER_TABLE) --instances $(FLOW_DIR)/power/bad/instances.tsv --out $(FLOW_DIR)/power/bad/tables.rst \
 	  > $(FLOW_DIR)/power/bad/table.log 2>&1
 	grep -q "has 5 columns, not 6" $(FLOW_DIR)/power/bad/table.log
+
+# Hold multiplexers in front of the gated banks, by bank and gate, kept and removable, from the synthesized netlist.
+# With HOLD_BEFORE set to an earlier release's netlist, that one is measured and the current one compared with it.
+HOLD_DIR := build/hold-muxes
+HOLD_MUXES = $(PYTHON_EXE) scripts/hold_muxes.py --keep scripts/hold_muxes_kept.txt
+
+hold-muxes: $(SYNTH_DIR)/canceller.v
+	mkdir -p $(HOLD_DIR)
+	$(HOLD_MUXES) $(or $(HOLD_BEFORE),$<) $(if $(HOLD_BEFORE),--compare $<) --rst $(HOLD_DIR)/tables.rst \
+	  --tsv $(HOLD_DIR)/flops.tsv
+
+# The count must fail on a netlist with a cell that no library holds
+hold-muxes-bad: $(SYNTH_DIR)/canceller.v
+	mkdir -p $(HOLD_DIR)/bad
+	$(PYTHON_EXE) tests/cases/hold_muxes/make_bad.py $< $(HOLD_DIR)/bad/canceller.v
+	! $(HOLD_MUXES) $(HOLD_DIR)/bad/canceller.v --rst $(HOLD_DIR)/bad/tables.rst > $(HOLD_DIR)/bad/hold.log 2>&1
+	grep -q "unknown cell master 'AO32x9_ASAP7_75t_R'" $(HOLD_DIR)/bad/hold.log
 
 # Vt shares and TT leakage of the routed layout before leakage recovery and of the final one, against the
 # specification's SLVT cap and RVT floor
