@@ -247,6 +247,7 @@ CI_STEPS := ci-signoff model-tests xprop-rtl ci-flow early ci-equiv
 include tools/equiv.mk
 include tools/xprop.mk
 include tools/scan_shift.mk
+include tools/rtl_equiv.mk
 
 .PHONY: ci ci-signoff model-tests ci-equiv
 
