@@ -7,8 +7,10 @@ RTL_EQUIV_INPUTS := $(RTL_EQUIV_DIR)/inputs
 RTL_RELEASE := d68d73e
 RTL_EQUIV_CANDIDATE ?= $(RTL)
 RELEASE_SOURCES := $(RTL_EQUIV_DIR)/release-$(RTL_RELEASE)/sources.txt
+RTL_EQUIV_BAD := $(RTL_EQUIV_DIR)/bad/rtl
+RTL_EQUIV_CAPTURE = $(filter %/capture.sv,$(RTL_EQUIV_CANDIDATE))
 
-.PHONY: rtl-equiv
+.PHONY: rtl-equiv rtl-equiv-bad
 
 # RELEASE SOURCES
 $(RELEASE_SOURCES):
@@ -108,3 +110,23 @@ rtl-equiv: $(RTL_EQUIV_DIR)/release.proved $(RTL_EQUIV_DIR)/candidate.proved $(R
 	@echo "candidate, reference against gates:"; sed 's/^/  /' $(RTL_EQUIV_DIR)/candidate.proved
 	@echo "release 2.0 against the candidate, gates against gates:"; sed 's/^/  /' $(RTL_EQUIV_DIR)/change.proved
 
+# BAD COPY
+# The copy of the candidate whose block settings in capture load on every edge of their gate must differ
+INPUTS_rtl_bad_gates = $(RTL_EQUIV_CANDIDATE) tests/cases/rtl_equiv/make_bad.py tools/rtl_equiv.tcl $(SETTINGS)
+STAMP_rtl_bad_gates = M=$(M)
+
+$(RTL_EQUIV_DIR)/bad/capture.gates.v: $(RTL_EQUIV_DIR)/bad/rtl_bad_gates.inputs
+	rm -rf $(RTL_EQUIV_BAD) && mkdir -p $(RTL_EQUIV_BAD)
+	cp $(RTL_EQUIV_CANDIDATE) $(RTL_EQUIV_BAD)
+	$(PYTHON_EXE) tests/cases/rtl_equiv/make_bad.py $(RTL_EQUIV_CAPTURE) $(RTL_EQUIV_BAD)/capture.sv
+	$(call rtl_gates,bad/capture,$@,$(RTL_EQUIV_BAD)/*.sv)
+
+$(RTL_EQUIV_DIR)/bad/capture.found: $(RTL_EQUIV_DIR)/change.proved $(RTL_EQUIV_DIR)/bad/capture.gates.v
+	$(call rtl_equiv_job,bad/capture,inputs/release.gates.v,bad/capture.gates.v,inputs/release_reference.v.boxes); \
+	  test $$status -eq 1 \
+	  || { tail -n 15 $(RTL_EQUIV_DIR)/bad/capture.log; echo "expected a difference, got exit $$status"; exit 1; }
+	grep -m 1 -o 'Verdict: NOT-EQUIVALENT (exit 1)' $(RTL_EQUIV_DIR)/bad/capture.log > $@
+	grep -m 1 -o 'Found difference for PO: u_capture\.[^ ]*' $(RTL_EQUIV_DIR)/bad/capture.log >> $@
+
+rtl-equiv-bad: $(RTL_EQUIV_DIR)/bad/capture.found
+	@echo "capture without the hold arm on its block settings: $$(paste -sd ';' $<)"
