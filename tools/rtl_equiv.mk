@@ -90,8 +90,9 @@ INPUTS_rtl_release_proof = $(RTL_EQUIV_INPUTS)/release_reference.v $(RTL_EQUIV_I
   tools/rtl_equiv.yaml tools/rtl_equiv.mk
 INPUTS_rtl_candidate_proof = $(RTL_EQUIV_INPUTS)/candidate_reference.v $(RTL_EQUIV_INPUTS)/candidate.gates.v \
   tools/rtl_equiv.yaml tools/rtl_equiv.mk
+# The boxes of both gates come with the release's reference
 INPUTS_rtl_change_proof = $(RTL_EQUIV_INPUTS)/release.gates.v $(RTL_EQUIV_INPUTS)/candidate.gates.v \
-  tools/rtl_equiv.yaml tools/rtl_equiv.mk
+  $(RTL_EQUIV_INPUTS)/release_reference.v tools/rtl_equiv.yaml tools/rtl_equiv.mk
 
 $(RTL_EQUIV_DIR)/release.proved: $(RTL_EQUIV_DIR)/rtl_release_proof.inputs
 	$(call rtl_equiv_job,release,inputs/release_reference.v,inputs/release.gates.v,inputs/release_reference.v.boxes); \
