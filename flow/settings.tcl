@@ -41,11 +41,10 @@ set row_height 0.270
 set site_width 0.054
 # The outline is frozen at the RTL freeze. It was sized for the synthesized cells and the memories at 54%, two high
 # for one wide, in whole rows; integration builds on its pins and supply pins, so a later netlist keeps it.
-# Release 2.0's gated banks keep their own load condition, which adds a hold multiplexer to each of their flops, so
-# the same core holds that netlist at 58%. A netlist that no longer gives about that fails the floorplan check.
+# A netlist that no longer gives about this utilization on the frozen core fails the floorplan check.
 set core_width 118.26
 set core_height 236.52
-set core_utilization 0.58
+set core_utilization 0.54
 set core_aspect 2.0
 set core_margin_x 1.08
 # The south margin is eight rows and a whole number of M4 pitches, so the pins of the south memories land on tracks

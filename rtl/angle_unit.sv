@@ -174,7 +174,9 @@ module angle_unit (
     .gclk(quotient_clk)
   );
 
-  // one gate for each multiplier stage, open while that stage carries an operation
+  // One gate for each multiplier stage, open while that stage carries an operation. The stages keep their
+  // load condition, because without it the proof that a stuck-open stage gate reaches no output needs
+  // several cycles and does not settle.
   for (genvar stage = 0; stage < PRODUCT_LATENCY; stage++) begin : g_stage
     assign stage_load[stage] = operation[stage] != OP_NONE;
 
@@ -194,7 +196,8 @@ module angle_unit (
     .A_WIDTH(24),
     .B_WIDTH(24),
     .SUM_WIDTH(50),
-    .STAGES(PRODUCT_LATENCY)
+    .STAGES(PRODUCT_LATENCY),
+    .HOLD(1'b1)
   ) u_product (
     .stage_clk(stage_clk),
     .stage_load(stage_load),
@@ -323,6 +326,7 @@ module angle_unit (
 
   assign prep_empty = prep_state == PREP_EMPTY;
 
+  // The gate opens on every diagonal, and the held one stays until the preparation takes it
   always_ff @(posedge diag_clk) begin
     if (prep_state == PREP_EMPTY && diag_valid) begin
       diag_held <= diag;

@@ -273,7 +273,7 @@ module basis_generator (
     end
   end
 
-  // Each value loads once per sample behind its own gate
+  // Each value loads once per sample, on every edge of its own gate
   for (genvar v = 0; v < 13; v++) begin : g_value
     logic value_clk;
     logic value_load;
@@ -289,9 +289,7 @@ module basis_generator (
     );
 
     always_ff @(posedge value_clk) begin
-      if (value_load) begin
-        value[v] <= narrow(power_result[32:15]);
-      end
+      value[v] <= narrow(power_result[32:15]);
     end
   end
 
@@ -441,7 +439,7 @@ module basis_generator (
 
   // BASIS TERMS
   // Target 2t+1 is the I half and 2t+2 the Q half of term t
-  // Each half term loads once per sample behind its own gate, half h from target h+1
+  // Each half term loads once per sample on every edge of its own gate, half h from target h+1
   for (genvar h = 0; h < 12; h++) begin : g_term
     logic term_clk;
     logic term_load;
@@ -457,9 +455,7 @@ module basis_generator (
     );
 
     always_ff @(posedge term_clk) begin
-      if (term_load) begin
-        terms[32*(h/2)+16*(1-h%2) +: 16] <= narrow(mix_result[32:15]);
-      end
+      terms[32*(h/2)+16*(1-h%2) +: 16] <= narrow(mix_result[32:15]);
     end
   end
 

@@ -94,6 +94,8 @@ module capture (
     .gclk        (block_clk)
   );
 
+  // The gate opens once a sample, and the settings load only at a block start, so a ring write never reaches
+  // the running block
   always_ff @(posedge block_clk) begin
     if (work_start && capture_next && !busy) begin
       block_len <= cfg_block_len;
@@ -223,6 +225,7 @@ module capture (
     end
   end
 
+  // The write data gates open on every write, but a read of the same cycle takes the port and the data hold
   always_ff @(posedge write_a_clk) begin
     if (write_a && !cap_rd_en) begin
       ram_a_wdata <= terms[127:0];

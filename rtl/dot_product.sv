@@ -30,6 +30,7 @@ module dot_product #(
   logic             stage_three_clk;
 
   // CLOCK GATES
+  // Each stage loads on every edge of its gate, which opens exactly on the stage's load.
   clock_gate #(.RESET(1'b0)) u_stage_one_gate (
     .clk         (clk),
     .enable      (load[0]),
@@ -119,9 +120,7 @@ module dot_product #(
   end
 
   always_ff @(posedge stage_one_clk) begin
-    if (load[0]) begin
-      stage_one <= second_level;
-    end
+    stage_one <= second_level;
   end
 
   // STAGE TWO: EIGHT ROWS TO THREE
@@ -142,16 +141,12 @@ module dot_product #(
   end
 
   always_ff @(posedge stage_two_clk) begin
-    if (load[1]) begin
-      stage_two <= fifth_level;
-    end
+    stage_two <= fifth_level;
   end
 
   // STAGE THREE: LAST ROW AND CARRY-PROPAGATE ADD
   always_ff @(posedge stage_three_clk) begin
-    if (load[2]) begin
-      result <= sum3(stage_two[0], stage_two[1], stage_two[2]) + carry3(stage_two[0], stage_two[1], stage_two[2]);
-    end
+    result <= sum3(stage_two[0], stage_two[1], stage_two[2]) + carry3(stage_two[0], stage_two[1], stage_two[2]);
   end
 
 endmodule

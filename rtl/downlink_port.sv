@@ -68,7 +68,8 @@ module downlink_port (
     end
   end
 
-  // Each stage loads only with its valid, as the queue takes the estimate only on a push
+  // Each stage loads on every edge of its gate, which opens exactly on its valid, as the queue takes the
+  // estimate only on a push
   clock_gate #(.RESET(1'b0)) u_near_gate (
     .clk         (clk),
     .enable      (estimate_valid),
@@ -86,17 +87,13 @@ module downlink_port (
   );
 
   always_ff @(posedge near_clk) begin
-    if (estimate_valid) begin
-      estimate_near <= estimate;
-      estimate_tag_near <= estimate_tag;
-    end
+    estimate_near <= estimate;
+    estimate_tag_near <= estimate_tag;
   end
 
   always_ff @(posedge edge_clk) begin
-    if (estimate_valid_near) begin
-      estimate_edge <= estimate_near;
-      estimate_tag_edge <= estimate_tag_near;
-    end
+    estimate_edge <= estimate_near;
+    estimate_tag_edge <= estimate_tag_near;
   end
 
   // ESTIMATE QUEUE
@@ -185,7 +182,8 @@ module downlink_port (
     end
   end
 
-  // The capture reads the received sample only under received_valid, so each stage loads only with its valid
+  // The capture reads the received sample only under received_valid, so each stage loads on every edge of a
+  // gate that opens exactly on its valid
   clock_gate #(.RESET(1'b0)) u_received_near_gate (
     .clk         (clk),
     .enable      (accept),
@@ -203,15 +201,11 @@ module downlink_port (
   );
 
   always_ff @(posedge received_near_clk) begin
-    if (accept) begin
-      received_data_near <= data_port;
-    end
+    received_data_near <= data_port;
   end
 
   always_ff @(posedge received_clk) begin
-    if (received_valid_near) begin
-      received_data <= received_data_near;
-    end
+    received_data <= received_data_near;
   end
 
   // CHECKS

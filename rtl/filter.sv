@@ -134,6 +134,7 @@ module filter #(
     .gclk        (shadow_clk)
   );
 
+  // The banks behind these gates load on every edge of their gate, which opens exactly on the bank's load
   clock_gate #(.RESET(1'b0)) u_history_gate_0 (
     .clk         (lower_clk),
     .enable      (terms_valid),
@@ -187,15 +188,11 @@ module filter #(
     end
     if (i < HALF) begin : g_lower
       always_ff @(posedge history_lower_clk) begin
-        if (terms_valid) begin
-          history_lower[32*i +: 32] <= incoming;
-        end
+        history_lower[32*i +: 32] <= incoming;
       end
     end else begin : g_upper
       always_ff @(posedge history_upper_clk) begin
-        if (terms_valid) begin
-          history_upper[32*(i-HALF) +: 32] <= incoming;
-        end
+        history_upper[32*(i-HALF) +: 32] <= incoming;
       end
     end
   end
@@ -244,32 +241,24 @@ module filter #(
   // LANE SUM
   // Split at bit 20 like the accumulators, low half first
   always_ff @(posedge sum_low_clk) begin
-    if (tail[4]) begin
-      {sum_carry_real, sum_real[19:15]} <= 6'(({1'b0, lower_real[19:0]} + {1'b0, upper_real[19:0]}) >> 15);
-      {sum_carry_imag, sum_imag[19:15]} <= 6'(({1'b0, lower_imag[19:0]} + {1'b0, upper_imag[19:0]}) >> 15);
-    end
+    {sum_carry_real, sum_real[19:15]} <= 6'(({1'b0, lower_real[19:0]} + {1'b0, upper_real[19:0]}) >> 15);
+    {sum_carry_imag, sum_imag[19:15]} <= 6'(({1'b0, lower_imag[19:0]} + {1'b0, upper_imag[19:0]}) >> 15);
   end
 
   always_ff @(posedge sum_high_clk) begin
-    if (tail[5]) begin
-      sum_real[39:20] <= lower_real[39:20] + upper_real[39:20] + 20'(sum_carry_real);
-      sum_imag[39:20] <= lower_imag[39:20] + upper_imag[39:20] + 20'(sum_carry_imag);
-    end
+    sum_real[39:20] <= lower_real[39:20] + upper_real[39:20] + 20'(sum_carry_real);
+    sum_imag[39:20] <= lower_imag[39:20] + upper_imag[39:20] + 20'(sum_carry_imag);
   end
 
   always_ff @(posedge estimate_clk) begin
-    if (tail[6]) begin
-      estimate <= {narrow(sum_real[39:15]), narrow(sum_imag[39:15])};
-      estimate_tag <= tag_sum;
-    end
+    estimate <= {narrow(sum_real[39:15]), narrow(sum_imag[39:15])};
+    estimate_tag <= tag_sum;
   end
 
   // SAMPLE TAG
   // The lane tag loads with the newest taps, on their gate
   always_ff @(posedge history_lower_clk) begin
-    if (terms_valid) begin
-      tag_lanes <= terms_tag;
-    end
+    tag_lanes <= terms_tag;
   end
 
   always_ff @(posedge lower_clk) begin

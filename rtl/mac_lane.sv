@@ -50,6 +50,7 @@ module mac_lane #(
   assign selecting = |select;
 
   // CLOCK GATES
+  // Each bank loads on every edge of its gate, which opens exactly on the bank's load.
   clock_gate #(.RESET(1'b0)) u_operand_gate (
     .clk         (clk),
     .enable      (selecting),
@@ -86,11 +87,9 @@ module mac_lane #(
 
   // The operands hold between samples, as the product stages and the accumulators take them only under valid
   always_ff @(posedge operand_clk) begin
-    if (selecting) begin
-      tap <= tap_selected;
-      coefficient <= coefficient_selected;
-      round <= ROUND & select[0];
-    end
+    tap <= tap_selected;
+    coefficient <= coefficient_selected;
+    round <= ROUND & select[0];
   end
 
   // PRODUCTS
@@ -140,28 +139,24 @@ module mac_lane #(
   // Each 40-bit sum is split at bit 20: the low half adds first and hands its carry to the high
   // half one cycle later, so neither add is wider than 21 bits.
   always_ff @(posedge low_clk) begin
-    if (valid[3]) begin
-      if (first[3]) begin
-        {carry_real, accumulator_real[19:0]} <= {1'b0, product_real[19:0]};
-        {carry_imag, accumulator_imag[19:0]} <= {1'b0, product_imag[19:0]};
-      end else begin
-        {carry_real, accumulator_real[19:0]} <= {1'b0, accumulator_real[19:0]} + {1'b0, product_real[19:0]};
-        {carry_imag, accumulator_imag[19:0]} <= {1'b0, accumulator_imag[19:0]} + {1'b0, product_imag[19:0]};
-      end
-      product_real_high <= {{5{product_real[34]}}, product_real[34:20]};
-      product_imag_high <= {{5{product_imag[34]}}, product_imag[34:20]};
+    if (first[3]) begin
+      {carry_real, accumulator_real[19:0]} <= {1'b0, product_real[19:0]};
+      {carry_imag, accumulator_imag[19:0]} <= {1'b0, product_imag[19:0]};
+    end else begin
+      {carry_real, accumulator_real[19:0]} <= {1'b0, accumulator_real[19:0]} + {1'b0, product_real[19:0]};
+      {carry_imag, accumulator_imag[19:0]} <= {1'b0, accumulator_imag[19:0]} + {1'b0, product_imag[19:0]};
     end
+    product_real_high <= {{5{product_real[34]}}, product_real[34:20]};
+    product_imag_high <= {{5{product_imag[34]}}, product_imag[34:20]};
   end
 
   always_ff @(posedge high_clk) begin
-    if (valid_high) begin
-      if (first_high) begin
-        accumulator_real[39:20] <= product_real_high;
-        accumulator_imag[39:20] <= product_imag_high;
-      end else begin
-        accumulator_real[39:20] <= accumulator_real[39:20] + product_real_high + 20'(carry_real);
-        accumulator_imag[39:20] <= accumulator_imag[39:20] + product_imag_high + 20'(carry_imag);
-      end
+    if (first_high) begin
+      accumulator_real[39:20] <= product_real_high;
+      accumulator_imag[39:20] <= product_imag_high;
+    end else begin
+      accumulator_real[39:20] <= accumulator_real[39:20] + product_real_high + 20'(carry_real);
+      accumulator_imag[39:20] <= accumulator_imag[39:20] + product_imag_high + 20'(carry_imag);
     end
   end
 

@@ -291,6 +291,7 @@ module nco (
   endfunction
 
   // CLOCK GATES
+  // The lookup and output banks load on every edge of their gate, which opens exactly on their lookup step
   clock_gate u_phase_gate (
     .clk         (clk),
     .enable      (start | restart),
@@ -350,7 +351,8 @@ module nco (
     end
   end
 
-  // Two lookups per sample, T[k] and then T[255-k]
+  // Two lookups per sample, T[k] and then T[255-k]. The quadrant loads only on start while its gate also
+  // opens on the first lookup, so this bank keeps its load conditions.
   always_ff @(posedge index_clk) begin
     if (start) begin
       index <= phase[21:14];
@@ -361,15 +363,11 @@ module nco (
   end
 
   always_ff @(posedge direct_clk) begin
-    if (lookup[0]) begin
-      value_direct <= quarter_sine(index);
-    end
+    value_direct <= quarter_sine(index);
   end
 
   always_ff @(posedge mirror_clk) begin
-    if (lookup[1]) begin
-      value_mirror <= quarter_sine(index);
-    end
+    value_mirror <= quarter_sine(index);
   end
 
   // QUADRANT SIGNS
@@ -379,10 +377,8 @@ module nco (
   assign cosine_negative = quadrant[1] ^ quadrant[0];
 
   always_ff @(posedge output_clk) begin
-    if (lookup[2]) begin
-      sine <= sine_negative ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
-      cosine <= cosine_negative ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
-    end
+    sine <= sine_negative ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
+    cosine <= cosine_negative ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
   end
 
 endmodule

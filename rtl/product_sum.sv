@@ -6,7 +6,8 @@ module product_sum #(
   parameter int SUM_WIDTH = 44,
   parameter logic [COUNT-1:0] NEGATE = '0,
   parameter int FIRST_LEVELS = 2,         // compressor levels beside the Booth select
-  parameter int STAGES = 4                // register stages, the last one holds the carry-propagate sum
+  parameter int STAGES = 4,               // register stages, the last one holds the carry-propagate sum
+  parameter bit HOLD = 1'b0               // stages keep their load condition behind the gate
 ) (
   input  logic [STAGES-1:0]                 stage_clk,    // clock of each register stage, gated on its load
   input  logic [STAGES-1:0]                 stage_load,
@@ -169,8 +170,16 @@ module product_sum #(
       localparam int STAGE = stage_of(level);
       logic [SUM_WIDTH-1:0] stage_rows [OUT_ROWS];
 
-      always_ff @(posedge stage_clk[STAGE]) begin
-        if (stage_load[STAGE]) begin
+      if (HOLD) begin : g_hold
+        always_ff @(posedge stage_clk[STAGE]) begin
+          if (stage_load[STAGE]) begin
+            for (int row = 0; row < OUT_ROWS; row++) begin
+              stage_rows[row] <= reduced[row];
+            end
+          end
+        end
+      end else begin : g_load
+        always_ff @(posedge stage_clk[STAGE]) begin
           for (int row = 0; row < OUT_ROWS; row++) begin
             stage_rows[row] <= reduced[row];
           end
@@ -190,8 +199,14 @@ module product_sum #(
   end
 
   // CARRY-PROPAGATE SUM
-  always_ff @(posedge stage_clk[STAGES-1]) begin
-    if (stage_load[STAGES-1]) begin
+  if (HOLD) begin : g_sum_hold
+    always_ff @(posedge stage_clk[STAGES-1]) begin
+      if (stage_load[STAGES-1]) begin
+        sum <= g_level[LEVELS].rows_out[0] + g_level[LEVELS].rows_out[1];
+      end
+    end
+  end else begin : g_sum_load
+    always_ff @(posedge stage_clk[STAGES-1]) begin
       sum <= g_level[LEVELS].rows_out[0] + g_level[LEVELS].rows_out[1];
     end
   end

@@ -67,9 +67,7 @@ module regfile_64x64 (
   );
 
   always_ff @(posedge read_clk) begin
-    if (read_issued) begin
-      rdata <= macro_rdata;
-    end
+    rdata <= macro_rdata;
   end
 
 endmodule

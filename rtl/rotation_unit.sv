@@ -54,8 +54,8 @@ module rotation_unit #(
   logic                 output_clk;
 
   // CLOCK GATES
-  // Every bank loads only with its valid bit, and every reader takes it only under the matching valid,
-  // so holding a bank between loads changes no output.
+  // Every bank loads on each edge of its gate, which opens exactly on the bank's valid bit, and every
+  // reader takes it only under the matching valid.
   clock_gate #(
     .RESET(1'b0)
   ) u_operand_gate (
@@ -83,9 +83,7 @@ module rotation_unit #(
     );
 
     always_ff @(posedge stage_clk[stage]) begin
-      if (valid[stage]) begin
-        stage_tag <= tag[stage];
-      end
+      stage_tag <= tag[stage];
     end
 
     assign tag[stage+1] = stage_tag;
@@ -103,20 +101,18 @@ module rotation_unit #(
 
   // OPERANDS
   always_ff @(posedge operand_clk) begin
-    if (in_valid) begin
-      operand_tag <= in_tag;
-      rr <= in_rr;
-      ri <= in_ri;
-      ur <= in_ur;
-      ui <= in_ui;
-      c <= in_c;
-      sr <= in_sr;
-      si <= in_si;
-      cb <= in_cb;
-      sbr <= in_sbr;
-      sbi <= in_sbi;
-      rounding <= in_round ? 44'd32768 : 44'd0;
-    end
+    operand_tag <= in_tag;
+    rr <= in_rr;
+    ri <= in_ri;
+    ur <= in_ur;
+    ui <= in_ui;
+    c <= in_c;
+    sr <= in_sr;
+    si <= in_si;
+    cb <= in_cb;
+    sbr <= in_sbr;
+    sbi <= in_sbi;
+    rounding <= in_round ? 44'd32768 : 44'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -223,13 +219,11 @@ module rotation_unit #(
   end
 
   always_ff @(posedge output_clk) begin
-    if (valid[TREE_LATENCY]) begin
-      out_tag <= tag[TREE_LATENCY];
-      out_rr <= saturate(sum_rr);
-      out_ri <= saturate(sum_ri);
-      out_ur <= saturate(sum_ur);
-      out_ui <= saturate(sum_ui);
-    end
+    out_tag <= tag[TREE_LATENCY];
+    out_rr <= saturate(sum_rr);
+    out_ri <= saturate(sum_ri);
+    out_ur <= saturate(sum_ur);
+    out_ui <= saturate(sum_ui);
   end
 
 endmodule

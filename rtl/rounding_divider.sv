@@ -83,6 +83,8 @@ module rounding_divider (
   );
 
   // SETUP
+  // The held divisor serves every iteration while the inputs may change, so the bank keeps its load condition
+  // rather than rely on the gate alone
   always_ff @(posedge setup_clk) begin
     if (start) begin
       numerator_high <= numerator[49:17];
@@ -91,6 +93,7 @@ module rounding_divider (
     end
   end
 
+  // The iteration gate opens for setup and every step, while upper loads only at setup
   always_ff @(posedge iterate_clk) begin
     if (setup) begin
       upper <= {numerator_high[32], numerator_high} + {27'd0, low_sum[24:18]} + {10'd0, divisor_held};

@@ -175,6 +175,7 @@ module solver #(
     .gclk(block_clk)
   );
 
+  // The gate opens on every block start, but a start while busy must not reach the running block's settings
   always_ff @(posedge block_clk) begin
     if (block_start && !busy) begin
       length <= block_len;
@@ -480,7 +481,8 @@ module solver #(
     end
   end
 
-  // Every reader of the write-back registers waits for writeback_valid, so they load only with out_valid.
+  // Every reader of the write-back registers waits for writeback_valid, so they load on every edge of a gate
+  // that opens exactly on out_valid.
   clock_gate #(
     .RESET(1'b0)
   ) u_writeback_gate (
@@ -492,13 +494,11 @@ module solver #(
   );
 
   always_ff @(posedge writeback_clk) begin
-    if (out_valid) begin
-      writeback_bank <= out_tag.bank;
-      writeback_address <= out_tag.address;
-      writeback_index <= out_tag.index;
-      writeback_factor <= {out_rr, out_ri};
-      writeback_row <= {out_ur, out_ui};
-    end
+    writeback_bank <= out_tag.bank;
+    writeback_address <= out_tag.address;
+    writeback_index <= out_tag.index;
+    writeback_factor <= {out_rr, out_ri};
+    writeback_row <= {out_ur, out_ui};
   end
 
   // ANGLE UNIT
@@ -690,7 +690,8 @@ module solver #(
     end
   end
 
-  // The rotation operands take the element tag only under element_valid[2], so each stage loads with its valid.
+  // The rotation operands take the element tag only under element_valid[2], so each stage loads on every edge
+  // of a gate that opens exactly on its valid.
   for (genvar stage = 0; stage < 3; stage++) begin : g_element_stage
     logic         load;
     element_tag_t incoming;
@@ -716,9 +717,7 @@ module solver #(
     );
 
     always_ff @(posedge element_clk[stage]) begin
-      if (load) begin
-        held <= incoming;
-      end
+      held <= incoming;
     end
 
     assign element_tag[stage] = held;
@@ -871,6 +870,7 @@ module solver #(
     .gclk(capture_clk)
   );
 
+  // A clear in the read's last wait cycle opens the gate but must not load the word
   always_ff @(posedge capture_clk) begin
     if (!clear && capture_enable) begin
       capture_word <= cap_rd_data[223:0];
@@ -1118,9 +1118,7 @@ module solver #(
   );
 
   always_ff @(posedge divisor_clk) begin
-    if (side_valid[2] && side_divisor[2]) begin
-      divisor <= factor_word_side[47:24];
-    end
+    divisor <= factor_word_side[47:24];
   end
 
   assign dividend_r = {sum_high_r, sum_low_r};
@@ -1147,6 +1145,9 @@ module solver #(
     .gclk(coefficient_clk)
   );
 
+  // The coefficient index and data keep their load condition. The filter's shadow bank takes them one edge
+  // after store_weight, and without the condition the proof that a stuck-open gate reaches no output does not
+  // settle.
   always_ff @(posedge coefficient_clk) begin
     if (store_weight) begin
       coef_index <= step;

@@ -52,9 +52,7 @@ module sram_256x32 (
   );
 
   always_ff @(posedge read_clk) begin
-    if (read_issued) begin
-      rdata <= macro_rdata;
-    end
+    rdata <= macro_rdata;
   end
 
 endmodule
