@@ -119,8 +119,12 @@ module dot_product #(
     end
   end
 
+  // The rows load one by one. Written as one assignment of the whole array behind the gated clock, the RTL is
+  // read by the sign-off RTL check with extra registers, and the stage's constant bits are left unproved.
   always_ff @(posedge stage_one_clk) begin
-    stage_one <= second_level;
+    for (int row = 0; row < 8; row++) begin
+      stage_one[row] <= second_level[row];
+    end
   end
 
   // STAGE TWO: EIGHT ROWS TO THREE
@@ -141,7 +145,9 @@ module dot_product #(
   end
 
   always_ff @(posedge stage_two_clk) begin
-    stage_two <= fifth_level;
+    for (int row = 0; row < 3; row++) begin
+      stage_two[row] <= fifth_level[row];
+    end
   end
 
   // STAGE THREE: LAST ROW AND CARRY-PROPAGATE ADD
