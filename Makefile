@@ -51,7 +51,8 @@ INPUTS_scan_swap = $(FLOW_DIR)/floorplan.odb flow/scan_swap.tcl $(SETTINGS)
 INPUTS_pdn = $(FLOW_DIR)/scan_swap.odb flow/pdn.tcl $(SETTINGS)
 INPUTS_global_place = $(FLOW_DIR)/pdn.odb flow/place.tcl flow/report.tcl $(SETTINGS) $(FUNC_SDC)
 INPUTS_scan_stitch = $(FLOW_DIR)/global_place.odb flow/scan_stitch.tcl $(SETTINGS)
-INPUTS_detail_place = $(FLOW_DIR)/scan_stitch.odb flow/detail_place.tcl flow/report.tcl $(SETTINGS) $(FUNC_SDC)
+INPUTS_spares = $(FLOW_DIR)/scan_stitch.odb flow/spares.tcl $(SETTINGS)
+INPUTS_detail_place = $(FLOW_DIR)/spares.odb flow/detail_place.tcl flow/report.tcl $(SETTINGS) $(FUNC_SDC)
 
 INPUTS_cts = $(FLOW_DIR)/detail_place.odb flow/cts.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 INPUTS_route = $(FLOW_DIR)/cts.odb flow/route.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
@@ -67,8 +68,8 @@ export CTS_ARGS
 # Make uses a pattern rule only once in a chain of files that are not there yet, so each stage is named as a
 # target and a clean build folder builds through
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan_swap.odb $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/global_place.odb \
-  $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.odb \
-  $(FLOW_DIR)/leakage.odb $(FLOW_DIR)/final.odb:
+  $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/spares.odb $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/cts.odb \
+  $(FLOW_DIR)/route.odb $(FLOW_DIR)/leakage.odb $(FLOW_DIR)/final.odb:
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	$(LAYOUT) $(or $(SCRIPT_$*),flow/$*.tcl) > $(FLOW_DIR)/$*.log 2>&1

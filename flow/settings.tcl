@@ -115,6 +115,27 @@ set clock_wire_layer M5
 set clock_trunk_layers M5-M7
 set hold_margin 15
 
+# SPARE CELLS
+# A cluster of spares stands at each point of a square grid over the core that falls on a row clear of the
+# memories' halos. In the open area no row site lies farther from a cluster than half the grid's diagonal, 10.6 um,
+# and the legalizer's spread. On the slivers beside the memories, where points fall in a halo, that grows to
+# about 14.3 um, so the reach the check holds is 15 um. The grid's offset from the core's corner keeps a column
+# nearest the sliver east of the delay memory.
+set spare_pitch 15.0
+set spare_offset 5.5
+set spare_reach 15.0
+set spare_cells {
+  inv INVx1_ASAP7_75t_R 2
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  buf BUFx2_ASAP7_75t_R 1
+  flop SDFHx1_ASAP7_75t_R 1
+  gate ICGx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
 # ROUTING
 # Global routing keeps a quarter of each layer's tracks in hand for the detailed router
 set routing_adjustment 0.25
