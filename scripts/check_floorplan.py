@@ -304,7 +304,8 @@ def check_chains(design, masters, settings, check):
                 return component
         return ports.get(net)
 
-    flops = [name for name in components if re.match(r"(SDFH|DFFHQN)", kind(name))]
+    # Spare flops are tied off, with no clock and no chain
+    flops = [name for name in components if re.match(r"(SDFH|DFFHQN)", kind(name)) and not name.startswith("spare_")]
     domain = {flop: source(on_pin.get((flop, "CLK")), through_gates=True) for flop in flops}
 
     # Only the reset synchronizers' stages stay plain flops

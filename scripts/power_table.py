@@ -214,7 +214,8 @@ def main():
         for name, gate in gate_of.items():
             below[gate][group].append(name)
     gate_rows = []
-    for gate in sorted(cell for cell in cells if base(cells[cell]).startswith("ICG")):
+    # Spare gates have their clock tied low and no flops behind them
+    for gate in sorted(cell for cell in cells if base(cells[cell]).startswith("ICG") and not cell.startswith("spare_")):
         for pin in ("CLK", "GCLK"):
             if f"{gate}.{pin}" not in rates:
                 fail(f"{arguments.activity}: no activity for clock gate pin {gate}.{pin}")
@@ -249,7 +250,8 @@ def main():
     kind_rows = [[kind, counts[kind], milli(power["total"][kind]), f"{100 * power['total'][kind] / total:.1f}"]
                  for kind in KINDS] + [["total", len(instances), milli(total), "100.0"]]
     gated = sum(gate is not None for gate in flops.values())
-    unclocked = sum(base(cell).startswith(FLOP_PREFIXES) for cell in cells.values()) - len(flops)
+    unclocked = sum(base(cell).startswith(FLOP_PREFIXES) and not name.startswith("spare_")
+                    for name, cell in cells.items()) - len(flops)
     tree = [["clock buffers", len(buffers), milli(power["total"]["clock buffer"])],
             ["clock gates", len(gates), milli(power["total"]["clock gate"])],
             ["flip-flops on the root tree (ungated)", len(flops) - gated, ""],

@@ -296,9 +296,10 @@ def trace(netlist, chain_clocks):
             failures.append(f"chain {index} shifts on {clocks[0]}, the layout settings give {expected}")
         chains[index] = {"length": len(flops), "inversions": inversions, "clock": clocks[0]}
 
-    # Every scan flop is on a chain, and chains of one clock differ by one flop at most
+    # Every scan flop is on a chain, and chains of one clock differ by one flop at most. Spare flops are tied
+    # off and stay out of the chains until a fix takes one into use.
     left_out = sorted(name for name, master in netlist.master.items()
-                      if SCAN_FLOP.match(kind(master)) and name not in owner)
+                      if SCAN_FLOP.match(kind(master)) and name not in owner and not name.startswith("spare_"))
     if left_out:
         failures.append(f"{len(left_out)} scan flops are on no chain, such as {left_out[0]}")
     lengths = defaultdict(list)
