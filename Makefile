@@ -20,7 +20,7 @@ SHIFT_SDC := constraints/canceller_shift.sdc
 .PHONY: synth floorplan place cts route leakage finish gds views picture signoff vt-leakage power-table power-table-bad ci-flow \
   hold-muxes hold-muxes-bad \
   check-flow check-floorplan \
-  check-floorplan-bad early handoff-figures handoff-figures-bad path-groups FORCE
+  check-floorplan-bad check-spares check-spares-bad early handoff-figures handoff-figures-bad path-groups FORCE
 
 synth: $(SYNTH_DIR)/canceller.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -160,7 +160,7 @@ SIGNOFF_FLAGS ?= --release
 signoff: $(FLOW_DIR)/final.gds views
 	$(PYTHON_EXE) scripts/power_sources.py $(FLOW_DIR)/final.def signoff/canceller.toml
 	signoff run signoff/canceller.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-flow check-floorplan scan-shift vt-leakage
+	$(MAKE) --no-print-directory check-flow check-floorplan check-spares check-spares-bad scan-shift vt-leakage
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory path-groups handoff-figures power-table power-table-bad
 
@@ -232,6 +232,19 @@ check-floorplan-bad: $(FLOW_DIR)/scan_stitch.odb
 	grep -q "not the frozen" $(FLOW_DIR)/bad/check.log
 	grep -q "dl_data\[0\]" $(FLOW_DIR)/bad/check.log
 	grep -q "chain 3" $(FLOW_DIR)/bad/check.log
+
+# Every grid point of the settings holds a cluster of each kind of spare, tied off in its own cluster, fixed on
+# the rows and off the clock tree and the chains, and no row site lies beyond the spare reach
+check-spares: $(FLOW_DIR)/final.odb
+	python3 scripts/check_spares.py $(FLOW_DIR)/final.def
+
+# The spare check must fail on a layout with a cluster short of a NAND2 and a spare inverter driving a net
+check-spares-bad: $(FLOW_DIR)/final.odb
+	mkdir -p $(FLOW_DIR)/bad_spares
+	python3 tests/cases/check_spares/make_bad.py $(FLOW_DIR)/final.def $(FLOW_DIR)/bad_spares/final.def
+	! python3 scripts/check_spares.py $(FLOW_DIR)/bad_spares/final.def > $(FLOW_DIR)/bad_spares/check.log 2>&1
+	grep -E "cluster spare_[0-9]+_[0-9]+ has 1 nand2, not 2" $(FLOW_DIR)/bad_spares/check.log
+	grep -E "output spare_[0-9]+_[0-9]+_inv_0/Y is connected" $(FLOW_DIR)/bad_spares/check.log
 
 ci-flow: check-flow check-floorplan check-floorplan-bad
 
