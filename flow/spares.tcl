@@ -53,8 +53,9 @@ if {$tie_master eq "NULL"} {
 
 # CLUSTERS
 # Every cell of a cluster goes in at its grid point on the row's site grid, and detailed placement spreads
-# them to legal sites nearby. Each input is held low by the cluster's own tie cell and the outputs stay open.
-# Repair later gives most of these inputs a tie cell of their own, named after the spare it feeds.
+# them to legal sites nearby. Each spare's inputs are held low by a tie cell of its own beside it, and the
+# outputs stay open. Repair later splits the tie cells to about one input pin each, 20 in a cluster, named after
+# the spare they hold.
 set core [$block getCoreArea]
 set pitch [expr {round($spare_pitch * $dbu)}]
 set offset [expr {round($spare_offset * $dbu)}]
@@ -75,23 +76,24 @@ for {set row_index 0} {[$core yMin] + $offset + $row_index * $pitch < [$core yMa
     set site_x [expr {[$origin xMin] + ($x - [$origin xMin]) / $site * $site}]
 
     set prefix spare_${row_index}_${column}
-    set tie [odb::dbInst_create $block $tie_master ${prefix}_tielo]
-    set low [odb::dbNet_create $block ${prefix}_low]
-    foreach iterm [$tie getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $low
-      }
-    }
-    set members [list $tie]
+    set members {}
     foreach {kind name count} $spare_cells {
       for {set index 0} {$index < $count} {incr index} {
-        set inst [odb::dbInst_create $block [dict get $masters $kind] ${prefix}_${kind}_$index]
+        set spare ${prefix}_${kind}_$index
+        set tie [odb::dbInst_create $block $tie_master ${spare}_tielo]
+        set low [odb::dbNet_create $block ${spare}_low]
+        foreach iterm [$tie getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $low
+          }
+        }
+        set inst [odb::dbInst_create $block [dict get $masters $kind] $spare]
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} {
             $iterm connect $low
           }
         }
-        lappend members $inst
+        lappend members $tie $inst
       }
     }
     foreach inst $members {

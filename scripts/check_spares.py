@@ -263,7 +263,7 @@ def main():
             check.fail(f"{name} has no cluster in its name")
             continue
         cluster = f"spare_{match.group(1)}_{match.group(2)}"
-        # Repair names the tie cells it adds after the spare they feed, so a tie is known by its master
+        # A tie cell is known by its master, and carries the name of the spare it holds
         if TIE.match(component["master"]):
             ties[cluster].append(name)
             continue
