@@ -52,12 +52,12 @@ equiv: $(EQUIV_DIR)/$(EQUIV_STAGE).proved
 
 # The proof must find the difference in a copy of the netlist whose first scan flop has its scan enable tied high.
 # The clock gates' test enables come first in the netlist, and one held open changes no output, so the copy takes
-# the first scan flop's.
+# the first scan flop's. Spare flops drive nothing and are passed over.
 EQUIV_BAD := bad/$(notdir $(EQUIV_NETLIST))
 
 $(EQUIV_DIR)/bad/$(EQUIV_STAGE).found: $(EQUIV_DIR)/$(EQUIV_STAGE).proved
 	mkdir -p $(@D)
-	perl -0pe "s/(SDFH\w*\s[^;]*?\.SE\()[^)]*\)/\$${1}1'b1)/" $(EQUIV_NETLIST) > $(EQUIV_DIR)/$(EQUIV_BAD)
+	perl -0pe "s/(SDFH\w*\s(?!spare_)[^;]*?\.SE\()[^)]*\)/\$${1}1'b1)/" $(EQUIV_NETLIST) > $(EQUIV_DIR)/$(EQUIV_BAD)
 	! cmp -s $(EQUIV_NETLIST) $(EQUIV_DIR)/$(EQUIV_BAD)
 	$(call equiv_job,bad/bad,$(EQUIV_BAD))
 	status=0; (cd "$$(realpath $(EQUIV_DIR))" && exec eqcheck --config bad/bad.yaml) > $(EQUIV_DIR)/bad/bad.log 2>&1 \
