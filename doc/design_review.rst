@@ -280,3 +280,67 @@ the reset itself, since its one extra edge after release loads only banks whose 
      - The jitter run is the twelfth run in ``design.json``, its case data is committed with its generator, and the
        limits hold ``bench_misaligned_reads`` at 0.
      - ``+test=jitter`` in every sign-off, and the goal on misaligned reads
+
+Area recovery (release 2.1)
+---------------------------
+
+Release 2.1 takes out the hold multiplexers that release 2.0's gated banks kept in front of their flops, where the
+gate already opens exactly on the bank's load, and adds spare cells.
+The plan was checked against release 2.0's RTL, its clock gates and the project's scripts before any change.
+Cases A1 to A4 failed on the plan as first written, and the Canceller specification, sections Clock gating, Outline
+and Spare cells, now carries each fix.
+Where the gate's enable equals the load condition and no registered reset term opens it, the bank loads only on
+edges that its load condition would also allow, so the arm can go with ``scan_en`` at 0, and shift mode still
+clocks every flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A gate that opens wider than its bank's load. The capture's ``block_len`` and ``forget`` sit behind a gate
+       opened on ``work_start``, once a sample, but load only on ``work_start && capture_next && !busy``. Without
+       the hold arm a ring write of BLOCK_LEN from 256 to 64 at row 100 reaches the running block, ``row_b == 63``
+       never comes again and adaptation stops until a restart. The solver's block registers and capture word, the
+       angle unit's operand bank and the dividers' ``upper`` and ``quotient`` are of the same kind.
+     - high
+     - A bank keeps its arm where its gate opens wider than its load, and an arm goes only where release 2.0's
+       coverage never reached it. Release 2.1's RTL is proved equal to release 2.0's register by register, with
+       the gates taken as enables and ``scan_en`` at 0.
+     - ``make rtl-equiv`` (14,911 registers paired, equal) and ``make rtl-equiv-bad`` (the capture's block
+       settings without their arm are found unequal at ``u_capture.forget``); the bench's ring-write and
+       block-length runs at the release bars (r19-release)
+   * - A2
+     - Undecided mutants. With the arm, a stuck-open gate enable leaves every next state unchanged. Without it,
+       the mutant proof must show over several cycles that the extra loads reach nothing (the solver's
+       coefficient index and data, which the shadow bank takes one edge after ``store_weight``, the NCO index, the
+       angle unit's stages), and a mutant still undecided is a survivor while the release draw stands at its bar.
+     - high
+     - Those banks keep their arms. Sign-off's mutants run on the candidate RTL with the release draw and two
+       more seeds, and a bank whose gate-enable mutant survives keeps its arm.
+     - sign-off's mutants on the candidate RTL with the release draw and seeds 2 and 3, set against release 2.0's
+       RTL with the same seeds (``runs/r18-candidate.rst``), and at the release bars (r19-release)
+   * - A3
+     - Spare cells against the project's checks. Spare scan flops out of the chains fail the scan chain trace and
+       the floorplan check's chain count, a spare clock gate fails the power table (its clock never toggles),
+       spares placed before the scan stitch are taken into chains by location, and a dont_touch spare flop stops
+       the tree builder.
+     - medium
+     - Spares are placed after the scan stitch and held by their placement status alone. The chain checks and
+       the power table leave out ``spare_*``, and a spare-cell check of their own covers them.
+     - the scan chain trace, the floorplan check and the power table on release 2.1's layout; ``make
+       check-spares`` and ``make check-spares-bad``
+   * - A4
+     - 54% not shown reachable. The core holds 9,603 um2 of cells at 54.0% and 9,882 um2 at the floorplan
+       check's 55.0%, so 895 to 1,175 um2 must go out of 10,775, while the plan keeps all 130 gates, their reset
+       copies, the enable logic and the kept arms without totalling them.
+     - medium
+     - The hold multiplexers are totalled by bank from release 2.0's netlist, kept and removable, and the
+       floorplan check holds 54% again.
+     - ``make hold-muxes`` on release 2.0's netlist (1,186.1 um2 removable, 602.6 um2 kept); the floorplan check at
+       54% on release 2.1's netlist (53.7%)

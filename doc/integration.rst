@@ -517,6 +517,43 @@ Written by ``make handoff-figures``. Lengths are in flops, traced through the fi
      - ``scan_out[11]``
      - true
 
+Spare cells
+-----------
+
+Release 2.1 carries spare cells for a later metal-only change.
+They are laid out in the final database, the GDS, the LEF's obstructions and the routed netlist, and they are
+part of the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clusters
+     - 104, one at each point of a 15 um grid counted from 5.5 um inside the core's south-west corner that falls on
+       a row clear of the memories' halos (24 points fall in a halo or off the rows)
+   * - cells in each cluster
+     - two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one ``BUFx2``, one
+       ``SDFHx1`` and one ``ICGx1``, all ``_ASAP7_75t_R``
+   * - cells in all
+     - 1,144 spares and 2,080 ``TIELOx1`` tie cells, 239.6 um2
+   * - names
+     - ``spare_<row>_<column>_<kind>_<index>`` (for example ``spare_3_2_nand2_1``); each spare's tie cells carry its
+       name with ``_tielo`` or a number appended
+   * - connections
+     - every input tied low by a tie cell beside it, the flop's and the gate's clocks included, and every output
+       open; no spare is on a clock net or a scan chain
+   * - placement
+     - FIRM after detailed placement, on legal row sites near their grid point
+   * - reach
+     - every row site within 13.7 um of a spare of each kind (``make check-spares``)
+
+To use a spare, the chip's ECO disconnects the inputs it needs from their tie cells and routes the new nets to
+them, and the output's net to its loads.
+The spare flop joins no scan chain, so a fix that uses it leaves that flop out of the scan test unless the
+chains are stitched again.
+The power figures include the spares' leakage alone, since they never switch.
+
 Vt and leakage record
 ---------------------
 

@@ -943,8 +943,10 @@ supply pins that integration builds on.
 The floorplan check holds the utilization that a netlist gives in it to the settings' figure within one point, so
 a netlist that no longer fits fails the check instead of moving the outline.
 Release 1.0's netlist (r10-candidate) took 9,606 um2 of cells at the floorplan, 54.0% of the core.
-Release 2.0's gated banks keep their own load conditions, which add a hold multiplexer in front of each of their
-flops, so its netlist takes 10,775 um2 (r16-candidate), 58.2% of the same core, and the check holds 58%.
+Release 2.0's gated banks all kept their own load conditions, which added a hold multiplexer in front of each of
+their flops, so its netlist took 10,775 um2 (r16-candidate), 58.2% of the same core.
+Release 2.1 drops the multiplexers whose condition repeats the gate's enable (section Clock gating), so its netlist
+takes 9,531 um2 (r18-candidate), 53.7% of the core, and the check holds 54% again.
 Utilization counts cells and macros over the core at the floorplan, before the clock tree and repair.
 The SRAM views are abstract and typical-only, so their timing carries a 10% derate, and every figure that rests on
 them is an estimate.
@@ -1021,8 +1023,19 @@ Each gate follows these rules.
 - Its enable is the OR of every condition under which a flop of its bank can change: the load enable, and
   ``restart`` or the solver's clear directly where the bank has such a branch.
   Only the reset comes from a registered copy (section Resets).
-- Each gated bank keeps its own load condition in its ``always_ff``, and that condition implies the enable.
-  The gate therefore only saves power, and an enable stuck open changes no output.
+- A bank whose gate opens exactly on its load condition loads on every edge of its gate, with no load condition
+  of its own, so synthesis builds no hold multiplexer in front of its flops.
+  These are the rotation unit's operands, stages and outputs, the filter lanes' operands, dot products and
+  accumulators, the filter's history, sums and estimate, the basis generator's dot products, values and terms, the
+  solver's element stages, write-back and divisor, the NCOs' lookups and outputs, the downlink port's estimate and
+  received stages and every memory's read data register.
+- A bank keeps its own load condition in its ``always_ff``, with a comment that gives the reason, where it has a
+  reset branch (its gate also opens on the registered reset), where its flops load under different conditions,
+  where its gate opens wider than its load (the capture's block settings and write data, the solver's block
+  registers and capture word, the angle unit's banks, the dividers' iteration registers), where the dividers'
+  held divisor must not follow a changing input, and where the mutant proof does not settle a stuck-open gate
+  (the angle unit's product stages, the solver's coefficient index and data).
+  For these banks an enable stuck open changes no next state.
 - A pipeline stage that loaded in every cycle loads on the valid bit that travels with its data, and every reader
   uses it only under that valid.
 - Registers that load in every cycle stay on their unit's clock, the downlink port's input, difference and output
@@ -1060,6 +1073,28 @@ Scan
 - ASAP7's scan flop has only a QN output, so the chains invert, and the shift check accounts for it.
 - No chain ends on a synchronizer's first stage.
 - The chains are stitched by location after global placement, and ``scan_out`` is tied low in the RTL until then.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix be made as a metal-only change.
+
+- A cluster stands at each point of a 15 um grid over the core, counted from 5.5 um inside its south-west corner,
+  that falls on a row and outside the memories' halos: 104 clusters.
+- Each cluster holds two INVx1, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, a BUFx2, an SDFHx1 (the scan flop
+  of the chains) and an ICGx1, all RVT, and each of these cells has a TIELOx1 of its own beside it.
+- The cells are named ``spare_<row>_<column>_<kind>_<index>``, and each tie cell adds ``_tielo`` to its spare's name.
+- Every input is tied low, the flop's and the gate's clocks included, and every output is open, so the spares sit
+  off the clock tree and out of the scan chains.
+- They are placed after the scan stitch and before detailed placement, which legalizes them, and are FIRM from
+  then on, so no later step moves them.
+  They carry no dont_touch, because a dont_touch flop stops the tree builder.
+- In the open area no row site lies farther than 10.6 um from a cluster (half the grid's diagonal).
+  On the strips of rows beside the memories, whose grid points fall in a halo, it is up to about 14 um, so the
+  spare check holds 15 um.
+- The scan chain trace, the floorplan check's chain count and the power table leave out ``spare_*``, and the
+  spare check covers them.
+- The floorplan's utilization counts the synthesized netlist, without the spares.
 
 Vt mix and leakage recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
