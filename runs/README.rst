@@ -190,3 +190,13 @@ typical-only views is an estimate.
      - 0
      - 13,278.6
      - 85,161
+   * - `r18-candidate <r18-candidate.rst>`_
+     - RTL without repeated hold arms, spare cells, to GDS, views, whole sign-off with figures recorded (PASS),
+       37.6 mW, 53.7% at the floorplan
+     - +20.2 (+24.4)
+     - 0
+     - +12.5 (+11.5)
+     - 0
+     - 0
+     - 12,240.6 (239.6 of it spares)
+     - 75,960

@@ -7,16 +7,16 @@ canceller,bench_residual_before_dbfs,-31.4
 canceller,bench_sample_interval_cycles,18
 canceller,bench_solver_row_cycles,829
 canceller,bench_write_to_use_ns,37.1
-canceller,cell_area_um2,13278.6
+canceller,cell_area_um2,12240.6
 canceller,core_area_um2,27970.9
 canceller,die_area_um2,29002
 canceller,excepted_endpoints,4522
 canceller,exceptions,16
-canceller,hold_slack_ns,0.010943
+canceller,hold_slack_ns,0.01153
 canceller,max_delays_ns,0.904
 canceller,period_ns,0.904
-canceller,power_mw,38.3262
-canceller,setup_slack_ns,0.026164
-canceller,synth_cells,70995
-canceller,timed_endpoints,61098
-canceller,wire_length_um,451761
+canceller,power_mw,37.5644
+canceller,setup_slack_ns,0.024413
+canceller,synth_cells,58116
+canceller,timed_endpoints,58954
+canceller,wire_length_um,384018
