@@ -6,10 +6,11 @@ antenna's samples.
 The modem carries four instances, one for each downlink antenna, on one register ring.
 The block is built with two memory taps (M = 2), as the Canceller specification gives in section Tap count.
 These notes give what an integrator needs to place, power, time and test it.
-The figures are those of release 2.0, release 1.1's function with clock gating throughout, from run
-r16-candidate, its sign-off with the figures recorded.
-Release 2.0 is a new layout on the same outline, pins and supply pins as releases 1.0 and 1.1, but its clock tree
-is one gate deeper, so its insertion delay and port timing differ from theirs (section Timing).
+The figures are those of release 2.1, release 2.0's function and clock gating without its redundant hold
+multiplexers and with spare cells, from run r18-candidate, its sign-off with the figures recorded.
+Release 2.1 is a new layout on the same outline, pins and supply pins as the releases before it.
+Its clock tree has the depth of release 2.0's, but its insertion delay and port timing moved by a few ps (section
+Timing).
 The tables marked as written by ``make handoff-figures`` are the output of ``scripts/handoff_figures.py``, which
 reads the final DEF, the final netlist and the two timing views.
 
@@ -18,6 +19,9 @@ Outline and pins
 
 The outline was frozen at RTL freeze, and the floorplan takes it from the flow's settings.
 It is a 2:1 rectangle with its long edges east and west, and the origin is at the die's south-west corner.
+Release 2.1's synthesized cells and the memories fill 53.7% of the core at the floorplan (release 2.0: 58.2%).
+After the clock tree, repair and the spare cells, the placed cells and the memories take 63.8% of it, 62.9%
+without the spares.
 
 Written by ``make handoff-figures``. Figures are in um with the origin at the die's south-west corner (0, 0). The core is the extent of the standard cell rows.
 
@@ -119,8 +123,8 @@ Written by ``make handoff-figures``. Figures are in um. Each coordinate is a pin
      - M5
      - 12
      - x
-     - 63.276
-     - 64.332
+     - 63.468
+     - 64.524
      - 0.096
 
 The signals and their protocol are given in the Canceller interface document.
@@ -200,20 +204,20 @@ The block's share of the static IR drop is at most 3% a rail.
    :header-rows: 1
 
    * - Rail
-     - Static drop (r16-candidate)
+     - Static drop (r18-candidate)
      - Worst point
    * - VDD
-     - 0.62% (4.3 mV)
-     - the register file ``u_solver.u_row_ram``
+     - 0.71% (4.9 mV)
+     - a clock leaf buffer on the east edge, at (118.6, 111.0)
    * - VSS
-     - 0.72% (5.0 mV)
-     - a hold buffer on the east edge, at (119.0, 112.3)
+     - 0.79% (5.5 mV)
+     - the same buffer, at (118.6, 111.2)
 
 The drop rests on the memories' stated power, 21 mW in all (4 mW for each 256x128, 3 mW for each 256x64 and 2 mW
 for the 256x32 and the register file), and on the cells' activity in the bench's sustained workload, so it is an
 estimate.
-The block's total power in that workload is 38.3 mW at TT, 23.5 mW of it in the memories (estimate), against
-75.3 mW in releases 1.0 and 1.1.
+The block's total power in that workload is 37.6 mW at TT, 23.5 mW of it in the memories (estimate), against
+38.3 mW in release 2.0 and 75.3 mW in releases 1.0 and 1.1.
 Each memory's clock pin has a gate of its own that opens only in the cycles that access it, and 107 more gates
 hold the register banks' clocks while they do not load (Canceller specification, section Clock gating).
 The power therefore follows the traffic: in the workload the memories' gates are open 0.4 to 11% of the cycles.
@@ -253,10 +257,11 @@ The downlink ports take 65% of the period on the chip side and the transmit stre
 each budget is 316 ps for ``dl_*`` and ``clean_*`` and 504 ps for ``tx_*``, 30 ps of it taken by uncertainty.
 The budgets count from the clock at the registers, on both sides of the boundary, so the chip's tree must deliver
 ``clk`` to its own port registers at the block's mean insertion delay.
-That delay is 378.5 ps at SS in release 2.0, against 302.1 ps in release 1.1, since most registers now sit behind
-a bank gate below their unit's gate; a chip balanced to release 1.1's views must be balanced again.
+That delay is 388.7 ps at SS in release 2.1, against 378.5 ps in release 2.0 and 302.1 ps in release 1.1, since
+most registers sit behind a bank gate below their unit's gate; a chip balanced to an earlier release's views must
+be balanced again.
 
-Written by ``make handoff-figures``. Figures are in ps against the rising edge of clk at the block pins, from the timing views. Each figure is the worst over the bits of the group and over rise and fall. The first entry is the one at the smallest slews and load. The table worst is the largest entry of any table, and the smallest entry for the smallest clock to output, which is the hold side of the outputs. The budget is the block's side of the 904.0 ps period. It counts from the clock at the registers, so the SS first entry of setup is used with the mean insertion delay of 378.5 ps added, and that of the largest clock to output with it taken off. The margin is the budget less what is used.
+Written by ``make handoff-figures``. Figures are in ps against the rising edge of clk at the block pins, from the timing views. Each figure is the worst over the bits of the group and over rise and fall. The first entry is the one at the smallest slews and load. The table worst is the largest entry of any table, and the smallest entry for the smallest clock to output, which is the hold side of the outputs. The budget is the block's side of the 904.0 ps period. It counts from the clock at the registers, so the SS first entry of setup is used with the mean insertion delay of 388.7 ps added, and that of the largest clock to output with it taken off. The margin is the budget less what is used.
 
 .. list-table::
    :header-rows: 1
@@ -275,60 +280,60 @@ Written by ``make handoff-figures``. Figures are in ps against the rising edge o
    * - ``dl_valid``, ``dl_data[31:0]``
      - setup
      - 33
-     - -144.6
-     - -79.5
-     - -99.9
-     - -58.0
+     - -146.4
+     - -65.0
+     - -102.9
+     - -47.5
      - 316.0
-     - 233.9
-     - 82.1
+     - 242.3
+     - 73.7
    * - ``dl_valid``, ``dl_data[31:0]``
      - hold
      - 33
-     - 278.3
-     - 357.0
-     - 165.9
-     - 205.7
+     - 276.8
+     - 355.3
+     - 165.8
+     - 205.4
      -
      -
      -
    * - ``tx_valid``, ``tx_data[31:0]``
      - setup
      - 33
-     - -116.4
-     - -40.1
-     - -86.7
-     - -33.7
+     - -120.8
+     - -37.9
+     - -89.8
+     - -36.0
      - 504.0
-     - 262.1
-     - 241.9
+     - 267.9
+     - 236.1
    * - ``tx_valid``, ``tx_data[31:0]``
      - hold
      - 33
-     - 233.2
-     - 311.9
-     - 146.5
-     - 186.3
+     - 253.2
+     - 331.7
+     - 155.4
+     - 195.0
      -
      -
      -
    * - ``clean_valid``, ``clean_data[31:0]``
      - clock to output, largest
      - 33
-     - 505.3
-     - 878.7
-     - 272.9
-     - 436.0
+     - 524.0
+     - 897.1
+     - 283.5
+     - 447.0
      - 316.0
-     - 126.7
-     - 189.3
+     - 135.3
+     - 180.7
    * - ``clean_valid``, ``clean_data[31:0]``
      - clock to output, smallest
      - 33
-     - 439.8
-     - 439.8
-     - 243.7
-     - 243.7
+     - 464.1
+     - 464.1
+     - 256.4
+     - 256.4
      -
      -
      -
@@ -344,15 +349,15 @@ Written by ``make handoff-figures``. Figures are in ps from the clk pin to the r
      - FF first entry
      - FF table
    * - shortest
-     - 320.8 to 330.1
-     - 320.8 to 408.1
-     - 183.5 to 189.9
-     - 183.5 to 241.9
+     - 334.2 to 352.6
+     - 334.2 to 430.3
+     - 187.4 to 192.2
+     - 187.4 to 244.0
    * - longest
-     - 413.3 to 436.3
-     - 413.3 to 514.2
-     - 232.3 to 238.4
-     - 232.3 to 290.3
+     - 416.3 to 443.2
+     - 416.3 to 520.9
+     - 230.9 to 237.0
+     - 230.9 to 288.7
 
 The block's registers behind ``dl_*`` and ``tx_*`` and in front of ``clean_*`` are the only ones that the ports
 reach, and the cleaned outputs are driven straight from registers.
@@ -570,24 +575,28 @@ Shares count cells by number, without taps, fill and the memories, and leakage i
      - Before recovery (r10-candidate)
      - Release 1.0 (r10-candidate)
      - Release 1.1 (r12-eco1)
-     - Before recovery, release 2.0 (r16-candidate)
      - Release 2.0 (r16-candidate)
+     - Before recovery, release 2.1 (r18-candidate)
+     - Release 2.1 (r18-candidate)
    * - RVT share of cells
      - at least 30%
      - 95.3%
      - 99.8%
      - 99.7%
-     - 97.7%
      - 99.7%
+     - 94.5%
+     - 99.6%
    * - LVT share of cells
      -
      - 4.7%
      - 0.2%
      - 0.3%
-     - 2.3%
      - 0.3%
+     - 5.5%
+     - 0.4%
    * - SLVT share of cells
      - at most 25%
+     - 0.0%
      - 0.0%
      - 0.0%
      - 0.0%
@@ -598,10 +607,12 @@ Shares count cells by number, without taps, fill and the memories, and leakage i
      - 9.99 uW
      - 8.78 uW
      - 8.79 uW
-     - 11.93 uW
      - 10.84 uW
+     - 12.01 uW
+     - 10.21 uW
    * - memory leakage at TT (estimate)
      - recorded
+     - 0.902 mW
      - 0.902 mW
      - 0.902 mW
      - 0.902 mW
@@ -612,6 +623,7 @@ Shares count cells by number, without taps, fill and the memories, and leakage i
      - 0.912 mW
      - 0.911 mW
      - 0.911 mW
+     - 0.913 mW
      - 0.914 mW
      - 0.913 mW
 
@@ -623,13 +635,15 @@ ECO 1 copies its new cones from synthesis of the patched RTL, with their flavour
 LVT and release 1.1 has 180 LVT cells.
 Release 2.0 keeps 279 LVT cells after recovery, 115 of them clock gates that repair sized up to drive their
 banks' trees, and its cell leakage rose with the gated banks' hold multiplexers.
+Release 2.1 keeps 331, 116 of them clock gates, and its cell leakage fell with the multiplexers, though it
+counts the spare cells and their tie cells too.
 The memories' leakage comes from their typical Liberty views and is an estimate.
 
 Hand-off views
 --------------
 
 The views are built by ``make gds`` and ``make views`` from the final database, and they are not committed.
-The timing views of release 2.0 model the clock gates inside the block, so the chip sees only the ports' arcs
+The timing views of releases 2.0 and 2.1 model the clock gates inside the block, so the chip sees only the ports' arcs
 against ``clk``, with the deeper tree's insertion delay in them.
 Release 1.1's were built the same way at commit 0fdc098 by ``make eco1-gds eco1-views`` from the ECO's final
 database, with the same names.
