@@ -200,3 +200,12 @@ typical-only views is an estimate.
      - 0
      - 12,240.6 (239.6 of it spares)
      - 75,960
+   * - `r19-release <r19-release.rst>`_
+     - clean checkout to GDS, views, whole sign-off with the release bars (PASS), 37.6 mW
+     - +20.2 (+24.4)
+     - 0
+     - +12.5 (+11.5)
+     - 0
+     - 0
+     - 12,240.6 (239.6 of it spares)
+     - 75,960

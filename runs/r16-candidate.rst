@@ -311,3 +311,6 @@ What failed or went unchecked
   gate closes the clock in the cycles where it would be.
 - The memories remain abstract views, so their timing, power, leakage and IR drop are estimates.
 - Capture mode is not timed, and DRC ran on 65 of the 325 windows, as in release 1.1.
+- The RTL check passed with a note that 325 of its 45,506 compare points (324 in r17-release) rest on 20,000
+  random cycles, all in the six dot products' stages (release 1.0: 2). This record did not list it when it was
+  first written; the cause and the fix are in ``runs/r18-candidate.rst``.
