@@ -21,12 +21,36 @@ drawn by `make picture` from the final layout.
 | 1.0 | `v1.0` | 12989b0 | check out 12989b0 and run `make signoff` | the limits locked then (no power goal) |
 | 1.1 | `v1.1` | 0fdc098 | check out 0fdc098 and run `make signoff`: release 1.0, then ECO 1 on its routed database | the limits locked then (no power goal, no workload named) |
 | 2.0 | `v2.0` | d68d73e | check out d68d73e and run `make signoff` | the limits in force, with the power goal of 55 mW on the workload run |
+| 2.1 | `v2.1` | 8553038 | check out 8553038 and run `make signoff` | the same limits as release 2.0 |
 
 Release 2.0 carries release 1.1's function folded into `rtl/`, `model/`, `tb/` and `tests/cases/`: functional ECO
 1's patches, the jitter run among the bench's twelve runs and its case data with the generator. The ECO's patches,
 stage and sign-off configuration left main with the fold, since they rebuild only from release 1.0's routed
 database; the commits above rebuild each release. Releases 1.0 and 1.1 were signed off against the limits in force
 then, which had neither the power goal nor the workload run.
+
+## Release 2.1
+
+| Item | Value |
+|---|---|
+| Release | 2.1, tag `v2.1`: release 2.0's function, bit for bit, on 54% of the frozen core again, with spare cells |
+| Change | the hold arms that repeated their gate's enable are gone, so synthesis builds no hold multiplexer there (Canceller specification, section Clock gating); 104 clusters of spare cells on a 15 um grid (section Spare cells); the dot products' stage rows load one by one, so sign-off's RTL check proves them |
+| Built as | a new implementation from the RTL on the frozen outline: 58,116 cells and 9,531 um2 at synthesis (release 2.0: 70,995 and 10,775), 53.7% at the floorplan (release 2.0: 58.2%) |
+| Power on the workload at TT | **37.6 mW** (release 2.0: 38.3 mW; goal at most 55 mW), 21.0 mW of it the memories' stated power (estimate) |
+| Commit signed off | 8553038 |
+| Proofs before layout | `make rtl-equiv`: the RTL equals release 2.0's register by register, 14,911 registers paired, with clock gates as enables and `scan_en` at 0; `make rtl-equiv-bad` fails as it must; sign-off's bench, coverage and mutants on the RTL with the release draw and seeds 2 and 3, set against release 2.0's RTL with the same seeds |
+| Coverage and mutants | lines 100%, branches 97.97% (release 2.0: 94.98%): of the 19 branches left, 11 are the kept hold arms, which the gate never lets the clock reach, and 8 were left in release 2.0 too (`runs/r18-candidate.rst`); mutants 27 of 30 and 16 of 20 in control logic |
+| Runs | r18-candidate: the whole sign-off with the figures recorded (`runs/r18-candidate.rst`); r19-release: `make signoff` with the release bars on a clean checkout (`runs/r19-release.rst`) |
+| Verdicts | r19-release: **SIGNOFF PASS** with the release bars, 29 checks passed, lock compared, record 23 of 23 equal, nothing open, the DEF byte for byte r18-candidate's; r18-candidate: **SIGNOFF PASS**, 28 checks passed, lock compared, figures recorded |
+| Own checks after it | flow and floorplan checks, spare check and its bad input, scan shift on all 12 chains, four-state reset simulation of the final netlist, Vt and leakage report, worst paths by group, hand-off figures, power table and its bad input: all passed |
+| CI | `make ci` passed on 8553038, 6 steps in 1,043 s |
+
+Closed: the area recovery with its review cases A1 to A4 (Design review, section Area recovery), the spare cells
+and the RTL check's random points. Open: nothing on the sign-off list, and there is no `signoff/pending`. Seven mutants
+survive the release draw within the bars; one of them, the filter's `tail` without its reset and restart branch,
+is new to the draw and holds in release 2.0's RTL as well, and seed 3 falls below the bar on both releases alike
+(`runs/r18-candidate.rst`). Two compare points of the RTL check rest on random cycles (section Status). Unchecked:
+the memories' inside and capture mode timing, as before.
 
 ## Release 2.0
 
@@ -88,65 +112,67 @@ the record of r11-release.
 
 Figures come from the runs named in the column heads (records in `runs/`): release 1.0's from r10-candidate on
 commit 74af055, the last commit that changes anything release 1.0's build reads, release 1.1's from r12-eco1,
-the ECO's sign-off, and release 2.0's from r16-candidate. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
+the ECO's sign-off, release 2.0's from r16-candidate and release 2.1's from r18-candidate. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
 typical-only timing and power views are estimates.
 
-| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) | Release 2.0 (r16-candidate) |
-|---|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) | +26.2 ps (shift mode +186.5 ps) |
-| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF | +26.5 ps at SS, +10.9 ps at FF |
-| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) | 9.4 ps (mean insertion 378.5 ps at SS) |
-| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles |
-| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles |
-| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 |
-| Misaligned reads with one cycle of transmit jitter | 0 (release 1.1) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) |
-| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS |
-| SLVT share | at most 25% | 0.0% | 0.0% | 0.0% |
-| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) |
-| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) | cells 10.84 uW, block with memories 0.913 mW (estimate) |
-| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) | 0.62% VDD, 0.72% VSS (estimate) |
-| Outline | 2:1, long edges east and west, die at most 29,002 um2, 54% at the floorplan (58% from release 2.0) | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check | the same outline, 58.2% at the floorplan |
-| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same | the same |
-| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift | 2 x 1,328 and 9 x 1,327 on `clk`, 290 on `ring_clk`, all shift |
-| Power on the workload at TT | at most 55 mW (release 2.0) | 75.3 mW (estimate) | 75.3 mW (estimate) | 38.3 mW (estimate) |
-| Clock gates | throughout | 8 | 8 | 130 |
-| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed | 70,995 synthesized, 85,161 placed |
+| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) | Release 2.0 (r16-candidate) | Release 2.1 (r18-candidate) |
+|---|---|---|---|---|---|
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) | +26.2 ps (shift mode +186.5 ps) | +24.4 ps (shift mode +108.3 ps) |
+| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF | +26.5 ps at SS, +10.9 ps at FF | +39.5 ps at SS, +11.5 ps at FF |
+| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
+| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) | 9.4 ps (mean insertion 378.5 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) |
+| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles | 18 cycles |
+| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles | 2 cycles |
+| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 | 0 |
+| Misaligned reads with one cycle of transmit jitter | 0 (release 1.1) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) |
+| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS |
+| SLVT share | at most 25% | 0.0% | 0.0% | 0.0% | 0.0% |
+| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) | 99.6% (94.5% before leakage recovery) |
+| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) | cells 10.84 uW, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) |
+| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) | 0.62% VDD, 0.72% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) |
+| Outline | 2:1, long edges east and west, die at most 29,002 um2, 54% at the floorplan (58% in release 2.0) | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check | the same outline, 58.2% at the floorplan | the same outline, 53.7% at the floorplan |
+| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same | the same | the same |
+| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift | 2 x 1,328 and 9 x 1,327 on `clk`, 290 on `ring_clk`, all shift | the same chains as release 2.0, all shift; spare flops on no chain |
+| Power on the workload at TT | at most 55 mW (release 2.0) | 75.3 mW (estimate) | 75.3 mW (estimate) | 38.3 mW (estimate) | 37.6 mW (estimate) |
+| Clock gates | throughout | 8 | 8 | 130 | 130 |
+| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed | 70,995 synthesized, 85,161 placed | 58,116 synthesized, 75,960 placed (3,224 of them spares and their tie cells) |
 
 The cell figures are those of the Canceller specification, section Tap count: an estimate of about 50,000 placed
 cells and a ceiling of twice that, which the locked limits hold as their cell count.
 
 ## Status
 
-Release 2.0 was signed off by r16-candidate, which ran `make signoff` with its figures recorded and gave **SIGNOFF
-PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record had nothing to judge there).
-The project's own checks passed after it: the flow and floorplan checks, the scan shift through all twelve chains,
-the four-state reset simulation of the final netlist, the Vt and leakage report, the worst paths by group, the
-hand-off figures and the power table with its bad input. Its figures stand in `runs/signoff.csv`. The release
-run r17-release repeated it on a clean checkout of d68d73e beside the lock, with the release bars, and passed with
-the same layout byte for byte (section Release 2.0). The commits after d68d73e change documents, run records and
-the README only. No item is open, there is no
-`signoff/pending`, and `tb/pending` is empty. Releases 1.0 and 1.1 were signed off by r11-release and r13-release.
+Release 2.1 was signed off by r18-candidate, which ran `make signoff` with its figures recorded beside the lock and
+gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge
+there). The project's own checks passed after it: the flow and floorplan checks, the spare check and its bad
+input, the scan shift through all twelve chains, the four-state reset simulation of the final netlist, the Vt and
+leakage report, the worst paths by group, the hand-off figures and the power table with its bad input. Its
+figures stand in `runs/signoff.csv`. The release run r19-release repeated it on a clean checkout of 8553038 with
+the release bars and passed with the same layout byte for byte (section Release 2.1). The commits after 8553038
+change documents, run records, pictures and the README only. No item is open, and there is no `signoff/pending`. Releases 1.0, 1.1 and
+2.0 were signed off by r11-release, r13-release and r17-release.
 
-- `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 2.0 (section Releases). At 0fdc098 they were release
-  1.0's, and release 1.1 was a patched copy with an ECO stage on release 1.0's layout.
-- The RTL of release 1.0 was frozen at r09-signoff. Release 2.0 changed it again, for clock gating alone, and was
-  laid out anew. One change followed the first freeze: a review of the flow found that the scan swap stage
-  rebuilt the compute reset synchronizer's test-mode bypass, which synthesis had written with a redundant term, so
-  the laid-out netlist was not the one synthesis wrote. The bypass is now an inverter and an AOI22 of the kit,
-  instantiated in `reset_sync` as `clock_gate` holds its cell, and the stage no longer edits it. Sign-off's
-  crossing check, equivalence of the placed netlist with the RTL, the four-state reset simulation and the bench
-  passed on it (`runs/r10-candidate.rst`).
+- `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 2.1. Its RTL differs from release 2.0's only in the
+  hold arms that repeated their gate's enable and in how the dot products' stage rows are written, and `make
+  rtl-equiv` proves the two equal register by register (Design review, section Area recovery).
 - The outline is frozen: the floorplan takes the core from `flow/settings.tcl`, and the floorplan check fails a
-  netlist that no longer gives about 58% in it (54% up to release 1.1; release 2.0's gated banks keep their own
-  load conditions, which add a multiplexer to each of their flops).
+  netlist that no longer gives about 54% in it (58% in release 2.0, whose gated banks all kept a hold multiplexer).
+- Spare cells stand on a 15 um grid from the scan stitch on, FIRM after detailed placement. The farthest row site
+  is 13.7 um from a spare of each kind, over the 11 um that the plan estimated, on the strips of rows beside the
+  memories. `make check-spares` holds them to 15 um.
 - The design uses M = 2 taps (12 coefficients), because every M from 2 to 5 synthesized above the 50,000 cells
   that the specification estimates and the smallest is nearest (`runs/s01-taps.rst`).
 - The bench also runs on a copy of the RTL at another tap count (`scripts/bench_at_taps.sh M`). Release 1.0's
-  eleven runs passed at M = 2, 3, 4 and 5; this was not run again for releases 1.1 and 2.0, whose jitter case
-  data is written at M = 2 only.
-- The RTL check pairs one bit of the power unit's carry-save stage by function only, so the stage is listed for it
-  in `signoff/canceller.toml`, and in release 1.0 two of its 45,456 compare points rested on random runs.
+  eleven runs passed at M = 2, 3, 4 and 5; this was not run again for releases 1.1 to 2.1, whose jitter case data
+  is written at M = 2 only.
+- The RTL check leaves 2 of its 45,438 compare points to random cycles, the power unit's `stage_two[1][0]` and
+  `[2][0]`: constant bits that it pairs by function, as in release 1.0 (`[[retimed]]` in
+  `signoff/canceller.toml`). Release 2.0 left 324 to 325, all in the dot products, because the check read their stages'
+  whole-array assignment behind a gate with 460 registers more than synthesis builds (`runs/r18-candidate.rst`).
+- Seven mutants survive sign-off's release draw within the bars. The filter's `tail` without its reset and restart
+  branch is new to the draw, which changes with the RTL's text; release 2.0's RTL holds the same weakness, and the
+  locked bench has no restart while a product is in flight. With seed 3 the whole draw catches 25 of 30, below its
+  bar, on release 2.0's RTL as on release 2.1's.
 - The kit ships no layout for the memories. The GDS holds them as empty cells, DRC and LVS saw only their LEF
   abstracts, and the chip must merge their layouts (Canceller integration notes, section Layout view and memories).
 - SRAM timing, power and leakage rest on the kit's abstract, typical-only views with a 10% derate, so the IR drop,
@@ -167,7 +193,11 @@ what it needs and calls it.
 at SS and FF, netlist, SPEF at SS and FF, SDC for each mode), runs the whole sign-off with the release bars and the
 project's own checks, the last of them the power table (`make power-table`: power by unit, memory and kind, and
 each clock gate's flops and open share, from sign-off's power of the workload run). `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of
-the release bars. `make` needs these tools on the machine:
+the release bars. The own checks include the spare check (`make check-spares` and its bad input). Two more
+targets stand apart from it: `make rtl-equiv` proves the RTL against release 2.0's register by register, with
+release 2.0's RTL taken from the git history (`make rtl-equiv-bad` shows it failing), and `make hold-muxes`
+totals the hold multiplexers of the gated banks by bank, gate and rule, with `HOLD_BEFORE` set to an earlier
+netlist to compare (`make hold-muxes-bad` shows it failing). `make` needs these tools on the machine:
 
 - the `signoff` command, which is the project's sign-off;
 - the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with their versions and the
@@ -185,7 +215,7 @@ the release bars. `make` needs these tools on the machine:
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout stages, one Tcl script each, and their settings |
 | `tools/` | everything that names the team's own tools |
-| `scripts/` | the project's own checks and reports (floorplan and scan, chains, Vt and leakage, worst paths by group, hand-off figures, power table, bench at another M) |
+| `scripts/` | the project's own checks and reports (floorplan and scan, chains, spare cells, Vt and leakage, worst paths by group, hand-off figures, power table, hold multiplexers, bench at another M) |
 | `signoff/` | sign-off configuration (`canceller.toml`) and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and a record of each run that decided something |
