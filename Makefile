@@ -4,6 +4,11 @@ FLOW_DIR := build/flow
 SIGNOFF_DIR := build/signoff-full
 export M
 
+# The list of spares that a metal-only fix has taken into use, which the checks then treat as ordinary cells.
+# Left empty, every spare must still be unused.
+SPARES_USED ?=
+USED_SPARES_OPTION = $(if $(SPARES_USED),--used-spares $(SPARES_USED))
+
 include tools/flow.mk
 
 SHELL := bash
@@ -168,7 +173,8 @@ signoff: $(FLOW_DIR)/final.gds views
 # workload run and the final netlist
 POWER_TABLE = $(PYTHON_EXE) scripts/power_table.py --netlist $(FLOW_DIR)/final.v --limits signoff/canceller.limits.toml \
   --activity $(SIGNOFF_DIR)/activity/activity.tcl \
-  --power-mw $$($(PYTHON_EXE) -c "import json; print(json.load(open('$(SIGNOFF_DIR)/report.json'))['figures']['power_mw'])")
+  --power-mw $$($(PYTHON_EXE) -c "import json; print(json.load(open('$(SIGNOFF_DIR)/report.json'))['figures']['power_mw'])") \
+  $(USED_SPARES_OPTION)
 
 power-table: $(FLOW_DIR)/final.odb
 	mkdir -p $(FLOW_DIR)/power
@@ -219,7 +225,7 @@ check-flow: $(FLOW_DIR)/scan_stitch.odb
 	  || { grep FAIL $(FLOW_DIR)/check_shift.log; exit 1; }
 
 check-floorplan: $(FLOW_DIR)/scan_stitch.odb
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/scan_stitch.def
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/scan_stitch.def $(USED_SPARES_OPTION)
 
 # The floorplan check must fail on a layout with a turned memory, a core off the frozen outline, a port on the
 # wrong edge and a broken chain
@@ -227,24 +233,31 @@ check-floorplan-bad: $(FLOW_DIR)/scan_stitch.odb
 	mkdir -p $(FLOW_DIR)/bad
 	python3 tests/cases/check_floorplan/make_bad.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/scan_stitch.def $(FLOW_DIR)/bad
 	! python3 scripts/check_floorplan.py $(FLOW_DIR)/bad/floorplan.def $(FLOW_DIR)/bad/scan_stitch.def \
-	  > $(FLOW_DIR)/bad/check.log 2>&1
+	  $(USED_SPARES_OPTION) > $(FLOW_DIR)/bad/check.log 2>&1
 	grep -q "u_delay_ram" $(FLOW_DIR)/bad/check.log
 	grep -q "not the frozen" $(FLOW_DIR)/bad/check.log
 	grep -q "dl_data\[0\]" $(FLOW_DIR)/bad/check.log
 	grep -q "chain 3" $(FLOW_DIR)/bad/check.log
 
 # Every grid point of the settings holds a cluster of each kind of spare, tied off in its own cluster, fixed on
-# the rows and off the clock tree and the chains, and no row site lies beyond the spare reach
+# the rows and off the clock tree and the chains, and no row site lies beyond the spare reach. The spares in
+# the list of used spares are connected as the list gives, with their other inputs tied.
 check-spares: $(FLOW_DIR)/final.odb
-	python3 scripts/check_spares.py $(FLOW_DIR)/final.def
+	python3 scripts/check_spares.py $(FLOW_DIR)/final.def $(USED_SPARES_OPTION)
 
-# The spare check must fail on a layout with a cluster short of a NAND2 and a spare inverter driving a net
+# The spare check must fail on a layout with a cluster short of a NAND2 and a spare inverter driving a net, both
+# in clusters with no used spare, and on the layout with a list that also names a spare flop still tied off
 check-spares-bad: $(FLOW_DIR)/final.odb
 	mkdir -p $(FLOW_DIR)/bad_spares
-	python3 tests/cases/check_spares/make_bad.py $(FLOW_DIR)/final.def $(FLOW_DIR)/bad_spares/final.def
-	! python3 scripts/check_spares.py $(FLOW_DIR)/bad_spares/final.def > $(FLOW_DIR)/bad_spares/check.log 2>&1
+	python3 tests/cases/check_spares/make_bad.py $(FLOW_DIR)/final.def $(FLOW_DIR)/bad_spares/final.def \
+	  $(FLOW_DIR)/bad_spares/spares_used.txt $(SPARES_USED)
+	! python3 scripts/check_spares.py $(FLOW_DIR)/bad_spares/final.def $(USED_SPARES_OPTION) \
+	  > $(FLOW_DIR)/bad_spares/check.log 2>&1
 	grep -E "cluster spare_[0-9]+_[0-9]+ has 1 nand2, not 2" $(FLOW_DIR)/bad_spares/check.log
 	grep -E "output spare_[0-9]+_[0-9]+_inv_0/Y is connected" $(FLOW_DIR)/bad_spares/check.log
+	! python3 scripts/check_spares.py $(FLOW_DIR)/final.def --used-spares $(FLOW_DIR)/bad_spares/spares_used.txt \
+	  > $(FLOW_DIR)/bad_spares/drift.log 2>&1
+	grep -E "used spare spare_[0-9]+_[0-9]+_flop_0 is still fully tied with open outputs" $(FLOW_DIR)/bad_spares/drift.log
 
 ci-flow: check-flow check-floorplan check-floorplan-bad
 

@@ -117,6 +117,21 @@ def read_def(path):
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets, "wire_layers": wire_layers}
 
 
+def read_used_spares(path):
+    used = set()
+    if not path:
+        return used
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if not words[0].startswith("spare_") or len(words) < 2 or "=" in words[1]:
+                sys.exit(f"{path}:{number}: not a spare, its function and PIN=net pairs")
+            used.add(words[0])
+    return used
+
+
 class Check:
     def __init__(self):
         self.failures = []
@@ -275,7 +290,7 @@ def check_keepouts(design, masters, settings, plan, check):
     check.expect(intruders <= 5, f"{intruders - 5} more cells enter keep-outs")
 
 
-def check_chains(design, masters, settings, check):
+def check_chains(design, masters, settings, check, used):
     components, nets = design["components"], design["nets"]
     ports = {pin["net"]: name for name, pin in design["pins"].items() if pin["net"]}
     on_pin = {}
@@ -304,8 +319,9 @@ def check_chains(design, masters, settings, check):
                 return component
         return ports.get(net)
 
-    # Spare flops are tied off, with no clock and no chain
-    flops = [name for name in components if re.match(r"(SDFH|DFFHQN)", kind(name)) and not name.startswith("spare_")]
+    # Spare flops are tied off, with no clock and no chain, until a fix takes one into use and lists it
+    flops = [name for name in components if re.match(r"(SDFH|DFFHQN)", kind(name))
+             and (not name.startswith("spare_") or name in used)]
     domain = {flop: source(on_pin.get((flop, "CLK")), through_gates=True) for flop in flops}
 
     # Only the reset synchronizers' stages stay plain flops
@@ -351,6 +367,8 @@ def check_chains(design, masters, settings, check):
                 if flop in chained or flop in chain:
                     check.fail(f"chain {index} loops back to {flop}")
                     break
+                if flop not in domain:
+                    check.fail(f"chain {index} holds the spare flop {flop}, which is not in the list of used spares")
                 chain.append(flop)
                 net = on_pin.get((flop, "QN"))
             if not chain:
@@ -367,7 +385,7 @@ def check_chains(design, masters, settings, check):
                     if component != "PIN" and pin == "A" and is_buffer(component):
                         waiting.append(on_pin.get((component, "Y")))
             check.expect(f"scan_out[{index}]" in reached, f"chain {index} does not end at scan_out[{index}]")
-            others = [flop for flop in chain if domain[flop] != clock]
+            others = [flop for flop in chain if domain.get(flop, clock) != clock]
             check.expect(not others, f"chain {index} on {clock} holds {len(others)} flops of another clock, such as {others[:1]}")
             check.expect(chain[-1] not in synchronizer_inputs, f"chain {index} ends on the synchronizer stage {chain[-1]}")
             chained.update(chain)
@@ -388,6 +406,7 @@ def main():
     parser.add_argument("floorplan", help="DEF of the floorplan stage")
     parser.add_argument("placed", help="DEF of a placed stage with the chains stitched")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--used-spares", help="list of the spares that a fix has taken into use")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -400,7 +419,7 @@ def main():
     check_pins(placed, settings, check, plan)
     check_layers(placed, settings, check)
     check_keepouts(placed, masters, settings, plan, check)
-    check_chains(placed, masters, settings, check)
+    check_chains(placed, masters, settings, check, read_used_spares(arguments.used_spares))
 
     if check.failures:
         print(f"floorplan check failed: {len(check.failures)} faults")

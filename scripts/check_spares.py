@@ -11,6 +11,7 @@ SETTINGS = ["spare_pitch", "spare_offset", "spare_reach", "spare_cells", "spare_
 CLOCK_PORTS = ("clk", "ring_clk")
 SPARE = re.compile(r"spare_(\d+)_(\d+)_(.+)")
 MEMBER = re.compile(r"([a-z0-9]+)_(\d+)")
+TIE_OF = re.compile(r"(spare_\d+_\d+_[a-z0-9]+_\d+)_(?:tielo|\d+)")
 TIE = re.compile(r"TIE(LO|HI)x")
 PASS_THROUGH = re.compile(r"(BUF|HB|INV|CKINV|CKBUF)")
 
@@ -67,6 +68,30 @@ def read_lefs(paths):
                 elif name and words[0] == "END" and words[1:] == [name]:
                     name = None
     return masters
+
+
+def read_used_spares(path):
+    used = {}
+    if not path:
+        return used
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            name, *rest = words
+            if not name.startswith("spare_") or not rest or "=" in rest[0]:
+                raise Unreadable(f"line {number} is not a spare, its function and PIN=net pairs")
+            if name in used:
+                raise Unreadable(f"line {number} lists {name} a second time")
+            pins = {}
+            for pair in rest[1:]:
+                pin, _, net = pair.partition("=")
+                if not pin or not net or pin in pins:
+                    raise Unreadable(f"line {number} has a pin {pair!r} that is not one PIN=net pair")
+                pins[pin] = plain(net)
+            used[name] = {"function": rest[0], "pins": pins}
+    return used
 
 
 # DEF
@@ -237,7 +262,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed", help="DEF of the final layout")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--used-spares", help="list of the spares that a fix has taken into use")
     arguments = parser.parse_args()
+
+    try:
+        used = read_used_spares(arguments.used_spares)
+    except (OSError, Unreadable) as error:
+        print(f"FAIL: {arguments.used_spares}: {error}")
+        print("spare check failed: unreadable input")
+        return 1
 
     try:
         settings = read_settings(arguments.settings)
@@ -288,6 +321,12 @@ def main():
             found = sum(member == kind for member in members.values())
             check.expect(found == count, f"cluster {cluster} has {found} {kind}, not {count}")
         check.expect(ties[cluster], f"cluster {cluster} has no tie cell")
+    clustered = {name for names in clusters.values() for name in names}
+    for name in sorted(used):
+        if name not in components:
+            check.fail(f"used spare {name} is not in the layout")
+        elif name not in clustered:
+            check.fail(f"used spare {name} is no spare of a cluster")
 
     # TIES AND OPEN OUTPUTS
     on_pin = {}
@@ -304,6 +343,8 @@ def main():
     for cluster, names in ties.items():
         for name in names:
             spare_of[name] = cluster
+    # A used spare's pins on logic must be those of the list, and its other inputs stay tied
+    connected = defaultdict(dict)
     for cluster, members in sorted(clusters.items()):
         for name in sorted(members):
             for pin, direction in sorted(masters[components[name]["master"]]["pins"].items()):
@@ -311,18 +352,47 @@ def main():
                 if direction == "INPUT":
                     source = driver(net) if net else None
                     if source is None or not TIE.match(components[source]["master"]):
-                        check.fail(f"input {name}/{pin} is not tied" + (f", it is on net {net}" if net else ""))
+                        if name in used and net:
+                            connected[name][pin] = net
+                        else:
+                            check.fail(f"input {name}/{pin} is not tied" + (f", it is on net {net}" if net else ""))
                     elif spare_of.get(source) != cluster:
                         check.fail(f"input {name}/{pin} is tied to {source}, not to a tie cell of {cluster}")
                 elif direction == "OUTPUT" and net and len(nets[net]) > 1:
-                    check.fail(f"output {name}/{pin} is connected to net {net}")
+                    if name in used:
+                        connected[name][pin] = net
+                    else:
+                        check.fail(f"output {name}/{pin} is connected to net {net}")
+    for name in sorted(used.keys() & clustered):
+        listed = used[name]["pins"]
+        if not connected[name]:
+            check.fail(f"used spare {name} is still fully tied with open outputs, so the list of used spares "
+                       f"does not match the layout")
+            continue
+        for pin, net in sorted(listed.items()):
+            found = on_pin.get((name, pin))
+            check.expect(found == net, f"used spare {name}/{pin} is on net {found or 'none'}, the list gives {net}")
+        for pin, net in sorted(connected[name].items()):
+            check.expect(not listed or pin in listed,
+                         f"used spare {name}/{pin} is connected to net {net}, which the list does not give")
+
+    # A tie cell carries the name of the spare it was placed for and holds at least one of that spare's inputs,
+    # so only the tie cells of a used spare may be left driving nothing
+    open_ties = defaultdict(int)
     for cluster, names in sorted(ties.items()):
         for name in names:
             for pin, direction in masters[components[name]["master"]]["pins"].items():
                 net = on_pin.get((name, pin))
-                for inst, load in nets.get(net, []) if direction == "OUTPUT" else []:
-                    if (inst, load) != (name, pin) and spare_of.get(inst) != cluster:
+                loads = [(inst, load) for inst, load in nets.get(net, []) if (inst, load) != (name, pin)]
+                for inst, load in loads if direction == "OUTPUT" else []:
+                    if spare_of.get(inst) != cluster:
                         check.fail(f"tie cell {name} of {cluster} also holds {inst}/{load}")
+                if direction == "OUTPUT" and not loads:
+                    owner = TIE_OF.fullmatch(name)
+                    if owner and owner.group(1) in used:
+                        open_ties[owner.group(1)] += 1
+                    else:
+                        check.fail(f"tie cell {name} of {cluster} drives nothing")
 
     # CLOCK TREE AND SCAN CHAINS
     # Nets of the clock network, traced from the clock ports through buffers and clock gates, and nets of the
@@ -359,6 +429,8 @@ def main():
                 waiting.extend(outputs(inst))
     spares_on_clock = spares_on_chain = 0
     for (inst, pin), net in sorted(on_pin.items()):
+        if inst in used:
+            continue
         if inst in spare_of and net in clock_network:
             spares_on_clock += 1
             check.fail(f"spare pin {inst}/{pin} is on clock net {net}")
@@ -380,6 +452,7 @@ def main():
             check.fail(f"{name} is placed {orient} on a row of {row['orient']}")
 
     # REACH
+    # Used spares stay in the reach, which measures the grid as placed, and a metal-only fix does not move it
     centres = defaultdict(list)
     for members in clusters.values():
         for name, kind in members.items():
@@ -399,6 +472,9 @@ def main():
     area = sum(math.prod(masters[components[name]["master"]]["size"]) for name in spare_of)
     print(f"clusters {len(clusters)} of {len(expected)} grid points, {spare_count} spares and {tie_count} tie cells, "
           f"{area:.1f} um2; {spares_on_clock} spare pins on clock nets, {spares_on_chain} on scan nets")
+    for name in sorted(used.keys() & clustered):
+        pins = " ".join(sorted(connected[name])) or "no pins"
+        print(f"used {name} for {used[name]['function']}: {pins} connected, {open_ties[name]} tie cells left open")
 
     if check.failures:
         print(f"spare check failed: {len(check.failures)} faults")

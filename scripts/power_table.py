@@ -96,6 +96,20 @@ def read_activity(path):
     return rates
 
 
+def read_used_spares(path):
+    used = set()
+    if not path:
+        return used
+    for number, line in enumerate(read_text(path).splitlines(), start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if not words[0].startswith("spare_") or len(words) < 2 or "=" in words[1]:
+            fail(f"{path}:{number}: not a spare, its function and PIN=net pairs")
+        used.add(words[0])
+    return used
+
+
 # CLOCK NETWORK
 def trace_clocks(cells, pins):
     loads = defaultdict(list)
@@ -153,11 +167,13 @@ def main():
     for option in ("instances", "netlist", "activity", "limits", "out"):
         parser.add_argument(f"--{option}", required=True)
     parser.add_argument("--power-mw", type=float)
+    parser.add_argument("--used-spares", help="list of the spares that a fix has taken into use")
     arguments = parser.parse_args()
 
     instances = read_instances(arguments.instances)
     cells, pins = read_netlist(arguments.netlist)
     rates = read_activity(arguments.activity)
+    used = read_used_spares(arguments.used_spares)
     try:
         stated_mw = tomllib.loads(read_text(arguments.limits))["power"].get("macro_mw", {})
     except (tomllib.TOMLDecodeError, KeyError) as error:
@@ -178,9 +194,16 @@ def main():
             fail(f"{arguments.limits}: stated power of {macro} is not a number")
         if macro not in macros.values():
             fail(f"{arguments.limits}: macro {macro} has stated power but no instance")
+    missing = sorted(used - cells.keys())
+    if missing:
+        fail(f"{len(missing)} used spares of {arguments.used_spares} are not in {arguments.netlist}, e.g. {missing[:3]}")
 
     # CLASSIFY
     buffers, owner, gates, flops, memory_pins, others = trace_clocks(cells, pins)
+    clocked = {*buffers, *gates, *flops, *(load.rsplit(".", 1)[0] for load in others)}
+    unlisted = sorted(name for name in clocked if name.startswith("spare_") and name not in used)
+    if unlisted:
+        fail(f"{len(unlisted)} spares are on the clock network but not in the list of used spares, e.g. {unlisted[:3]}")
     power = defaultdict(lambda: dict.fromkeys(KINDS, 0.0))
     parts = defaultdict(set)
     counts = dict.fromkeys(KINDS, 0)
@@ -214,8 +237,9 @@ def main():
         for name, gate in gate_of.items():
             below[gate][group].append(name)
     gate_rows = []
-    # Spare gates have their clock tied low and no flops behind them
-    for gate in sorted(cell for cell in cells if base(cells[cell]).startswith("ICG") and not cell.startswith("spare_")):
+    # Unused spare gates have their clock tied low and no flops behind them
+    for gate in sorted(cell for cell in cells if base(cells[cell]).startswith("ICG")
+                       and (not cell.startswith("spare_") or cell in used)):
         for pin in ("CLK", "GCLK"):
             if f"{gate}.{pin}" not in rates:
                 fail(f"{arguments.activity}: no activity for clock gate pin {gate}.{pin}")
@@ -250,7 +274,7 @@ def main():
     kind_rows = [[kind, counts[kind], milli(power["total"][kind]), f"{100 * power['total'][kind] / total:.1f}"]
                  for kind in KINDS] + [["total", len(instances), milli(total), "100.0"]]
     gated = sum(gate is not None for gate in flops.values())
-    unclocked = sum(base(cell).startswith(FLOP_PREFIXES) and not name.startswith("spare_")
+    unclocked = sum(base(cell).startswith(FLOP_PREFIXES) and (not name.startswith("spare_") or name in used)
                     for name, cell in cells.items()) - len(flops)
     tree = [["clock buffers", len(buffers), milli(power["total"]["clock buffer"])],
             ["clock gates", len(gates), milli(power["total"]["clock gate"])],

@@ -139,6 +139,21 @@ def read_chain_clocks(settings):
     return clocks
 
 
+def read_used_spares(path):
+    used = set()
+    if not path:
+        return used
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if not words[0].startswith("spare_") or len(words) < 2 or "=" in words[1]:
+                raise SystemExit(f"{path}:{number}: not a spare, its function and PIN=net pairs")
+            used.add(words[0])
+    return used
+
+
 class Netlist:
     def __init__(self, path):
         self.top, instances, self.ports, self.buses, aliases = read_netlist(path)
@@ -241,7 +256,7 @@ class Netlist:
         return inputs, outputs
 
 
-def trace(netlist, chain_clocks):
+def trace(netlist, chain_clocks, used):
     failures = []
     chains = {}
     owner = {}
@@ -277,6 +292,8 @@ def trace(netlist, chain_clocks):
                 break
             owner[flop] = index
             flops.append(flop)
+            if flop.startswith("spare_") and flop not in used:
+                failures.append(f"spare flop {flop} is on chain {index} but not in the list of used spares")
             # The scan flop gives QN only, so each stage inverts
             inversions += through + 1
             net = netlist.net(flop, "QN")
@@ -297,9 +314,12 @@ def trace(netlist, chain_clocks):
         chains[index] = {"length": len(flops), "inversions": inversions, "clock": clocks[0]}
 
     # Every scan flop is on a chain, and chains of one clock differ by one flop at most. Spare flops are tied
-    # off and stay out of the chains until a fix takes one into use.
+    # off and stay out of the chains until a fix takes one into use and lists it.
+    for name in sorted(used - netlist.master.keys()):
+        failures.append(f"used spare {name} is not in the netlist")
     left_out = sorted(name for name, master in netlist.master.items()
-                      if SCAN_FLOP.match(kind(master)) and name not in owner and not name.startswith("spare_"))
+                      if SCAN_FLOP.match(kind(master)) and name not in owner
+                      and (not name.startswith("spare_") or name in used))
     if left_out:
         failures.append(f"{len(left_out)} scan flops are on no chain, such as {left_out[0]}")
     lengths = defaultdict(list)
@@ -316,10 +336,12 @@ def main():
     parser.add_argument("netlist", help="stitched gate netlist")
     parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings with the chains of each clock")
     parser.add_argument("--plusargs", help="write the chains as the bench's plusargs to this file")
+    parser.add_argument("--used-spares", help="list of the spares that a fix has taken into use")
     arguments = parser.parse_args()
 
+    used = read_used_spares(arguments.used_spares)
     netlist = Netlist(arguments.netlist)
-    chains, failures, count = trace(netlist, read_chain_clocks(arguments.settings))
+    chains, failures, count = trace(netlist, read_chain_clocks(arguments.settings), used)
 
     print(f"{'chain':>5} {'clock':<9} {'flops':>6} {'inversions':>10} {'output':>8}")
     for index, chain in sorted(chains.items()):
