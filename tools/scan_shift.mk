@@ -13,9 +13,10 @@ SCAN_PLUSARGS = $(or $(SCAN_CHAINS),$(SCAN_DIR)/chains.f)
 
 .PHONY: scan-shift scan-shift-bad
 
-# Trace of the chains in netlist $(1) into folder $(2)
+# Trace of the chains in netlist $(1) into folder $(2), with the spares of the list SPARES_USED as ordinary flops
 define scan_trace
-	python3 scripts/scan_chains.py $(1) --plusargs $(2)/chains.f > $(2)/chains.log 2>&1 \
+	python3 scripts/scan_chains.py $(1) $(if $(SPARES_USED),--used-spares $(SPARES_USED)) --plusargs $(2)/chains.f \
+	  > $(2)/chains.log 2>&1 \
 	  && cat $(2)/chains.log || { cat $(2)/chains.log; exit 1; }
 endef
 
@@ -40,16 +41,24 @@ scan-shift:
 	@test "$$(tail -n 1 $(SCAN_DIR)/shift.log)" = "SCAN PASS"
 
 # The trace must fail on a chain cut at the first scan input in the netlist, and the shift on the first flop
-# with its scan enable tied low
+# with its scan enable tied low. Both skip the spare flops, which come first in the netlist and whose pins are
+# tied low already.
 SCAN_BAD = $(SCAN_DIR)/bad
+
+# Netlist $(2) with pin $(1) of the first scan flop that is no spare tied low
+define scan_pin_low
+	awk '/^ [A-Za-z]/ { flop = ($$1 ~ /^SDFH/ && $$2 !~ /^spare_/) } \
+	  !done && flop && sub(/\.$(1)\([^)]*\)/, ".$(1)(1\047b0)") { done = 1 } 1' $(2)
+endef
 
 scan-shift-bad:
 	test -f $(SCAN_NETLIST)
 	mkdir -p $(SCAN_BAD)
-	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_NETLIST) > $(SCAN_BAD)/cut.v
-	! python3 scripts/scan_chains.py $(SCAN_BAD)/cut.v > $(SCAN_BAD)/cut.log 2>&1
+	$(call scan_pin_low,SI,$(SCAN_NETLIST)) > $(SCAN_BAD)/cut.v
+	! python3 scripts/scan_chains.py $(SCAN_BAD)/cut.v $(if $(SPARES_USED),--used-spares $(SPARES_USED)) \
+	  > $(SCAN_BAD)/cut.log 2>&1
 	grep "is cut" $(SCAN_BAD)/cut.log
-	sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(SCAN_NETLIST) > $(SCAN_BAD)/scan_enable.v
+	$(call scan_pin_low,SE,$(SCAN_NETLIST)) > $(SCAN_BAD)/scan_enable.v
 	$(call scan_trace,$(SCAN_BAD)/scan_enable.v,$(SCAN_BAD))
 	$(call scan_files,$(SCAN_BAD)/scan_enable.v,$(SCAN_BAD))
 	! $(SCAN_SIM) -f $(SCAN_BAD)/netlist.f -f $(SCAN_BAD)/chains.f > $(SCAN_BAD)/shift.log 2>&1
