@@ -275,6 +275,7 @@ include tools/equiv.mk
 include tools/xprop.mk
 include tools/scan_shift.mk
 include tools/rtl_equiv.mk
+include eco/eco2.mk
 
 .PHONY: ci ci-signoff model-tests ci-equiv
 
