@@ -131,3 +131,63 @@ $(RTL_EQUIV_DIR)/bad/capture.found: $(RTL_EQUIV_DIR)/change.proved $(RTL_EQUIV_D
 
 rtl-equiv-bad: $(RTL_EQUIV_DIR)/bad/capture.found
 	@echo "capture without the hold arm on its block settings: $$(paste -sd ';' $<)"
+
+# REACH OF A NEW REGISTER
+# The gate proof stops at the points that rest on a register the release lacks (exit 2), so it must find that one
+# register without partner and no other. A copy of the candidate's gates with the register held at REACH_VALUE
+# must then equal the release register by register, and the register's loads must lie within REACH_WITHIN.
+REACH_REGISTER ?=
+REACH_VALUE ?= 1
+REACH_WITHIN ?=
+RTL_REACH_HELD := $(RTL_EQUIV_DIR)/held/candidate.gates.v
+
+.PHONY: rtl-reach rtl-reach-bad
+
+export define RTL_REACH_UNPAIRED
+import json, sys
+report = json.load(open(sys.argv[1]))
+unpaired = [(entry["design"], entry["register"]) for entry in report["diagnosis"]["unmatched"]
+            if entry["cause"] == "no partner"]
+if unpaired != [("candidate", sys.argv[2])]:
+    sys.exit(f"registers without partner: {unpaired}, expected only the candidate's {sys.argv[2]}")
+print(f"only the candidate's {sys.argv[2]} has no partner")
+endef
+
+# $(1) the gates, $(2) the copy, $(3) the value
+define rtl_reach_hold
+	mkdir -p $(dir $(2))
+	perl -0pe 's/  \\\$$_DFF\w*  \\$(subst .,\.,$(REACH_REGISTER))  \(\n[^;]*?\);\n/  assign \\$(REACH_REGISTER)  = 1\x27b$(3);\n/' \
+	  $(1) > $(2)
+	! cmp -s $(1) $(2) || { echo "no register $(REACH_REGISTER) in $(1)"; exit 1; }
+endef
+
+$(RTL_EQUIV_DIR)/change.stopped: $(RTL_EQUIV_DIR)/rtl_change_proof.inputs
+	test -n "$(REACH_REGISTER)"
+	$(call rtl_equiv_job,change,inputs/release.gates.v,inputs/candidate.gates.v,inputs/release_reference.v.boxes); \
+	  test $$status -eq 2 || { tail -n 15 $(RTL_EQUIV_DIR)/change.log; echo "change: exit $$status, expected 2"; exit 1; }
+	{ grep -m 1 -o 'diagnosis: [0-9]* points rest on registers without partner' $(RTL_EQUIV_DIR)/change.log; \
+	  $(PYTHON_EXE) -c "$$RTL_REACH_UNPAIRED" $(RTL_EQUIV_DIR)/change.json $(REACH_REGISTER); } > $@
+
+$(RTL_EQUIV_DIR)/held.proved: $(RTL_EQUIV_DIR)/change.stopped
+	$(call rtl_reach_hold,$(RTL_EQUIV_INPUTS)/candidate.gates.v,$(RTL_REACH_HELD),$(REACH_VALUE))
+	$(call rtl_equiv_job,held,inputs/release.gates.v,held/candidate.gates.v,inputs/release_reference.v.boxes); \
+	$(call rtl_equiv_passed,held)
+
+$(RTL_EQUIV_DIR)/reach.txt: $(RTL_EQUIV_DIR)/change.stopped scripts/register_reach.py
+	python3 scripts/register_reach.py $(RTL_EQUIV_INPUTS)/candidate.gates.v $(REACH_REGISTER) \
+	  $(foreach pattern,$(REACH_WITHIN),--within '$(pattern)') > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+	mv $@.log $@
+
+rtl-reach: $(RTL_EQUIV_DIR)/release.proved $(RTL_EQUIV_DIR)/candidate.proved $(RTL_EQUIV_DIR)/held.proved \
+  $(RTL_EQUIV_DIR)/reach.txt
+	@echo "release against the candidate, gates against gates:"; sed 's/^/  /' $(RTL_EQUIV_DIR)/change.stopped
+	@echo "the candidate with $(REACH_REGISTER) held at $(REACH_VALUE) against the release:"
+	@sed 's/^/  /' $(RTL_EQUIV_DIR)/held.proved
+	@tail -n 1 $(RTL_EQUIV_DIR)/reach.txt
+
+# The copy held at the other value must differ from the release
+rtl-reach-bad: $(RTL_EQUIV_DIR)/held.proved
+	$(call rtl_reach_hold,$(RTL_EQUIV_INPUTS)/candidate.gates.v,$(RTL_EQUIV_DIR)/bad/held.gates.v,$(if $(filter 1,$(REACH_VALUE)),0,1))
+	$(call rtl_equiv_job,bad/held,inputs/release.gates.v,bad/held.gates.v,inputs/release_reference.v.boxes); \
+	  test $$status -eq 1 || { tail -n 15 $(RTL_EQUIV_DIR)/bad/held.log; echo "expected a difference, got exit $$status"; exit 1; }
+	grep -m 1 -o 'Found difference for PO: [^ ]*' $(RTL_EQUIV_DIR)/bad/held.log
