@@ -168,6 +168,7 @@ signoff: $(FLOW_DIR)/final.gds views
 	$(MAKE) --no-print-directory check-flow check-floorplan check-spares check-spares-bad scan-shift vt-leakage
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory path-groups handoff-figures power-table power-table-bad
+	$(MAKE) --no-print-directory signoff-eco2
 
 # Power by unit, memory and kind, and each clock gate's flops and open share, from sign-off's power of the
 # workload run and the final netlist
@@ -276,10 +277,18 @@ include tools/xprop.mk
 include tools/scan_shift.mk
 include tools/rtl_equiv.mk
 include eco/eco2.mk
+include eco/eco2_flow.mk
 
 .PHONY: ci ci-signoff model-tests ci-equiv
 
+# The ECO's lock, design, bench, model and first-burst checks run beside the base's, whose mutants take most of
+# the time
+.PHONY: ci-signoff-base
+
 ci-signoff:
+	$(MAKE) --no-print-directory -j 2 -O ci-signoff-base ci-eco2
+
+ci-signoff-base:
 	signoff run signoff/canceller.toml --only $(CI_CHECKS) --out build/signoff-ci -j 8
 
 model-tests:
