@@ -29,8 +29,26 @@ foreach query $queries {
   rename ::unchecked_$query $query
 }
 
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
   lappend failures "the $mode constraints leave endpoints or clocks untimed (check_setup above)"
+}
+
+# Every register takes a clock, except a spare whose clock pin is still on its tie cell
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]]} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  set tied [expr {$net ne "NULL" && [lsearch -glob [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }] TIE*] >= 0}]
+  if {![string match spare_* [$inst getName]] || !$tied} {
+    incr unclocked
+    puts "Unclocked register pin [get_full_name $pin]"
+  }
+}
+if {$unclocked} {
+  lappend failures "$unclocked register clock pins take no clock in the $mode constraints"
 }
 
 # MACROS
