@@ -344,3 +344,68 @@ clocks every flop.
        floorplan check holds 54% again.
      - ``make hold-muxes`` on release 2.0's netlist (1,186.1 um2 removable, 602.6 um2 kept); the floorplan check at
        54% on release 2.1's netlist (53.7%)
+
+Functional ECO 2 (release 2.2)
+------------------------------
+
+Release 2.2 stops the first transmit sample after the configuration load from replacing a zero, as a metal-only
+change on release 2.1's spare cells.
+The plan was checked against release 2.1's delay line, its reference model and tests, the interface, the spares
+stage and the project's chain, spare and power scripts before any change.
+Cases B1 to B5 failed on the plan as first written, and the Canceller specification, section Functional ECO 2, and
+the Canceller interface, section Zeros and late samples, now carry each fix.
+Worked by hand and found aligned: offsets 1 and 2 at leads 1 and 17, phase 0, DELAY 5 and 6, a zero waiting in the
+buffer, a ``tx_valid`` in the load cycle and an uplink running through the compute reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A difference derived from a resynthesized netlist is not metal-only. The replace condition feeds the next
+       state of 29 registers (idle counter, write count, write address, memory address), a new netlist shares no
+       internal net names with the released one, and ECO 1 copied 175 gates and removed 100 on these cones, far
+       beyond two or three clusters of spares.
+     - high
+     - The change is made by hand at one cut, and the resynthesized netlist is only the equivalence reference. In
+       release 2.1's netlist the net ``_026758_`` carries the replace condition into both of its decisions, so one
+       cut of two gates serves, with three for the flop's next state.
+     - sign-off's frozen check with the goals of no cell added, removed, moved or resized, and equivalence against
+       the patched RTL's netlist (r20-eco2, r21-release); ``make eco2-rtl-reach``; the list in
+       ``eco/spares_used.txt``
+   * - B2
+     - The project's own checks fail on the ECO's layout. The spare check reports the used spares' inputs untied
+       and outputs connected, the floorplan check's chain walk has no domain for the used flop, and the power table
+       counts one flop not reached from a clock.
+     - high
+     - The spare check, chain trace, floorplan check and power table read the committed list of used spares. A
+       listed spare counts as an ordinary cell, every other spare must still be tied, and a listed spare that is
+       still tied fails.
+     - ``make eco2-checks`` on the ECO's layout, the base checks on release 2.1's without the list, and each check's
+       bad input (r20-eco2, r21-release)
+   * - B3
+     - No hold margin on the new arcs. The stitched flop's SI arc and the next flop's are bare wires, release 2.1's
+       worst hold is already an SI arc at +11.5 ps at FF, and the budget reserved no hold buffer.
+     - high
+     - The flop goes between ``idle_count[0]`` and ``idle_count[1]``, both on its own clock leaf, and its D and SI
+       arcs are timed at both corners before the list is committed. None needs hold delay, and the cluster keeps a
+       BUFx2 and an INVx1.
+     - the stage's arc report before and after routing, and sign-off's hold at FF and SS in both modes (r20-eco2)
+   * - B4
+     - The incremental router rips up neighbouring nets, so a budget of only the changed nets cannot be met.
+     - low
+     - Both counts are recorded: the changed nets and sign-off's ``nets_rerouted``.
+     - the run record r20-eco2
+   * - B5
+     - The model tests' misalignment helper skips every read whose expected index is below 1, so the reads of the
+       first sample and of the zeros before it, which the rule changes, were never compared.
+     - medium
+     - The model's tests of the rule check every read. The bench's ``first_burst`` run checks every cleaned sample
+       against the index it sent.
+     - the patched model's tests (141 passed), ``+test=first_burst`` on the ECO (0 misaligned reads) and on release
+       2.1's RTL (65, BENCH FAIL)

@@ -141,18 +141,26 @@ that lead.
 Zeros and late samples
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We state the rule of release 1.1 here once.
+We state the rule of release 2.2 here once.
 
 - When 18 cycles pass after the last write (or after the first configuration load) without ``tx_valid``, the block
   writes a zero sample.
   The zero counts at the edge at which a ``tx_valid`` 18 cycles after that write would have been sampled.
   Zeros follow every 18 cycles while the uplink stays idle.
-- A ``tx_valid`` one or two cycles after a zero replaces that zero.
+- A zero written before the first transmit sample after the configuration load is never replaced.
+  A ``tx_valid`` one or two cycles after such a zero is the next sample, written at the next address, and its own
+  edge sets the zero timing, so the burst runs on its own grid from its first sample.
+- From the first transmit write on, a ``tx_valid`` one or two cycles after a zero replaces that zero.
   It is written at the zero's address and counts at the zero's edge, so the write count that the reads use does not
   advance.
   The next zero still comes 18 cycles after the zero it replaced.
 - Any other ``tx_valid`` is the next sample, as in release 1.0.
   A ``tx_valid`` in the cycle in which a zero is due is written in its place, and no zero is written.
+
+The block tells the two apart by ``tx_started`` in the delay line, which the compute reset clears, which stays
+clear while the configuration is not loaded, and which the first transmit write sets.
+The configuration-loaded flag is sticky after the first load, so a later ring write does not clear it.
+Releases 1.1 to 2.1 lack ``tx_started`` and apply the replacement to the first sample too.
 
 The zeros keep the timing of release 1.0.
 A zero that came later would cross a read's edge at the end of a burst whose last sample was late.
@@ -174,12 +182,20 @@ that phase 0 puts both strobes on one edge.
        An early sample counts before a read that its nominal edge counts after, whatever the write side does.
 
 A burst takes its grid from its own samples.
-Its first sample must not land one or two cycles after a zero of another grid, which the first burst after the
-configuration load, or a burst that resumes on a new grid, can do.
-That sample replaces the zero, so the burst counts one or two cycles early, and a later late sample can land three
-cycles after a zero and go in as an extra write, as in release 1.0.
 The zeros of an idle uplink fall 18, 36, 54 and so on cycles after the last write, or after the configuration load
 when there was none.
+From release 2.2 on, the first burst after the configuration load keeps every read aligned at any offset from the
+load's zero grid.
+
+One limit remains.
+A burst that resumes on a new grid, with its first sample one or two cycles after a zero of the old grid, is
+absorbed into the old grid, because at that sample it looks exactly like a late sample of the old grid.
+That sample replaces the zero, so the burst counts one or two cycles early, and a later late sample can land three
+cycles after a zero and go in as an extra write, as in release 1.0.
+The uplink must therefore resume on the grid of its last burst, or three or more cycles after a zero of it.
+In releases 1.1 to 2.1 the first burst after the configuration load had the same limit.
+The reference model's sweep of release 1.1's rule over the 18 offsets from the load's zero grid misaligns reads only
+at offsets 1 and 2, in 64 and 898 of 1,152 cases, so about one load in eighteen started its uplink there.
 
 Where the write side meets itself and a read:
 
@@ -189,6 +205,10 @@ Where the write side meets itself and a read:
    * - Case
      - Release 1.1
      - Release 1.0
+   * - ``tx_valid`` one or two cycles after a zero before the first transmit write after the load
+     - From release 2.2, the next sample, and its edge sets the zero timing.
+       In releases 1.1 to 2.1 it replaces the zero and the burst can misalign later.
+     - It goes in behind the zero as the next sample.
    * - ``tx_valid`` one or two cycles after a zero
      - It replaces the zero, and every read stays aligned.
      - It goes in behind the zero as an extra write.

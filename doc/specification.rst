@@ -367,6 +367,9 @@ neither the pointer nor the write count that the reads use advances, and the nex
 replaced one.
 The idle counter marks the two cycles after a zero, and the two after a replacement, with four of its unused codes,
 so that a replacement that waits behind a read still goes to the zero's address.
+From release 2.2 on, ``tx_started`` gates the replacement: the compute reset clears it, it stays clear while the
+configuration is not loaded, and the first transmit write sets it, so the first sample after the load is always the
+next sample and sets the zero timing itself.
 The Canceller interface, section Transmit stream, gives the allowed transmit phases and what release 1.0 did.
 The read has priority on the single port.
 A write that meets a read waits in a one-entry buffer and goes in the next cycle, and a transmit sample in the cycle
@@ -802,6 +805,8 @@ Each rule below settles a case found by working the design through step by step.
   last real samples have passed through the delay and the tap history.
   From release 1.1 on, a sample one or two cycles late replaces the zero of its slot, so one cycle of jitter either
   way on each sample leaves every read aligned.
+  From release 2.2 on, the first burst after the configuration load keeps every read aligned at any offset from
+  the load's zero grid.
 - When DELAY or an NCO step changes, both coefficient banks are zeroed, the current capture or solve is abandoned and
   the clear pass runs before a new block.
   Coefficients fitted to old settings are never applied.
@@ -1094,7 +1099,37 @@ Spare cells let a later fix be made as a metal-only change.
   spare check holds 15 um.
 - The scan chain trace, the floorplan check's chain count and the power table leave out ``spare_*``, and the
   spare check covers them.
+  A fix that takes spares into use commits the list of them, with each one's function and connections, and these
+  checks read it: a listed spare counts as an ordinary cell, and every other spare must still be tied.
 - The floorplan's utilization counts the synthesized netlist, without the spares.
+
+Functional ECO 2
+~~~~~~~~~~~~~~~~
+
+Release 2.2 adds ``tx_started`` to the delay line (section Delay line) as a metal-only change on release 2.1's final
+routed and filled database.
+
+- The change is made by hand at one cut.
+  The net ``_026758_`` of release 2.1's netlist (``ready_port`` and ``tx_valid_port`` together) has two loads, the
+  write side's replace condition and the memory address's select of the zero's address, and both now take it gated
+  by ``tx_started``.
+  Everything behind the cut is unchanged, and no gate is disconnected.
+- Five spares of cluster 8_0, 2.9 um from the write side, take the change: the SDFHx1 that holds ``tx_started``,
+  a NAND2 and an AOI22 for its next state, and an INV and a NOR2 that gate the cut.
+  The list of them, and of the three old pins that move, is the ECO's input.
+- The flop takes the idle counter's leaf of the clock tree, and sits between ``idle_count[0]`` and
+  ``idle_count[1]`` on chain 5, both on that leaf, so chain 5 holds 1,328 flops and the 11 chains on ``clk`` still
+  differ by one flop at most.
+- Its D arc and both new scan arcs are timed at both corners before routing.
+  None needs hold delay, so no spare buffer is taken for it, and the cluster keeps a BUFx2 and an INVx1 for that.
+- The stage connects the list, drops the wires of the changed nets and routes them incrementally.
+  No cell is added, removed, moved or resized, the fill stays, and the tie cells of the inputs that now take logic
+  stay in place on nets without a load.
+- The equivalence reference is the patched RTL's synthesized netlist, with scan compared in functional mode as in
+  the base.
+  The RTL change is proved to reach only the delay line's write side: against release 2.1's RTL, ``tx_started`` is
+  the one register without partner, the patched RTL with it held set equals release 2.1 register by register, and
+  its loads are the 29 registers of the idle counter, the write count, the write address and the memory address.
 
 Vt mix and leakage recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
