@@ -8,6 +8,8 @@ The block is built with two memory taps (M = 2), as the Canceller specification 
 These notes give what an integrator needs to place, power, time and test it.
 The figures are those of release 2.1, release 2.0's function and clock gating without its redundant hold
 multiplexers and with spare cells, from run r18-candidate, its sign-off with the figures recorded.
+Release 2.2 is release 2.1 with functional ECO 2, a metal-only change on five of its spare cells (section Spare
+cells), and run r20-eco2 found its timing, power and drop figures equal to release 2.1's within 0.1 ps and 0.01 mW.
 Release 2.1 is a new layout on the same outline, pins and supply pins as the releases before it.
 Its clock tree has the depth of release 2.0's, but its insertion delay and port timing moved by a few ps (section
 Timing).
@@ -558,6 +560,29 @@ them, and the output's net to its loads.
 The spare flop joins no scan chain, so a fix that uses it leaves that flop out of the scan test unless the
 chains are stitched again.
 The power figures include the spares' leakage alone, since they never switch.
+
+Release 2.2 uses five spares of cluster 8_0, beside the delay line's write side, and leaves the rest as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Use in release 2.2
+   * - ``spare_8_0_flop_0``
+     - ``tx_started``, on the leaf ``clknet_leaf_22_clock_root6083`` and on chain 5 between ``idle_count[0]`` and
+       ``idle_count[1]``, which now holds 1,328 flops
+   * - ``spare_8_0_nand2_0``, ``spare_8_0_aoi22_0``
+     - the flop's next state
+   * - ``spare_8_0_inv_0``, ``spare_8_0_nor2_0``
+     - the replace condition gated by ``tx_started``
+   * - left
+     - 1,139 spares: 207 INV, 207 NAND2, 207 NOR2, 103 AOI22, 104 OAI22, 104 BUF, 103 SDFH and 104 ICG
+
+The used spares' freed tie cells stay in place on nets without a load.
+Release 2.2 changes no cell, fill or place, so its LEF, pins, supply pins and outline are release 2.1's, and the
+GDS differs in metal and vias only.
+The routed netlist, the SPEF, the GDS and the timing views change, and chain 5 is one flop longer, so a chip's scan
+patterns must take chain 5 at 1,328 flops.
 
 Vt and leakage record
 ---------------------
