@@ -109,7 +109,7 @@ handoff-figures: $(FLOW_DIR)/final.odb $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/
 	mkdir -p $(FLOW_DIR)/handoff
 	$(PYTHON_EXE) scripts/handoff_figures.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
 	  --lib-ss $(VIEW_DIR)/canceller_ss.lib --lib-ff $(VIEW_DIR)/canceller_ff.lib --settings $(SETTINGS) \
-	  --out $(FLOW_DIR)/handoff/figures.rst
+	  --out $(FLOW_DIR)/handoff/figures.rst $(USED_SPARES_OPTION)
 
 # The figures must fail on a slow view without the setup arcs of dl_data
 handoff-figures-bad: $(FLOW_DIR)/final.odb $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/canceller_ff.lib
@@ -117,7 +117,7 @@ handoff-figures-bad: $(FLOW_DIR)/final.odb $(VIEW_DIR)/canceller_ss.lib $(VIEW_D
 	$(PYTHON_EXE) tests/cases/handoff_figures/make_bad.py $(VIEW_DIR)/canceller_ss.lib $(FLOW_DIR)/handoff/bad/canceller_ss.lib
 	! $(PYTHON_EXE) scripts/handoff_figures.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
 	  --lib-ss $(FLOW_DIR)/handoff/bad/canceller_ss.lib --lib-ff $(VIEW_DIR)/canceller_ff.lib --settings $(SETTINGS) \
-	  --out $(FLOW_DIR)/handoff/bad/figures.rst > $(FLOW_DIR)/handoff/bad/figures.log 2>&1
+	  --out $(FLOW_DIR)/handoff/bad/figures.rst $(USED_SPARES_OPTION) > $(FLOW_DIR)/handoff/bad/figures.log 2>&1
 	grep -q "dl_data\[0\] has no setup_rising" $(FLOW_DIR)/handoff/bad/figures.log
 
 # Worst paths of each structure group and the cells left off RVT, from the final layout and sign-off's parasitics.

@@ -701,9 +701,9 @@ def read_modes(modes):
     return values
 
 
-def scan_table(netlist, settings_path, modes):
+def scan_table(netlist, settings_path, modes, used):
     declared = scan_chains.read_chain_clocks(settings_path)
-    chains, failures, count = scan_chains.trace(netlist, declared)
+    chains, failures, count = scan_chains.trace(netlist, declared, used)
     messages = [f"scan trace, {failure}" for failure in failures]
     messages += [f"chain {index} from scan_in[{index}] is not traced" for index in range(count) if index not in chains]
     messages += [f"chain {index} of the settings is not in the netlist" for index in sorted(declared) if index >= count]
@@ -740,6 +740,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings with the port groups and chains")
     parser.add_argument("--func-sdc", default="constraints/canceller_func.sdc", help="functional mode constraints")
     parser.add_argument("--shift-sdc", default="constraints/canceller_shift.sdc", help="shift mode constraints")
+    parser.add_argument("--used-spares", help="list of the spares that a fix has taken into use")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
     arguments = parser.parse_args()
 
@@ -785,7 +786,8 @@ def main():
         build(clock_table, views)
 
     # Test
-    build(scan_table, netlist, arguments.settings, [("func", arguments.func_sdc), ("shift", arguments.shift_sdc)])
+    build(scan_table, netlist, arguments.settings, [("func", arguments.func_sdc), ("shift", arguments.shift_sdc)],
+          scan_chains.read_used_spares(arguments.used_spares))
 
     if messages:
         for message in messages:
