@@ -209,3 +209,13 @@ typical-only views is an estimate.
      - 0
      - 12,240.6 (239.6 of it spares)
      - 75,960
+   * - `r20-eco2 <r20-eco2.rst>`_
+     - ECO 2 on release 2.1's final database (5 spares, no cell changed), GDS, views, whole sign-off of
+       ``canceller_eco2`` with figures recorded (PASS), 37.6 mW
+     - +20.1 (+24.4)
+     - 0
+     - +12.5 (+11.5)
+     - 0
+     - 0
+     - 12,240.6 (239.6 of it spares)
+     - 75,960
