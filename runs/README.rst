@@ -219,3 +219,13 @@ typical-only views is an estimate.
      - 0
      - 12,240.6 (239.6 of it spares)
      - 75,960
+   * - `r21-release <r21-release.rst>`_
+     - clean checkout of 954b146: release 2.1 and ECO 2 to GDS and views, both whole sign-offs with the release bars
+       (PASS, PASS)
+     - +20.1 (+24.4)
+     - 0
+     - +12.5 (+11.5)
+     - 0
+     - 0
+     - 12,240.6 (239.6 of it spares)
+     - 75,960

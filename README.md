@@ -21,13 +21,37 @@ drawn by `make picture` from the final layout.
 | 1.0 | `v1.0` | 12989b0 | check out 12989b0 and run `make signoff` | the limits locked then (no power goal) |
 | 1.1 | `v1.1` | 0fdc098 | check out 0fdc098 and run `make signoff`: release 1.0, then ECO 1 on its routed database | the limits locked then (no power goal, no workload named) |
 | 2.0 | `v2.0` | d68d73e | check out d68d73e and run `make signoff` | the limits in force, with the power goal of 55 mW on the workload run |
-| 2.1 | `v2.1` | 8553038 | check out 8553038 and run `make signoff` | the same limits as release 2.0 |
+| 2.1 | `v2.1` | 8553038 | check out 8553038 and run `make signoff`; on later commits `make signoff` rebuilds it first | the same limits as release 2.0 |
+| 2.2 | `v2.2` | 954b146 | check out 954b146 and run `make signoff`: release 2.1 from the RTL, then ECO 2 on its final database | the same limits as release 2.0 |
 
 Release 2.0 carries release 1.1's function folded into `rtl/`, `model/`, `tb/` and `tests/cases/`: functional ECO
 1's patches, the jitter run among the bench's twelve runs and its case data with the generator. The ECO's patches,
 stage and sign-off configuration left main with the fold, since they rebuild only from release 1.0's routed
 database; the commits above rebuild each release. Releases 1.0 and 1.1 were signed off against the limits in force
 then, which had neither the power goal nor the workload run.
+
+## Release 2.2
+
+| Item | Value |
+|---|---|
+| Release | 2.2, tag `v2.2`: release 2.1 with functional ECO 2, made metal-only on release 2.1's spare cells |
+| Change | a zero written before the first transmit sample after the configuration load is never replaced, so the first burst after a load keeps every read aligned at any offset from the load's zero grid (Canceller interface, section Zeros and late samples); a burst that resumes on a new grid one or two cycles after a zero of the old grid is still absorbed, a limit stated there |
+| Built as | patches in `eco/` on a copy of the RTL, model, case generator and bench, and a metal-only change on release 2.1's final routed and filled database: 5 spares of cluster 8_0 connected at one cut (Canceller specification, section Functional ECO 2), no cell added, removed, moved or resized, 23 nets rerouted |
+| Power on the workload at TT | **37.6 mW** (37.566 against release 2.1's 37.564), 21.0 mW of it the memories' stated power (estimate) |
+| Commit signed off | 954b146 |
+| Proofs | `make eco2-rtl-reach`: against release 2.1's RTL only `tx_started` has no partner, the patched RTL with it held set equals release 2.1 register by register (14,911 paired), and it reaches the 29 write-side registers only; sign-off's equiv and rtl checks of the ECO's netlist against the patched RTL |
+| Bench | `+test=first_burst`: 18 offsets from the load's zero grid at DELAY 5, 9 and 12, all phases, then on-time, early and late samples: 0 misaligned reads on the ECO, 65 and BENCH FAIL on release 2.1's RTL (`make eco2-bench-release-2-1`); `ring_writes` and `jitter` share one run, since sign-off allows twelve |
+| Runs | r20-eco2: the ECO and its whole sign-off with the figures recorded (`runs/r20-eco2.rst`); r21-release: `make signoff` with the release bars on a clean checkout, both configurations (`runs/r21-release.rst`) |
+| Verdicts | r21-release: **SIGNOFF PASS** for `canceller` (29 checks passed, record 23 of 23 equal) and for `canceller_eco2` (30 passed, record 23 of 23 equal), nothing open, the ECO's DEF byte for byte r20-eco2's; r20-eco2: **SIGNOFF PASS** for `canceller_eco2`, 29 passed, figures recorded |
+| Own checks after it | on both layouts, the ECO's with the list of used spares: flow and floorplan checks, spare check and its bad inputs, scan shift on all 12 chains and its bad inputs, four-state reset simulation of the final netlist, Vt and leakage report, worst paths by group, hand-off figures, power table and its bad input |
+| CI | `make ci` passed on 954b146 on a clean clone with an empty HOME, 6 steps in 1,007 s, while the release run shared the machine |
+
+Closed: functional ECO 2 with its review cases B1 to B5 (Design review, section Functional ECO 2). Open: nothing on
+the sign-off list of either configuration, and there is no `signoff/pending` or `tb/pending`. Listed as before:
+release 2.1's 1,121 clock buffers on `clk` against release 2.0's 721, and the mutants that survive within the bars
+(seed 3 below the bar on releases 2.0 and 2.1 alike, not rerun on 2.2). Unchecked: the bench's view of the reads of
+transmit samples 1 and 2 and of older zeros, which the model's tests check instead; eqcheck's own proof of the ECO's
+netlist, which gave no answer (`runs/r20-eco2.rst`).
 
 ## Release 2.1
 
@@ -112,46 +136,55 @@ the record of r11-release.
 
 Figures come from the runs named in the column heads (records in `runs/`): release 1.0's from r10-candidate on
 commit 74af055, the last commit that changes anything release 1.0's build reads, release 1.1's from r12-eco1,
-the ECO's sign-off, release 2.0's from r16-candidate and release 2.1's from r18-candidate. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
+the ECO's sign-off, release 2.0's from r16-candidate, release 2.1's from r18-candidate and release 2.2's from
+r20-eco2, the ECO's sign-off. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
 typical-only timing and power views are estimates.
 
-| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) | Release 2.0 (r16-candidate) | Release 2.1 (r18-candidate) |
-|---|---|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) | +26.2 ps (shift mode +186.5 ps) | +24.4 ps (shift mode +108.3 ps) |
-| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF | +26.5 ps at SS, +10.9 ps at FF | +39.5 ps at SS, +11.5 ps at FF |
-| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) | 9.4 ps (mean insertion 378.5 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) |
-| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles | 18 cycles |
-| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles | 2 cycles |
-| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 | 0 |
-| Misaligned reads with one cycle of transmit jitter | 0 (release 1.1) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) |
-| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS |
-| SLVT share | at most 25% | 0.0% | 0.0% | 0.0% | 0.0% |
-| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) | 99.6% (94.5% before leakage recovery) |
-| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) | cells 10.84 uW, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) |
-| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) | 0.62% VDD, 0.72% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) |
-| Outline | 2:1, long edges east and west, die at most 29,002 um2, 54% at the floorplan (58% in release 2.0) | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check | the same outline, 58.2% at the floorplan | the same outline, 53.7% at the floorplan |
-| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same | the same | the same |
-| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift | 2 x 1,328 and 9 x 1,327 on `clk`, 290 on `ring_clk`, all shift | the same chains as release 2.0, all shift; spare flops on no chain |
-| Power on the workload at TT | at most 55 mW (release 2.0) | 75.3 mW (estimate) | 75.3 mW (estimate) | 38.3 mW (estimate) | 37.6 mW (estimate) |
-| Clock gates | throughout | 8 | 8 | 130 | 130 |
-| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed | 70,995 synthesized, 85,161 placed | 58,116 synthesized, 75,960 placed (3,224 of them spares and their tie cells) |
+| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) | Release 2.0 (r16-candidate) | Release 2.1 (r18-candidate) | Release 2.2 (r20-eco2) |
+|---|---|---|---|---|---|---|
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) | +26.2 ps (shift mode +186.5 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) |
+| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF | +26.5 ps at SS, +10.9 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF |
+| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
+| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) | 9.4 ps (mean insertion 378.5 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) |
+| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles | 18 cycles | 18 cycles |
+| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
+| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 | 0 | 0 |
+| Misaligned reads with one cycle of transmit jitter, and in the first burst after a load | 0 (release 1.1; first burst release 2.2) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`); 65 in the first burst (`+test=first_burst` on release 2.1's RTL, patched bench) | 0 in every run, `first_burst` included (bench_max_misaligned_reads 0) |
+| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS |
+| SLVT share | at most 25% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% |
+| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) | 99.6% (94.5% before leakage recovery) | 99.6% |
+| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) | cells 10.84 uW, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) |
+| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) | 0.62% VDD, 0.72% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) |
+| Outline | 2:1, long edges east and west, die at most 29,002 um2, 54% at the floorplan (58% in release 2.0) | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check | the same outline, 58.2% at the floorplan | the same outline, 53.7% at the floorplan | the same outline and cells as release 2.1, held by the frozen check |
+| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same | the same | the same | the same |
+| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift | 2 x 1,328 and 9 x 1,327 on `clk`, 290 on `ring_clk`, all shift | the same chains as release 2.0, all shift; spare flops on no chain | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift |
+| Power on the workload at TT | at most 55 mW (release 2.0) | 75.3 mW (estimate) | 75.3 mW (estimate) | 38.3 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) |
+| Clock gates | throughout | 8 | 8 | 130 | 130 | 130 |
+| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed | 70,995 synthesized, 85,161 placed | 58,116 synthesized, 75,960 placed (3,224 of them spares and their tie cells) | 75,960 placed, release 2.1's, 5 spares of them used; 58,159 in the patched RTL's synthesis, the equivalence reference |
 
 The cell figures are those of the Canceller specification, section Tap count: an estimate of about 50,000 placed
 cells and a ceiling of twice that, which the locked limits hold as their cell count.
 
 ## Status
 
-Release 2.1 was signed off by r18-candidate, which ran `make signoff` with its figures recorded beside the lock and
-gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge
-there). The project's own checks passed after it: the flow and floorplan checks, the spare check and its bad
-input, the scan shift through all twelve chains, the four-state reset simulation of the final netlist, the Vt and
-leakage report, the worst paths by group, the hand-off figures and the power table with its bad input. Its
-figures stand in `runs/signoff.csv`. The release run r19-release repeated it on a clean checkout of 8553038 with
-the release bars and passed with the same layout byte for byte (section Release 2.1). The commits after 8553038
-change documents, run records, pictures and the README only. No item is open, and there is no `signoff/pending`. Releases 1.0, 1.1 and
-2.0 were signed off by r11-release, r13-release and r17-release.
+Release 2.2 is release 2.1 with functional ECO 2. r20-eco2 built the ECO on release 2.1's final database and ran
+`make signoff-eco2` with its figures recorded beside the lock: **SIGNOFF PASS** for `canceller_eco2` (29 checks
+passed; antenna, rebuilt, levels, faults and record had nothing to judge there), and the project's own checks passed
+on the ECO's layout with the list of used spares. Its figures stand in `runs/signoff.csv` beside release 2.1's.
+The release run r21-release repeated both on a clean checkout of 954b146 with the release bars and passed (section
+Release 2.2). The commits after 954b146 change documents, run records and the README only. No item is open, and there is no `signoff/pending` or `tb/pending`. Releases 1.0, 1.1, 2.0 and 2.1 were
+signed off by r11-release, r13-release, r17-release and r19-release.
 
+- `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 2.1, and `eco/` the patches of ECO 2 that `make` applies
+  to a copy under `build/eco2`, with the list of used spares and moved pins that `flow/eco2.tcl` applies to release
+  2.1's final database. `make signoff` therefore rebuilds and signs off release 2.1 first, then ECO 2.
+- The chains and the checks count the five used spares as ordinary cells, and every other spare must still be tied
+  (`SPARES_USED`, Canceller specification, section Spare cells).
+- The bench cannot see the reads of transmit samples 1 and 2 in the first burst's cases with one zero before it, nor
+  those of older zeros, since the estimate is zero before sample max(DELAY, 5) + M; the model's tests check every
+  read.
+- eqcheck's own proof of the ECO's netlist gave no answer (`tools/README.rst`); the ECO's equivalence rests on
+  sign-off's equiv and rtl checks, and the RTL change's reach on `make eco2-rtl-reach`.
 - `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 2.1. Its RTL differs from release 2.0's only in the
   hold arms that repeated their gate's enable and in how the dot products' stage rows are written, and `make
   rtl-equiv` proves the two equal register by register (Design review, section Area recovery).
@@ -181,7 +214,9 @@ change documents, run records, pictures and the README only. No item is open, an
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command on the lock, design, bench, coverage and mutants, the
+The test command is `make ci`. It runs the sign-off command on the lock, design, bench, coverage and mutants, beside
+it the ECO's lock, design and bench checks, the patched model's tests and the first-burst run on release 2.1's RTL
+(which must fail), and then the
 reference model's unit tests, the four-state reset simulation, the flow through global placement and scan
 stitching with its checks (floorplan, pins, macros, chains, layers, and a seeded bad copy that must fail),
 `signoff run --early` on the placed DEF, and the equivalence proof of the placed netlist against the RTL, with a
@@ -193,7 +228,10 @@ what it needs and calls it.
 at SS and FF, netlist, SPEF at SS and FF, SDC for each mode), runs the whole sign-off with the release bars and the
 project's own checks, the last of them the power table (`make power-table`: power by unit, memory and kind, and
 each clock gate's flops and open share, from sign-off's power of the workload run). `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of
-the release bars. The own checks include the spare check (`make check-spares` and its bad input). Two more
+the release bars. The own checks include the spare check (`make check-spares` and its bad input). It then builds
+ECO 2 on release 2.1's final database and runs `make signoff-eco2`: the patched model's tests, the whole sign-off of
+`signoff/canceller_eco2.toml`, the own checks on the ECO's layout with the list of used spares (`make eco2-checks`)
+and the RTL change's reach (`make eco2-rtl-reach`). `make eco2-trial` times the new arcs on estimated wires. Two more
 targets stand apart from it: `make rtl-equiv` proves the RTL against release 2.0's register by register, with
 release 2.0's RTL taken from the git history (`make rtl-equiv-bad` shows it failing), and `make hold-muxes`
 totals the hold multiplexers of the gated banks by bank, gate and rule, with `HOLD_BEFORE` set to an earlier
@@ -216,6 +254,7 @@ netlist to compare (`make hold-muxes-bad` shows it failing). `make` needs these 
 | `flow/` | layout stages, one Tcl script each, and their settings |
 | `tools/` | everything that names the team's own tools |
 | `scripts/` | the project's own checks and reports (floorplan and scan, chains, spare cells, Vt and leakage, worst paths by group, hand-off figures, power table, hold multiplexers, bench at another M) |
-| `signoff/` | sign-off configuration (`canceller.toml`) and the locked limits |
+| `eco/` | functional ECO 2: patches to a copy of the RTL, model, case generator and bench, its design description, the lists of used spares and moved pins, and its make rules |
+| `signoff/` | sign-off configurations (`canceller.toml`, `canceller_eco2.toml`) and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and a record of each run that decided something |
