@@ -402,7 +402,7 @@ buffer, a ``tx_valid`` in the load cycle and an uplink running through the compu
      - Both counts are recorded: the changed nets and sign-off's ``nets_rerouted``.
      - the run record r20-eco2
    * - B5
-     - The model tests' misalignment helper skips every read whose expected index is below 1, so the reads of the
+     - The model tests' misalignment function skips every read whose expected index is below 1, so the reads of the
        first sample and of the zeros before it, which the rule changes, were never compared.
      - medium
      - The model's tests of the rule check every read. The bench's ``first_burst`` run checks every cleaned sample

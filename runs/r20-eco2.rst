@@ -232,7 +232,7 @@ What failed or went unchecked
 - The bench cannot see the reads of transmit samples 1 and 2 in the cases with one zero before the first sample, nor
   the reads of older zeros: the estimate is zero before sample max(DELAY, 5) + M, and the coefficients are zero
   until the first swap. ``first_burst`` starts each block's rows after them. The model's tests check every read.
-- eqcheck's own proof of the ECO's netlist against the patched RTL gave no answer (tools/README.rst, Known faults).
+- the equivalence tool's own proof of the ECO's netlist against the patched RTL gave no answer (tools/README.rst, Known faults).
   The ECO's equivalence rests on sign-off's equiv and rtl checks, and the RTL change's reach on ``make
   eco2-rtl-reach``.
 - The record was written by this run, so it was not compared; r21-release compares it.

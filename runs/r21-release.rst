@@ -73,5 +73,5 @@ What went unchecked
 -------------------
 
 - As in r20-eco2: the bench's view of the reads of transmit samples 1 and 2 and of older zeros in the first burst,
-  eqcheck's own proof of the ECO's netlist, the memories' inside and capture mode timing.
+  the equivalence tool's own proof of the ECO's netlist, the memories' inside and capture mode timing.
 - Seeds other than the release draw were not run for mutants on release 2.2.

@@ -50,7 +50,7 @@ Closed: functional ECO 2 with its review cases B1 to B5 (Design review, section 
 the sign-off list of either configuration, and there is no `signoff/pending` or `tb/pending`. Listed as before:
 release 2.1's 1,121 clock buffers on `clk` against release 2.0's 721, and the mutants that survive within the bars
 (seed 3 below the bar on releases 2.0 and 2.1 alike, not rerun on 2.2). Unchecked: the bench's view of the reads of
-transmit samples 1 and 2 and of older zeros, which the model's tests check instead; eqcheck's own proof of the ECO's
+transmit samples 1 and 2 and of older zeros, which the model's tests check instead; the equivalence tool's own proof of the ECO's
 netlist, which gave no answer (`runs/r20-eco2.rst`).
 
 ## Release 2.1
@@ -183,7 +183,7 @@ signed off by r11-release, r13-release, r17-release and r19-release.
 - The bench cannot see the reads of transmit samples 1 and 2 in the first burst's cases with one zero before it, nor
   those of older zeros, since the estimate is zero before sample max(DELAY, 5) + M; the model's tests check every
   read.
-- eqcheck's own proof of the ECO's netlist gave no answer (`tools/README.rst`); the ECO's equivalence rests on
+- the equivalence tool's own proof of the ECO's netlist gave no answer (`tools/README.rst`); the ECO's equivalence rests on
   sign-off's equiv and rtl checks, and the RTL change's reach on `make eco2-rtl-reach`.
 - `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 2.1. Its RTL differs from release 2.0's only in the
   hold arms that repeated their gate's enable and in how the dot products' stage rows are written, and `make
