@@ -8,39 +8,7 @@
  
    typedef struct packed {
      longint      tick;
-@@ -103,6 +104,8 @@
-   // ERRORS AND END OF RUN
-   int errors = 0;
-   int checked_samples = 0;
-+  int tests_left = 0;      // tests of the +test list after this one
-+  int list_errors = 0;     // errors of the tests before it
- 
-   function automatic void fail(string message);
-     errors++;
-@@ -110,11 +113,19 @@
-     if (errors == 40) $display("ERROR further errors are counted but not printed");
-   endfunction
- 
--  function automatic void finish_run();
-+  function automatic void report_test();
-     $display("checked %0d cleaned samples, %0d ring words, %0d ring commits, %0d STATUS polls; %0d errors",
-              checked_samples, ring_words_out, ring_commits, polls_judged, errors);
--    if (errors == 0) $display("BENCH PASS");
--    else $display("BENCH FAIL: %0d errors", errors);
-+  endfunction
-+
-+  function automatic void finish_run();
-+    int total;
-+    if (tests_left > 0)
-+      fail($sformatf("run %s stopped the simulation, %0d tests of the list not run", test_name, tests_left));
-+    report_test();
-+    total = errors + list_errors;
-+    if (total == 0) $display("BENCH PASS");
-+    else $display("BENCH FAIL: %0d errors", total);
-     $finish;
-   endfunction
- 
-@@ -156,7 +167,7 @@
+@@ -166,7 +167,7 @@
      int stored;
      int base;
      string folder;
@@ -49,7 +17,7 @@
      path = {folder, "/", name, ".hex"};
      for (int i = 0; i < HEADER_WORDS; i++) vectors[i] = 32'd0;
      $readmemh(path, vectors);
-@@ -705,6 +716,70 @@
+@@ -715,6 +716,70 @@
      end
    endfunction
  
@@ -120,7 +88,7 @@
    function automatic void stream_step();
      longint relative;
      longint dl_relative;
-@@ -713,6 +788,8 @@
+@@ -723,6 +788,8 @@
      tx_data = $urandom;
      dl_valid = 1'b0;
      dl_data = $urandom;
@@ -129,7 +97,7 @@
      if (stream_on) begin
        relative = tick - stream_start;
        if (schedule_array >= 0) begin
-@@ -967,6 +1044,27 @@
+@@ -977,6 +1044,27 @@
               expected, fit);
    endfunction
  
@@ -157,7 +125,7 @@
    // CLEANED OUTPUT MONITOR
    bit     clean_checks = 1'b0;
    longint last_clean_tick = -1;
-@@ -1010,6 +1108,7 @@
+@@ -1020,6 +1108,7 @@
          if (any_switch < 0 && got != entry.dl) any_switch = entry.g;
        end
        CHECK_ALIGNED: check_aligned(entry.g, got, entry.dl);
@@ -165,7 +133,7 @@
        default: begin
        end
      endcase
-@@ -1866,6 +1965,129 @@
+@@ -1876,6 +1965,129 @@
        fail($sformatf("%0d misaligned reads in %0d mismatching cleaned samples", misaligned_reads, mismatches));
    endtask
  
@@ -295,7 +263,7 @@
    // RUN: RESTART
    task automatic restart_at(input int at, input logic [11:0] address, input logic [31:0] value, input int first_array);
      int survivor;
-@@ -2100,38 +2322,198 @@
+@@ -2110,6 +2322,7 @@
        "jitter": run_jitter();
        "ring_reset_mid_packet": run_ring_reset_mid_packet();
        "drops": run_drops();
@@ -303,129 +271,10 @@
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      repeat (40) @(negedge clk);
--    finish_run();
-+    if (tests_left > 0) report_test();
-+    else finish_run();
-   endtask
+@@ -2231,6 +2444,19 @@
+     for (int gap = 0; gap <= 20; gap++) scheduled_gaps[gap] = 0;
+     scheduled_last = -1;
  
-   // WATCHDOG
-   real watchdog_us = 2000.0;
- 
--  initial begin
-+  task automatic watch_test();
-     #1.0;
-     #(watchdog_us * 1000.0);
-     fail($sformatf("watchdog: run %s still going after %0.0f us of simulated time", test_name, watchdog_us));
-     finish_run();
--  end
-+  endtask
-+
-+  // BENCH STATE AT TIME ZERO
-+  function automatic void restore_start();
-+    clk = 1'b0;
-+    rst_n = 1'b0;
-+    tx_valid = 1'b0;
-+    tx_data = 32'd0;
-+    ring_clk = 1'b0;
-+    ring_rst_n = 1'b0;
-+    ring_in_valid = 1'b0;
-+    ring_in_data = 16'd0;
-+    node_id = 2'd2;
-+    dl_valid = 1'b0;
-+    dl_data = 32'd0;
-+    ring_offset = 1.3;
-+    watchdog_us = 2000.0;
-+    errors = 0;
-+    checked_samples = 0;
-+
-+    foreach (vectors[i]) vectors[i] = 32'd0;
-+    case_taps = 0;
-+    case_count = 0;
-+    case_gap_start = 0;
-+    case_gap_end = 0;
-+    case_arrays = 0;
-+    tx_base = 0;
-+    dl_base = 0;
-+    for (int k = 0; k < 28; k++) begin
-+      array_base[k] = 0;
-+      array_start[k] = 0;
-+      array_length[k] = 0;
-+      array_epoch[k] = 0;
-+      array_fill[k] = 0;
-+      array_block[k] = 0;
-+      array_block_len[k] = 0;
-+      array_flags[k] = 0;
-+      array_rows[k] = 0;
-+    end
-+    case_control = 0;
-+    case_delay = 0;
-+    case_nco2 = 0;
-+    case_nco3 = 0;
-+    case_block_len = 0;
-+    case_forget = 0;
-+    for (int i = 0; i < 6; i++) case_parameter[i] = 0;
-+    case_row_cycles = 0;
-+    model_before_db = 0.0;
-+    model_after_db = 0.0;
-+
-+    tick = 0;
-+    ring_tick = 0;
-+    rst_fall_tick = 0;
-+    rst_rise_tick = -1000;
-+    ring_fall_tick = 0;
-+    ring_rise_tick = -1000;
-+    compute_unready = 1'b1;
-+    ring_unsure = 1'b1;
-+    strobes.delete();
- 
--  // RUN START
--  initial begin
-     registers_to_default();
-+    commit_time.delete();
-+    last_commit_time = 0.0;
-+    ring_response.delete();
-+    ring_commits = 0;
-+    ring_pending.delete();
-     for (int i = 0; i < 2; i++) begin
-       ring_history[i] = '0;
-       ring_history_time[i] = 0.0;
-     end
-+    ring_tag_next = 1;
-+    tag_time.delete();
-+    model_count = 0;
-+    model_malformed = 1'b0;
-+    model_wait_idle = 1'b1;
-+    model_read = 1'b0;
-+    model_write = 1'b0;
-+    model_status = 1'b0;
-+    model_address = 12'd0;
-+    model_data = 32'd0;
-+    model_tag = 0;
-+    model_response_high = 16'd0;
-+    ring_words_out = 0;
-+
-+    stream_on = 1'b0;
-+    stream_start = 0;
-+    phase_lead = 5;
-+    dl_next = 0;
-+    tx_next = 0;
-+    tx_stop = -1;
-+    tx_resume = -1;
-+    schedule_array = -1;
-+    tx_zero = 1'b0;
-+    dl_zero = 1'b0;
-+    dl_pause = 0;
-+    dl_pause_after = 1 << 30;
-+    check_mode = CHECK_PASS;
-+    last_accept_tick = -1000;
-+    extra_strobes.delete();
-+    strobe_tick_of.delete();
-+    strobe_time_of.delete();
-+    extra_dropped = 0;
-+    drop_times.delete();
-+    for (int gap = 0; gap <= 20; gap++) scheduled_gaps[gap] = 0;
-+    scheduled_last = -1;
-+
 +    probe_on = 1'b0;
 +    probe_first = -1;
 +    burst_on = 1'b0;
@@ -439,71 +288,10 @@
 +    burst_timing_array = -1;
 +    burst_jitter_start = 1 << 30;
 +
-+    candidates = 0;
-+    for (int k = 0; k < 16; k++) begin
-+      candidate_array[k] = 0;
-+      candidate_epoch[k] = 0;
-+      candidate_alive[k] = 1'b0;
-+      candidate_post[k] = 1'b0;
-+      candidate_switch[k] = 0;
-+    end
-+    previous_array = -1;
-+    previous_switch = 1 << 30;
-+    candidates_retired = 1'b0;
-+    alternative_array = -1;
-+    second_switch_allowed = 1'b0;
-+    second_switch_earliest = 0;
-+    second_switch = -1;
-+    first_switch = -1;
-+    first_switch_tick = 0;
-+    enable_final = 1'b1;
-+    enable_strict = 1'b1;
-+    enable_state.delete();
-+
-+    for (int p = 0; p < PHASES; p++) begin
-+      aligned_checked[p] = 0;
-+      aligned_misaligned[p] = 0;
-+    end
-+    aligned_run = 0;
-+    aligned_run_phase = 0;
-+    aligned_last = -1;
-+    misaligned_reads = 0;
-+    mismatches = 0;
-+
-+    clean_checks = 1'b0;
-+    last_clean_tick = -1;
-+    largest_interval = 0;
-+    interval_on = 1'b0;
-+    latency_largest = 0;
-+    missing_samples = 0;
-+    any_switch = -1;
-     for (int i = 0; i < 2; i++) begin
-       power_sum[i] = 0.0;
-       power_count[i] = 0;
-     end
--    void'($value$plusargs("test=%s", test_name));
--    void'($value$plusargs("seed=%d", seed));
--    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.904;
-+    power_from = 1 << 30;
- 
--    // Each run has its own strap and ring clock phase.
-+    poll_on = 1'b0;
-+    poll_time.delete();
-+    poll_value.delete();
-+    polls_judged = 0;
-+    for (int f = 0; f < 8; f++) begin
-+      poll_field_errors[f] = 0;
-+      poll_field_first[f] = "";
-+    end
-+  endfunction
-+
-+  // RUN START
-+  // Each run has its own strap and ring clock phase.
-+  function automatic void set_up_test();
-     case (test_name)
-       "workload": begin node_id = 2'd2; ring_offset = 1.3; watchdog_us = 300.0; end
-       "phases": begin node_id = 2'd1; ring_offset = 3.7; watchdog_us = 1500.0; end
-@@ -2145,16 +2527,59 @@
+     candidates = 0;
+     for (int k = 0; k < 16; k++) begin
+       candidate_array[k] = 0;
+@@ -2301,6 +2527,7 @@
        "jitter": begin node_id = 2'd3; ring_offset = 6.67; watchdog_us = 300.0; end
        "ring_reset_mid_packet": begin node_id = 2'd1; ring_offset = 9.41; watchdog_us = 100.0; end
        "drops": begin node_id = 2'd3; ring_offset = 2.99; watchdog_us = 300.0; end
@@ -511,61 +299,3 @@
        default: begin end
      endcase
      ring_offset = ring_offset + 0.13 * (seed % 70);
-     while (ring_offset >= RING_PERIOD) ring_offset = ring_offset - RING_PERIOD;
--    void'($urandom(seed));
--    start_clocks();
--    fork
--      poll_loop();
--    join_none
--    run_test();
-+  endfunction
-+
-+  // A list such as +test=silent,drops runs its tests in turn and passes only if all of them do. Between two
-+  // tests the clocks stop low with the STATUS reader and the watchdog, both resets fall and the bench goes back
-+  // to time zero, so each test starts as it does alone.
-+  string test_list [$];
-+
-+  function automatic void split_tests(string tests);
-+    int from;
-+    from = 0;
-+    for (int i = 0; i <= tests.len(); i++) begin
-+      if (i == tests.len() || tests[i] == ",") begin
-+        test_list.push_back(tests.substr(from, i - 1));
-+        from = i + 1;
-+      end
-+    end
-+  endfunction
-+
-+  initial begin
-+    string tests;
-+    tests = test_name;
-+    void'($value$plusargs("test=%s", tests));
-+    void'($value$plusargs("seed=%d", seed));
-+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.904;
-+    split_tests(tests);
-+    foreach (test_list[t]) begin
-+      if (t > 0) begin
-+        @(negedge ring_clk);
-+        wait (!clk);
-+        disable fork;
-+        rst_n = 1'b0;
-+        ring_rst_n = 1'b0;
-+        #(RESET_MIN_NS);
-+        list_errors += errors;
-+      end
-+      test_name = test_list[t];
-+      tests_left = test_list.size() - 1 - t;
-+      if (test_list.size() > 1) $display("run %s", test_name);
-+      restore_start();
-+      set_up_test();
-+      void'($urandom(seed));
-+      start_clocks();
-+      fork
-+        poll_loop();
-+        watch_test();
-+      join_none
-+      run_test();
-+    end
-   end
- 
- endmodule
