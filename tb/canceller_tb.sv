@@ -2095,6 +2095,69 @@ module canceller_tb;
     expect_status("after the drops", 1, 1, 0, 0, 1, 1, extra_dropped);
   endtask
 
+  // RUN: ODD BLOCK
+  // Its 32 rows end in the second half of the row memory.
+  task automatic run_odd_block();
+    load_case("odd_block");
+    bring_up();
+    expect_fresh(0);
+    check_mode = CHECK_CANDIDATES;
+    start_streams(7, 0);
+    start_polling();
+    single_block(0);
+    wait_switch(swap_by(0));
+    if (first_switch < 0) finish_run();
+    wait_sample(first_switch + 40);
+    stop_polling(array_fill[0], array_block[0], 1'b1, 1'b1);
+    expect_status("after the odd block", 1, 1, 0, 0, 1, 1, 0);
+  endtask
+
+  // RUN: TEST MODE RESET
+  // With test_mode high every reset follows its pin. A DELAY write is in flight when ring_rst_n falls: its request
+  // toggles at the second ring edge after the one that samples the packet's idle word, and the pin falls before the
+  // second clk edge after the toggle. The request synchronizer cannot show the toggle before that clk edge, and by
+  // then the compute side of the crossing is in reset, so the write never lands. DELAY and both NCO steps are at
+  // their reset values, so the defaults that follow the release start no epoch and the block in the solver goes on.
+  task automatic run_test_mode_reset();
+    int tag;
+    real ring_edge;
+    real clock_edge;
+    test_mode = 1'b1;
+    load_case("workload");
+    case_delay = 32'd5;
+    case_nco2 = 32'd0;
+    case_nco3 = 32'd0;
+    bring_up();
+    check_mode = CHECK_PASS;
+    start_streams(5, 0);
+    wait_sample(60);
+    expect_status("first block in the solver", 1, 1, 1, 0, 0, 0, 0);
+
+    ring_idle(2);
+    tag = post_write(ADDR_DELAY, 32'd9, node_id);
+    @(posedge ring_in_valid);
+    repeat (6) @(posedge ring_clk);
+    ring_edge = $realtime;
+    @(posedge clk);
+    clock_edge = $realtime;
+    #(0.45);
+    ring_rst_n = 1'b0;
+    $display("ring reset at %0.3f ns, %0.3f ns after the request edge, %0.3f ns after the next clk edge", $realtime,
+             $realtime - ring_edge, $realtime - clock_edge);
+    #(RESET_MIN_NS + 10.0);
+    ring_rst_n = 1'b1;
+    settle_ring();
+    expect_status("after the ring reset", 1, 1, 1, 0, 0, 0, 0);
+    check_register(ADDR_DELAY, 32'd5);
+    check_register(ADDR_CONTROL, 32'd0);
+
+    wait_count("SWAP_COUNT", 8, 1, swap_by(0));
+    wait_samples(20);
+    expect_status("after the block's swap", 1, 1, 0, 0, 1, 1, 0);
+    stop_streams();
+    test_mode = 1'b0;
+  endtask
+
   // RUN SELECTION
   task automatic run_test();
     case (test_name)
@@ -2110,6 +2173,8 @@ module canceller_tb;
       "jitter": run_jitter();
       "ring_reset_mid_packet": run_ring_reset_mid_packet();
       "drops": run_drops();
+      "odd_block": run_odd_block();
+      "test_mode_reset": run_test_mode_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     repeat (40) @(negedge clk);
@@ -2301,6 +2366,8 @@ module canceller_tb;
       "jitter": begin node_id = 2'd3; ring_offset = 6.67; watchdog_us = 300.0; end
       "ring_reset_mid_packet": begin node_id = 2'd1; ring_offset = 9.41; watchdog_us = 100.0; end
       "drops": begin node_id = 2'd3; ring_offset = 2.99; watchdog_us = 300.0; end
+      "odd_block": begin node_id = 2'd0; ring_offset = 3.21; watchdog_us = 200.0; end
+      "test_mode_reset": begin node_id = 2'd1; ring_offset = 2.517; watchdog_us = 200.0; end
       default: begin end
     endcase
     ring_offset = ring_offset + 0.13 * (seed % 70);

@@ -386,6 +386,21 @@ def case_saturation(M, out):
     write_case(os.path.join(out, "saturation.hex"), M, "saturation", config, tx, dl, True, [expectation])
 
 
+# ODD BLOCK
+def case_odd_block(M, out):
+    # An odd block length at M = 2 gives an even number of rows, so the last row sits in the second half of the
+    # row memory.
+    generator = random.Random(1111)
+    config = config_of(3, 8, 0x35A7C1, 0x1C2D3E, 33, 0xFF00)
+    count = stream_length(M, config, 1024)
+    tx = transmit_stream(generator, count)
+    dl = downlink_stream(M, config, tx, True, generator, 24)
+    expectation = Expectation(M, config, tx, dl, True, 0, 0, count)
+    if expectation.block_len != 33:
+        raise ValueError("odd block is not 33 samples long")
+    write_case(os.path.join(out, "odd_block.hex"), M, "odd_block", config, tx, dl, True, [expectation])
+
+
 CASES = {
     "workload": case_workload,
     "phases": case_phases,
@@ -396,6 +411,7 @@ CASES = {
     "jitter": case_jitter,
     "restart": case_restart,
     "saturation": case_saturation,
+    "odd_block": case_odd_block,
 }
 
 
