@@ -2168,13 +2168,13 @@ module canceller_tb;
       "silent": run_silent();
       "short_block": run_short_block();
       "forget_ends": run_forget_ends();
+      "odd_block": run_odd_block();
+      "test_mode_reset": run_test_mode_reset();
       "restart": run_restart();
       "tx_gap": run_tx_gap();
       "jitter": run_jitter();
       "ring_reset_mid_packet": run_ring_reset_mid_packet();
       "drops": run_drops();
-      "odd_block": run_odd_block();
-      "test_mode_reset": run_test_mode_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     repeat (40) @(negedge clk);
@@ -2361,13 +2361,13 @@ module canceller_tb;
       "silent": begin node_id = 2'd2; ring_offset = 2.45; watchdog_us = 600.0; end
       "short_block": begin node_id = 2'd1; ring_offset = 4.33; watchdog_us = 800.0; end
       "forget_ends": begin node_id = 2'd3; ring_offset = 7.77; watchdog_us = 500.0; end
+      "odd_block": begin node_id = 2'd0; ring_offset = 3.21; watchdog_us = 200.0; end
+      "test_mode_reset": begin node_id = 2'd1; ring_offset = 2.517; watchdog_us = 200.0; end
       "restart": begin node_id = 2'd2; ring_offset = 0.55; watchdog_us = 600.0; end
       "tx_gap": begin node_id = 2'd0; ring_offset = 5.05; watchdog_us = 300.0; end
       "jitter": begin node_id = 2'd3; ring_offset = 6.67; watchdog_us = 300.0; end
       "ring_reset_mid_packet": begin node_id = 2'd1; ring_offset = 9.41; watchdog_us = 100.0; end
       "drops": begin node_id = 2'd3; ring_offset = 2.99; watchdog_us = 300.0; end
-      "odd_block": begin node_id = 2'd0; ring_offset = 3.21; watchdog_us = 200.0; end
-      "test_mode_reset": begin node_id = 2'd1; ring_offset = 2.517; watchdog_us = 200.0; end
       default: begin end
     endcase
     ring_offset = ring_offset + 0.13 * (seed % 70);

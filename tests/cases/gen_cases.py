@@ -405,13 +405,13 @@ CASES = {
     "workload": case_workload,
     "phases": case_phases,
     "short_block": case_short_block,
+    "odd_block": case_odd_block,
     "long_block": case_long_block,
     "forget_ends": case_forget_ends,
     "tx_gap": case_tx_gap,
     "jitter": case_jitter,
     "restart": case_restart,
     "saturation": case_saturation,
-    "odd_block": case_odd_block,
 }
 
 
