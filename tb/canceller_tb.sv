@@ -2119,7 +2119,6 @@ module canceller_tb;
   // then the compute side of the crossing is in reset, so the write never lands. DELAY and both NCO steps are at
   // their reset values, so the defaults that follow the release start no epoch and the block in the solver goes on.
   task automatic run_test_mode_reset();
-    int tag;
     real ring_edge;
     real clock_edge;
     test_mode = 1'b1;
@@ -2134,7 +2133,7 @@ module canceller_tb;
     expect_status("first block in the solver", 1, 1, 1, 0, 0, 0, 0);
 
     ring_idle(2);
-    tag = post_write(ADDR_DELAY, 32'd9, node_id);
+    void'(post_write(ADDR_DELAY, 32'd9, node_id));
     @(posedge ring_in_valid);
     repeat (6) @(posedge ring_clk);
     ring_edge = $realtime;
@@ -2362,7 +2361,7 @@ module canceller_tb;
       "short_block": begin node_id = 2'd1; ring_offset = 4.33; watchdog_us = 800.0; end
       "forget_ends": begin node_id = 2'd3; ring_offset = 7.77; watchdog_us = 500.0; end
       "odd_block": begin node_id = 2'd0; ring_offset = 3.21; watchdog_us = 200.0; end
-      "test_mode_reset": begin node_id = 2'd1; ring_offset = 2.517; watchdog_us = 200.0; end
+      "test_mode_reset": begin node_id = 2'd1; ring_offset = 2.517; watchdog_us = 200.0; end  // odd ps: no ring edge on a clk edge
       "restart": begin node_id = 2'd2; ring_offset = 0.55; watchdog_us = 600.0; end
       "tx_gap": begin node_id = 2'd0; ring_offset = 5.05; watchdog_us = 300.0; end
       "jitter": begin node_id = 2'd3; ring_offset = 6.67; watchdog_us = 300.0; end
