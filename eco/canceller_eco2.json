@@ -68,9 +68,9 @@
       "+test=workload",
       "+test=phases",
       "+test=ring_writes,jitter",
-      "+test=resets",
+      "+test=resets,test_mode_reset",
       "+test=silent",
-      "+test=short_block",
+      "+test=short_block,odd_block",
       "+test=forget_ends",
       "+test=restart",
       "+test=tx_gap",
