@@ -1926,6 +1926,98 @@ module canceller_tb;
     expect_status("after the swap that follows the NCO change", 1, 1, 0, 0, 3, -1, 0);
   endtask
 
+  // RUN: RESTART IN FLIGHT
+  // The filter's tail follows the last product of a sample from cycle 40 after the strobe that started its work
+  // to cycle 47, when the estimate leaves for the queue (M = 2). A restart in cycles 3 to 10 after a strobe
+  // therefore meets one in the tail. Each restart here is aimed into that window, and every cleaned sample after
+  // it is checked, up to the next swap and beyond.
+  // The restart cycle starts about 23 ns after the commit edge of the bench's ring model, so the aim holds to a
+  // cycle or two.
+  localparam real FLIGHT_COMMIT_TO_RESTART_NS = 23.2;
+  localparam int  FLIGHT_EDGES = 12;
+
+  task automatic restart_in_flight_at(input int at, input logic [11:0] address, input logic [31:0] value,
+                                      input int first_array, input real aim_cycles);
+    real header;
+    real landing;
+    real strobe;
+    real error;
+    real best_error;
+    real best_header;
+    real best_offset;
+    int  best_sample;
+    int  last;
+    int  survivor;
+    wait_sample(at - 14);
+    ring_write(ADDR_CONTROL, 32'd3);
+    ring_idle(1);
+    wait_sample(at - 8);
+
+    // The ring edge whose restart falls nearest the aim after one of the strobes at - 1 to at + 5, so that
+    // the epoch starts at one of the case's candidates
+    @(negedge ring_clk);
+    last = dl_next - 1;
+    best_error = 1.0e9;
+    best_header = 0.0;
+    best_offset = 0.0;
+    best_sample = -1;
+    for (int k = 1; k <= FLIGHT_EDGES; k++) begin
+      header = $realtime + RING_PERIOD * k;
+      landing = header + 3.5 * RING_PERIOD + FLIGHT_COMMIT_TO_RESTART_NS;
+      for (int g = at - 1; g <= at + 5; g++) begin
+        strobe = strobe_time_of[last] + real'(SAMPLE_CYCLES * (g - last)) * clk_period;
+        error = (landing - strobe) / clk_period - aim_cycles;
+        if (error < 0.0) error = -error;
+        if (error < best_error) begin
+          best_error = error;
+          best_header = header;
+          best_offset = (landing - strobe) / clk_period;
+          best_sample = g;
+        end
+      end
+    end
+    while ($realtime < best_header - RING_PERIOD - 1.0) @(negedge ring_clk);
+    #(RING_PERIOD / 2.0);
+    void'(post_write(address, value, node_id));
+    expect_epoch(first_array, 8, 1);
+    $display("restart in flight: aimed at cycle %0.1f after the strobe of sample %0d", best_offset, best_sample);
+
+    wait_sample(at + 10);
+    wait_sample(at + 8 + array_fill[first_array] + 6);
+    ring_write(ADDR_CONTROL, 32'd1);
+    survivor = alive_candidate();
+    if (survivor < 0) fail("no epoch start fits the cleaned samples after the restart");
+    else if (candidate_epoch[survivor] != best_sample + 1)
+      fail($sformatf("the epoch starts at sample %0d, but a restart at cycle %0.1f after the strobe of sample %0d starts it at %0d",
+                     candidate_epoch[survivor], best_offset, best_sample, best_sample + 1));
+  endtask
+
+  task automatic run_restart_in_flight();
+    load_case("restart");
+    bring_up();
+    expect_fresh(0);
+    check_mode = CHECK_CANDIDATES;
+    start_streams(5, 0);
+    need_room("the first swap before the DELAY change", swap_by(0), case_parameter[0] - 100);
+    need_room("the swap before the NCO change", swap_by(8), case_parameter[1] - 60);
+    need_room("the swap after the NCO change", swap_by(16), case_count - 60);
+    single_block(0);
+    wait_switch(swap_by(0));
+    if (first_switch < 0) finish_run();
+
+    restart_in_flight_at(case_parameter[0], ADDR_DELAY, case_parameter[2], 1, 6.0);
+    wait_switch(swap_by(8));
+    if (first_switch < 0) finish_run();
+    wait_sample(first_switch + 20);
+    expect_status("after the swap that follows the DELAY change", 1, 1, 0, 0, 2, -1, 0);
+
+    restart_in_flight_at(case_parameter[1], ADDR_NCO2, case_parameter[3], 9, 7.0);
+    wait_switch(swap_by(16));
+    if (first_switch < 0) finish_run();
+    wait_sample(first_switch + 30);
+    expect_status("after the swap that follows the NCO change", 1, 1, 0, 0, 3, -1, 0);
+  endtask
+
   // RUN: RING RESET IN MID-PACKET
   task automatic push_run(input logic [15:0] words [], input int count);
     for (int i = 0; i < count; i++) ring_push(1'b1, words[i], new_tag());
@@ -2106,6 +2198,7 @@ module canceller_tb;
       "short_block": run_short_block();
       "forget_ends": run_forget_ends();
       "restart": run_restart();
+      "restart_in_flight": run_restart_in_flight();
       "tx_gap": run_tx_gap();
       "jitter": run_jitter();
       "ring_reset_mid_packet": run_ring_reset_mid_packet();
@@ -2297,6 +2390,7 @@ module canceller_tb;
       "short_block": begin node_id = 2'd1; ring_offset = 4.33; watchdog_us = 800.0; end
       "forget_ends": begin node_id = 2'd3; ring_offset = 7.77; watchdog_us = 500.0; end
       "restart": begin node_id = 2'd2; ring_offset = 0.55; watchdog_us = 600.0; end
+      "restart_in_flight": begin node_id = 2'd1; ring_offset = 7.21; watchdog_us = 600.0; end
       "tx_gap": begin node_id = 2'd0; ring_offset = 5.05; watchdog_us = 300.0; end
       "jitter": begin node_id = 2'd3; ring_offset = 6.67; watchdog_us = 300.0; end
       "ring_reset_mid_packet": begin node_id = 2'd1; ring_offset = 9.41; watchdog_us = 100.0; end
