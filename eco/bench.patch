@@ -263,7 +263,7 @@
    // RUN: RESTART
    task automatic restart_at(input int at, input logic [11:0] address, input logic [31:0] value, input int first_array);
      int survivor;
-@@ -2110,6 +2322,7 @@
+@@ -2267,6 +2479,7 @@
        "jitter": run_jitter();
        "ring_reset_mid_packet": run_ring_reset_mid_packet();
        "drops": run_drops();
@@ -271,7 +271,7 @@
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      repeat (40) @(negedge clk);
-@@ -2231,6 +2444,19 @@
+@@ -2388,6 +2601,19 @@
      for (int gap = 0; gap <= 20; gap++) scheduled_gaps[gap] = 0;
      scheduled_last = -1;
  
@@ -291,7 +291,7 @@
      candidates = 0;
      for (int k = 0; k < 16; k++) begin
        candidate_array[k] = 0;
-@@ -2301,6 +2527,7 @@
+@@ -2461,6 +2687,7 @@
        "jitter": begin node_id = 2'd3; ring_offset = 6.67; watchdog_us = 300.0; end
        "ring_reset_mid_packet": begin node_id = 2'd1; ring_offset = 9.41; watchdog_us = 100.0; end
        "drops": begin node_id = 2'd3; ring_offset = 2.99; watchdog_us = 300.0; end

@@ -72,7 +72,7 @@
       "+test=silent",
       "+test=short_block,odd_block",
       "+test=forget_ends",
-      "+test=restart",
+      "+test=restart,restart_in_flight",
       "+test=tx_gap",
       "+test=ring_reset_mid_packet",
       "+test=drops",
