@@ -134,7 +134,7 @@
  def case_restart(M, out):
      # First epoch, then a DELAY change on the strobe of first_change and an NCO step change on
      # the strobe of second_change; each lands on one of CANDIDATES samples.
-@@ -394,6 +484,7 @@
+@@ -410,6 +500,7 @@
      "forget_ends": case_forget_ends,
      "tx_gap": case_tx_gap,
      "jitter": case_jitter,
