@@ -278,6 +278,7 @@ include tools/scan_shift.mk
 include tools/rtl_equiv.mk
 include eco/eco2.mk
 include eco/eco2_flow.mk
+include tests/mutants/differential.mk
 
 .PHONY: ci ci-signoff model-tests ci-equiv
 
