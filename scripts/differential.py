@@ -117,7 +117,7 @@ def top_header(text, top):
     return parameters, ports
 
 
-def write_wrapper(path, top, parameters, ports):
+def write_wrapper(path, top, parameters, ports, probes):
     outputs = [(width, name) for direction, width, name in ports if direction == "output"]
     lines = []
     if parameters:
@@ -169,7 +169,19 @@ def write_wrapper(path, top, parameters, ports):
     lines.append("")
     lines.append("  always @(posedge clk or negedge clk or posedge ring_clk or negedge ring_clk) compare_ports();")
     lines.append("")
+    if probes:
+        lines.append("  // INTERNAL PROBES")
+        lines.append("  // Edges of clk on which a named signal inside the two copies differs, to show that the mutant acts")
+        for index, probe in enumerate(probes):
+            lines.append(f"  longint probe_{index}_edges = 0;")
+        lines.append("  always @(posedge clk) begin")
+        for index, probe in enumerate(probes):
+            lines.append(f"    if (u_{REFERENCE}.{probe} !== u_{MUTANT}.{probe}) probe_{index}_edges++;")
+        lines.append("  end")
+        lines.append("")
     lines.append("  final begin")
+    for index, probe in enumerate(probes):
+        lines.append(f"    $display(\"PROBE {probe} differs on %0d edges of clk\", probe_{index}_edges);")
     for _, name in outputs:
         lines.append(f"    if ({name}_edges > 0) $display(\"DIFFERENCE total: {name} differs on %0d edges\", "
                      f"{name}_edges);")
@@ -181,7 +193,7 @@ def write_wrapper(path, top, parameters, ports):
 
 
 # BUILD AND RUNS
-def build(design, files, patch, folder, threads, log):
+def build(design, files, patch, folder, threads, probes, log):
     reference = folder / REFERENCE
     mutant = folder / MUTANT
     make_copy(files, reference, None)
@@ -194,7 +206,7 @@ def build(design, files, patch, folder, threads, log):
     reference_text = "".join((reference / "rtl" / name.name).read_text() for name in files)
     parameters, ports = top_header(reference_text, f"{top}_{REFERENCE}")
     wrapper = folder / "wrapper.sv"
-    outputs = write_wrapper(wrapper, top, parameters, ports)
+    outputs = write_wrapper(wrapper, top, parameters, ports, probes)
     models = sorted(pathlib.Path("tb/models").glob("*.sv"))
     if not models:
         raise Failure("no kit cell or macro models in tb/models")
@@ -219,7 +231,7 @@ def judge(text, returncode):
     differences = [line for line in lines if line.startswith("DIFFERENCE")]
     if returncode == 124:
         return False, "time-out", differences
-    verdicts = [line for line in lines if not line.startswith(("- ", "DIFFERENCE total"))]
+    verdicts = [line for line in lines if not line.startswith(("- ", "DIFFERENCE total", "PROBE "))]
     last = verdicts[-1] if verdicts else "no output"
     if differences:
         return False, f"DIFFERENCE, bench said {last}", differences
@@ -228,7 +240,7 @@ def judge(text, returncode):
     return True, "BENCH PASS, no difference", differences
 
 
-def run_all(design_path, patch, out, threads, timeout):
+def run_all(design_path, patch, out, threads, timeout, probes):
     tag = design_tag(design_path)
     name = pathlib.Path(patch).stem
     folder = out / tag / name
@@ -246,11 +258,10 @@ def run_all(design_path, patch, out, threads, timeout):
         result["planned"] = len(design["bench"]["plusargs"])
         if not pathlib.Path(patch).is_file():
             raise Failure(f"patch {patch} is missing")
-        binary = build(design, files, patch, folder, threads, log)
+        binary = build(design, files, patch, folder, threads, probes, log)
         result["build_s"] = time.monotonic() - started
-        options = ["+verilator+rand+reset+0", "+verilator+error+limit+100", "+period_ns=0.904"]
-        if tag != "release-2-1":
-            options.append(f"+cases={design['bench']['data'][0]}")
+        options = ["+verilator+rand+reset+0", "+verilator+error+limit+100", "+period_ns=0.904",
+                   f"+cases={design['bench']['data'][0]}"]
         runs_started = time.monotonic()
         for plusarg in design["bench"]["plusargs"]:
             run_log = folder / (plusarg.lstrip("+").replace("=", "_").replace(",", "_") + ".log")
@@ -265,6 +276,9 @@ def run_all(design_path, patch, out, threads, timeout):
                 if not line.startswith("DIFFERENCE total"):
                     result["differences"].append(f"{plusarg} {line}")
             log(f"run {plusarg}: {'PASS' if passed else 'FAIL'} ({verdict}) in {time.monotonic() - run_started:.1f} s")
+            for line in run_log.read_text(errors="replace").splitlines():
+                if line.startswith("PROBE "):
+                    lines.append(f"{line} [{name} {tag} {plusarg}]")
             for line in differences[:DIFFERENCES_SHOWN]:
                 lines.append(f"{line} [{name} {tag} {plusarg}]")
         result["runs_s"] = time.monotonic() - runs_started
@@ -293,13 +307,15 @@ def main():
     parser.add_argument("--parallel", type=int, default=1)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--probe", action="append", default=[],
+                        help="a signal below the top, such as u_solver.busy, counted where the copies differ")
     arguments = parser.parse_args()
 
     out = pathlib.Path(arguments.out)
     pairs = [(design, patch) for patch in arguments.patches for design in arguments.design]
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
-        futures = [pool.submit(run_all, design, patch, out, arguments.threads, arguments.timeout)
+        futures = [pool.submit(run_all, design, patch, out, arguments.threads, arguments.timeout, arguments.probe)
                    for design, patch in pairs]
         for future in concurrent.futures.as_completed(futures):
             result, lines = future.result()

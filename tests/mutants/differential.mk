@@ -13,10 +13,12 @@ DIFFERENTIAL = $(PYTHON_EXE) scripts/differential.py --threads $(DIFF_THREADS)
 differential: $(ECO2_DIR)/copy.done
 	$(DIFFERENTIAL) --out $(DIFF_DIR) --parallel $(DIFF_PARALLEL) $(DIFF_DESIGNS:%=--design %) $(DIFF_PATCHES)
 
-# One patch on both descriptions, as in make differential-patch PATCH=tests/mutants/solver_busy_swap_wait_inverted.patch
+# One patch on both descriptions, as in make differential-patch PATCH=tests/mutants/solver_busy_swap_wait_inverted.patch.
+# PROBE=u_solver.busy also counts the clk edges on which that signal differs inside the two copies.
 differential-patch: $(ECO2_DIR)/copy.done
 	test -n "$(PATCH)"
-	$(DIFFERENTIAL) --out $(DIFF_DIR) --parallel $(DIFF_PARALLEL) $(DIFF_DESIGNS:%=--design %) $(PATCH)
+	$(DIFFERENTIAL) --out $(DIFF_DIR) --parallel $(DIFF_PARALLEL) $(DIFF_DESIGNS:%=--design %) $(PATCH) \
+	  $(PROBE:%=--probe %)
 
 # The comparison must fail on a mutant that the ring port shows
 DIFF_BAD := tests/mutants/bad/ring_node_ring_out_valid_stuck_0.patch
