@@ -409,3 +409,60 @@ buffer, a ``tx_valid`` in the load cycle and an uplink running through the compu
        against the index it sent.
      - the patched model's tests (141 passed), ``+test=first_burst`` on the ECO (0 misaligned reads) and on release
        2.1's RTL (65, BENCH FAIL)
+
+Testbench against the surviving mutants (release 2.3)
+-----------------------------------------------------
+
+Release 2.3 answers the survivors of sign-off's mutant check with better tests and changes nothing in the design.
+The plan was checked against release 2.2's bench, run lists, ECO 2's patches, the sign-off configurations, the lock
+and the records of the survivors before any test was written.
+Cases C1 to C5 failed on the plan as first written, and the plan was corrected before the work.
+Each survivor of the release draw and of seeds 2 and 3 was then worked out from the Canceller specification and the
+Canceller interface, on release 2.1's RTL and on ECO 2's, before its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A new test that finds a design fault cannot sit in one of the twelve runs. The run would fail with no mutant
+       on, so the mutant check could judge no draw and the release bars would fail.
+     - high
+     - Such a test stays in the bench under its name and runs from a make target of its own, and the run record and
+       the README list the fault. The functional ECO that fixes it moves the test into the runs.
+     - the survivor table of r22-bench; every new test passes on both released RTLs and netlists, so no design fault
+       was found and no such target exists
+   * - C2
+     - Tests were planned for the seven survivors of the release draw that a differential bench at release 1.0 had
+       already found invisible at the ports (b01-mutants), and the bars were planned on them.
+     - high
+     - Those survivors take the state "changes no port" from their invariants, as arguments, with a differential
+       run on the current RTLs. The bars are judged on the survivors that a port can show.
+     - ``make differential`` (b02-differential, r22-bench), sign-off's mutants with the release draw on both RTLs
+       (r23-release)
+   * - C3
+     - Three planned cases are ruled out by the design: a capture block read while the next one is written, a block
+       of 256 rows, and ``current_buffer`` as a swap of capture buffers.
+     - medium
+     - The capture memory's read flag and ``load_rows_left[8]`` take the state "changes no port" with their
+       invariants. ``current_buffer`` selects the half of the row memory and flips at every row end, so an odd
+       number of rows shows it.
+     - ``+test=short_block,odd_block`` catches the ``current_buffer`` mutant; ``make differential`` for the other
+       two (r22-bench)
+   * - C4
+     - Nothing checks that the bench only grows. The run lists in the design files and ECO 2's bench patch stay
+       outside the lock, so a test dropped from a list would pass every check.
+     - medium
+     - The run record maps each test of release 2.2's runs to its run in both configurations, and each later
+       release reads the lists against that map.
+     - the map in r22-bench
+   * - C5
+     - Once the new bench is locked, releases 2.0 to 2.2 no longer pass the lock check from their own checkouts.
+     - medium
+     - Releases 2.0 to 2.2 rebuild beside the lock of their own release, as releases 1.0 and 1.1 do.
+     - the README's releases table

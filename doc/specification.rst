@@ -811,6 +811,101 @@ Each rule below settles a case found by working the design through step by step.
   the clear pass runs before a new block.
   Coefficients fitted to old settings are never applied.
 
+Verification
+------------
+
+The self-checking testbench drives and reads the ports only.
+Its expected cleaned samples come from the reference model through case files that the case generator writes, and
+its register, STATUS and timing checks come from the rules of this document and the Canceller interface.
+Sign-off runs it in twelve runs, on the RTL and on the synthesized and final netlists.
+A run may hold a list of tests, each started from time zero with both resets low, and it passes only if every test
+in it does.
+The workload run stays alone, because it gives the activity for power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Run
+     - Test
+     - What it checks
+   * - ``+test=workload``
+     - workload
+     - Sustained traffic through two swaps: every cleaned sample against the model up to the first swap, then the
+       swap windows, STATUS, the interval between cleaned samples, the latency and the solver's cycles a row.
+   * - ``+test=phases``
+     - phases
+     - All 18 transmit phases: a transmit strobe one edge ahead of a downlink strobe counts before its read, and one
+       at the same edge counts after it.
+   * - ``+test=ring_writes``
+     - ring_writes
+     - 64 bursts of back-to-back ring writes in traffic, each read back, and each write used within 49 ns of its
+       commit.
+   * - ``+test=resets,test_mode_reset``
+     - resets
+     - The compute reset, the ring reset and both at the minimum length in each cycle of a configuration transfer,
+       the register defaults, and pass-through after a reset in traffic until a new block is solved.
+   * -
+     - test_mode_reset
+     - With ``test_mode`` high every reset follows its pin: a DELAY write whose request is in flight when
+       ``ring_rst_n`` falls never lands, DELAY and CONTROL read their defaults, and the block in the solver goes on
+       to its swap.
+   * - ``+test=silent``
+     - silent
+     - A silent transmit block sets LOW_DIAGONAL and brings no swap, and adaptation resumes after it.
+   * - ``+test=short_block,odd_block``
+     - short_block
+     - A short block, a BLOCK_LEN above 256 used as 256, and coefficients and cleaned samples at their saturation
+       limits.
+   * -
+     - odd_block
+     - A block of 33 samples at M = 2, whose 32nd and last row is stored in the second half of the row memory, is
+       solved and swapped in time, and its cleaned samples and STATUS match the model.
+   * - ``+test=forget_ends``
+     - forget_ends
+     - FORGET at both ends of its range: a swap at one end and a low diagonal at the other, as the model gives.
+   * - ``+test=restart,restart_in_flight``
+     - restart
+     - A DELAY change and an NCO change in traffic each zero both banks, abandon the block and start a new epoch.
+       A downlink pause of 13 cycles brings a row's received sample to capture in the cycle of a later row's terms.
+   * -
+     - restart_in_flight
+     - Two restarts aimed at cycles 6 and 7 after a strobe, while the filter's tail carries a product: every cleaned
+       sample after each is checked against the model through the swap that follows.
+   * - ``+test=tx_gap``
+     - tx_gap
+     - Every write of a transmit gap meets the read of a downlink strobe and waits in the buffer, zeros included, and
+       the stream resumes right behind a buffered zero.
+   * - ``+test=ring_reset_mid_packet``
+     - ring_reset_mid_packet
+     - A ring reset in the middle of a packet loses that packet only, and the next whole packet is taken.
+   * - ``+test=drops``
+     - drops
+     - Downlink strobes that come too early are dropped and counted in STATUS (37 of them).
+   * - ``+test=jitter``
+     - jitter
+     - Transmit samples one cycle early or late at every phase keep every read aligned (no misaligned read).
+
+Functional ECO 2's configuration runs the same tests, with two changes: ``+test=ring_writes,jitter`` shares one run,
+and ``+test=first_burst`` takes the twelfth, checking that the first burst after a configuration load keeps every
+read aligned at each of 18 offsets from the load's zero grid.
+The map of release 2.2's tests to these runs, and the state of every surviving mutant of sign-off's draws, are in
+the run records.
+
+Branch coverage is 97.97%, with 19 branches left.
+Eleven are hold arms behind a gate that opens only on the bank's load.
+The other eight have no case at the ports:
+
+- The angle unit's three arms for a zero root need a zero diagonal.
+  FORGET is clamped at 0x8000 or more, and with the rounding of the forgotten diagonal every diagonal stays at 1
+  LSB or more (section Delta and the diagonal threshold).
+- The square root's saturation and the rotation unit's three saturation arms need a factor element or a
+  back-substitution product beyond the range that the forgetting factor bound allows at FORGET 0xFFF0 (section
+  Forgetting factor bound).
+- The row loader's wait for a write-back needs a rotation write-back while the next row loads.
+  A row loads in 12 + 11(M - 1) cycles, and the first write-back of the row in flight comes 85 cycles after the row
+  starts.
+
 Sizes and margins
 -----------------
 

@@ -164,6 +164,109 @@ to the mutated signal, which counts the ``clk`` edges on which it differs betwee
 The first two mutants and the last two never change their own signal, as their invariants say.
 The other five change state inside in most or all runs while the ports stay equal.
 
+Seeds 2 and 3, on the final bench
+---------------------------------
+
+The nine patches above ran on the bench of commit 8bfbb52, release 2.2's twelve runs. The ten survivors of seeds 2
+and 3 that the specification says no port shows were written as patches too and ran through the bench of commit
+ddc0723, whose runs hold the three new tests, together with three of the first nine again
+(``python3 scripts/differential.py --threads 3 --parallel 2`` with both descriptions, as ``make differential``).
+No patch changed a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Sign-off's mutant
+     - Release 2.1 runs passed
+     - ECO 2 runs passed
+     - Why no port shows it
+   * - angle_unit_operation_reset_address_bit_1
+     - seed 2, 25
+     - 12 of 12
+     - 12 of 12
+     - The clear's write of ``operation[2]`` goes to ``operation[0]``, so a stale operation reaches the last stage
+       within two cycles of the clear, while the angle unit's states are idle and cannot leave idle that soon. The
+       registers it loads are rewritten before they are read.
+   * - solver_capture_enable_load_wait_stuck_1
+     - seed 2, 93
+     - 12 of 12
+     - 12 of 12
+     - The capture word also loads in the first three wait cycles, and the last load is the same read data at the
+       same edge. The row memory takes the word only in the write state that follows.
+   * - basis_generator_gate_enable_stuck_1
+     - seed 2, 94
+     - 12 of 12
+     - 12 of 12
+     - Every register behind the unit gate keeps its own load condition, or is written in its target cycle before
+       its only readers, the power and mix units' first stages, load.
+   * - mac_lane_select_reset_lost_lane_1
+     - seed 2, 108
+     - 12 of 12
+     - 12 of 12
+     - A reset lasts 55 edges or more and shifts the select out. After a restart a stale select bit reaches only
+       lane 1's sum for sample 4 of the new epoch, whose estimate is zero since n < F (Canceller specification,
+       section Filter).
+   * - delay_line_buffer_valid_stuck_0
+     - seed 3, 4
+     - 12 of 12
+     - 12 of 12
+     - It differs only when a read meets a full buffer, which takes 17 or more writes in consecutive cycles, and
+       the transmit rules never give them (Canceller interface, section Transmit stream).
+   * - nco3_phase_update_condition_stuck_1
+     - seed 3, 13
+     - 12 of 12
+     - 12 of 12
+     - NCO 3's phase gate opens on start, restart or the registered reset. The only extra update is the first edge
+       after the compute reset, when the phase and the step copy are both 0 (Canceller specification, section
+       Resets).
+   * - coefficient_file_active_enable_restart_stuck_1
+     - seed 3, 21
+     - 12 of 12
+     - 12 of 12
+     - The active bank loads only on reset, restart or swap behind its gate, so an open gate changes no next state
+       (Canceller specification, section Clock gating).
+   * - solver_capture_word_clear_stuck_1
+     - seed 3, 96
+     - 12 of 12
+     - 12 of 12
+     - A clear in the last wait cycle sends the loader to idle, and the next use of the word follows a new read and
+       a full wait that loads it again.
+   * - basis_generator_power_target_pipe_0_load_stuck_1
+     - seed 3, 100
+     - 12 of 12
+     - 12 of 12
+     - A stale target writes one value register at cycle R + 4 after a restart, before the first power window of
+       the new epoch at R + 5, and each value register is written in its own window before it is read.
+   * - capture_pending_terms_write_b_stuck_0
+     - seed 3, 103
+     - 12 of 12
+     - 12 of 12
+     - A row's terms are written 33 cycles after the strobe four samples earlier and its received sample two cycles
+       after its own strobe, so at most three rows are pending (Canceller specification, section Schedule).
+   * - angle_unit_sbi_result_operation_bit_0_stuck_0, angle_unit_sbr_multiplicand_arm_bit_0
+     - release draw, 2 and 29
+     - 12 of 12
+     - 12 of 12
+     - as above
+
+The seed 3 survivor ``coefficient_file_shadow_reset_bit_0`` (107) is among the first nine.
+
+Release 2.1's ``ready_port``
+----------------------------
+
+To settle the gap listed below, delay_line_ready_port_stuck_1 ran on release 2.1's RTL with ECO 2's bench and its
+``first_burst`` run alone (a copy of the design description with that bench and run). The cleaned samples differ,
+2,687 edges in all, the first at 50,061 ns in the case at offset 1 from the load's zero grid, where release 2.1
+misreads with no mutant (58 misaligned reads there, 65 in all). A port therefore shows this mutant on release 2.1,
+but only with a run that release 2.1 fails by design. Whether it also shows at the offsets that release 2.1 reads
+correctly was not separated.
+
+::
+
+  DIFFERENCE at 50061.260 ns: clean_data reference 99486ee7 mutant 9a9e6fc0 [delay_line_ready_port_stuck_1 release21_first_burst +test=first_burst]
+  VERDICT delay_line_ready_port_stuck_1 release21_first_burst: FAIL, 0 of 1 runs passed, 1 port differences, build 379 s, runs 9 s
+
 What is unchecked
 -----------------
 
