@@ -229,3 +229,33 @@ typical-only views is an estimate.
      - 0
      - 12,240.6 (239.6 of it spares)
      - 75,960
+   * - `b02-differential <b02-differential.rst>`_
+     - RTL only: 19 surviving mutants beside the unmutated RTL under the bench of both configurations, no port
+       difference
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r22-bench <r22-bench.rst>`_
+     - RTL only: sign-off's mutants with the release draw and seeds 2 to 5 on both RTLs, with release 2.2's bench
+       and the new one; every survivor's state
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r23-release <r23-release.rst>`_
+     - clean checkout of ddc0723: release 2.1 and ECO 2 to GDS and views, both whole sign-offs with the release bars
+       and the new bench (PASS, PASS)
+     - +20.1 (+24.4)
+     - 0
+     - +12.5 (+11.5)
+     - 0
+     - 0
+     - 12,240.6 (239.6 of it spares)
+     - 75,960

@@ -20,15 +20,40 @@ drawn by `make picture` from the final layout.
 |---|---|---|---|---|
 | 1.0 | `v1.0` | 12989b0 | check out 12989b0 and run `make signoff` | the limits locked then (no power goal) |
 | 1.1 | `v1.1` | 0fdc098 | check out 0fdc098 and run `make signoff`: release 1.0, then ECO 1 on its routed database | the limits locked then (no power goal, no workload named) |
-| 2.0 | `v2.0` | d68d73e | check out d68d73e and run `make signoff` | the limits in force, with the power goal of 55 mW on the workload run |
-| 2.1 | `v2.1` | 8553038 | check out 8553038 and run `make signoff`; on later commits `make signoff` rebuilds it first | the same limits as release 2.0 |
-| 2.2 | `v2.2` | 954b146 | check out 954b146 and run `make signoff`: release 2.1 from the RTL, then ECO 2 on its final database | the same limits as release 2.0 |
+| 2.0 | `v2.0` | d68d73e | check out d68d73e and run `make signoff` beside the lock of release 2.0 | the limits in force, with the power goal of 55 mW on the workload run |
+| 2.1 | `v2.1` | 8553038 | check out 8553038 and run `make signoff` beside the lock of release 2.1 | the same limits as release 2.0 |
+| 2.2 | `v2.2` | 954b146 | check out 954b146 and run `make signoff` beside the lock of release 2.2: release 2.1 from the RTL, then ECO 2 on its final database | the same limits as release 2.0 |
+| 2.3 | `v2.3` | ddc0723 | check out ddc0723 and run `make signoff`: the layouts of release 2.2, byte for byte, with the new bench | the same limits as release 2.0 |
 
 Release 2.0 carries release 1.1's function folded into `rtl/`, `model/`, `tb/` and `tests/cases/`: functional ECO
 1's patches, the jitter run among the bench's twelve runs and its case data with the generator. The ECO's patches,
 stage and sign-off configuration left main with the fold, since they rebuild only from release 1.0's routed
 database; the commits above rebuild each release. Releases 1.0 and 1.1 were signed off against the limits in force
-then, which had neither the power goal nor the workload run.
+then, which had neither the power goal nor the workload run. From release 2.3 on the lock also holds the bench and
+its case files, so releases 2.0 to 2.2, whose checkouts carry the bench of release 2.2, rebuild beside the lock of
+their own release, as releases 1.0 and 1.1 do.
+
+## Release 2.3
+
+| Item | Value |
+|---|---|
+| Release | 2.3, tag `v2.3`: release 2.2's design and both layouts, byte for byte, with a testbench that answers the surviving mutants of sign-off's draws |
+| Change | three tests join existing runs as list entries, each from time zero: `restart_in_flight` (restarts while the filter's tail carries a product) in the restart run, `odd_block` (a block whose last row is in the second half of the row memory) in the short-block run, and `test_mode_reset` (a ring reset with `test_mode` high) in the resets run, in both configurations; the bench gains test lists, and ECO 2's bench patch keeps `first_burst` as released (Canceller specification, section Verification) |
+| Survivors | every survivor of the release draw and seeds 2 and 3 on both RTLs is caught by a named test (3) or argued to change no port by an invariant of the specification with a differential run that found no port difference (`make differential`, 19 patches), except release 2.1's `ready_port` stuck at 1, which a port shows in ECO 2's first-burst run, a run that release 2.1 fails with no mutant; whether it shows in a case that release 2.1 reads correctly was not separated (`runs/r22-bench.rst`) |
+| Mutants, release draw | release 2.1: 27 of 30 and 17 of 20 (2.2's bench: 27 and 16); ECO 2: 26 of 30 and 17 of 20 (26 and 16); the bars are 26 of 30 and 14 of 20, and every survivor left in the whole draw changes no port by its argument |
+| Mutants, seeds 2 and 3 | seed 2: 29 of 30 and 16 of 20 on both RTLs, as before, every survivor argued; seed 3: 27 of 30 and 16 of 20 on both (2.2's bench: 25 of 30, below the bar) |
+| Mutants, seeds 4 and 5 (not answered) | seed 4: 23 of 30 and 18 of 20 on both RTLs with either bench, below the bar of the whole draw; seed 5: 27 of 30 and 17 of 20 on both with either bench; survivors listed in `runs/r22-bench.rst` |
+| Coverage | lines 100%, branches 97.97% (915 of 934), as release 2.2; the 8 branches beyond the kept hold arms have no case at the ports, with each reason in the Canceller specification, section Verification |
+| Bench time | the twelve runs take 16.6 s on release 2.1's RTL and 21.2 s on ECO 2's (limit 40 s) |
+| Commit signed off | ddc0723 |
+| Runs | r22-bench: the survivors, their states and the counts before and after (`runs/r22-bench.rst`); b02-differential: the differential runs (`runs/b02-differential.rst`); r23-release: `make signoff` with the release bars on a clean checkout, both configurations (`runs/r23-release.rst`) |
+| Verdicts | r23-release: **SIGNOFF PASS** for `canceller` (29 checks passed, record 23 of 23 equal) and for `canceller_eco2` (30 passed, record 23 of 23 equal), nothing open, both final DEFs byte for byte those of the release 2.2 builds |
+| CI | `make ci` passed on b6fcdff (the bench, run lists and patches of ddc0723, with documents after it) on a clean clone with an empty HOME, 6 steps in 914 s; on ddc0723 it passed in 1,258 s while the release run, the mutant runs and the differential runs shared the machine |
+
+Closed: the testbench against the surviving mutants, with its review cases C1 to C5 (Design review, section
+Testbench against the surviving mutants). No new test failed on the released design, so no design fault was found.
+Open: release 2.1's `ready_port` survivor (above). Listed as before: release 2.1's 1,121 clock buffers on `clk`
+against release 2.0's 721.
 
 ## Release 2.2
 
@@ -136,44 +161,46 @@ the record of r11-release.
 
 Figures come from the runs named in the column heads (records in `runs/`): release 1.0's from r10-candidate on
 commit 74af055, the last commit that changes anything release 1.0's build reads, release 1.1's from r12-eco1,
-the ECO's sign-off, release 2.0's from r16-candidate, release 2.1's from r18-candidate and release 2.2's from
-r20-eco2, the ECO's sign-off. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
+the ECO's sign-off, release 2.0's from r16-candidate, release 2.1's from r18-candidate, release 2.2's from
+r20-eco2, the ECO's sign-off, and release 2.3's from r23-release, whose layouts are release 2.2's byte for byte. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
 typical-only timing and power views are estimates.
 
-| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) | Release 2.0 (r16-candidate) | Release 2.1 (r18-candidate) | Release 2.2 (r20-eco2) |
-|---|---|---|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) | +26.2 ps (shift mode +186.5 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) |
-| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF | +26.5 ps at SS, +10.9 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF |
-| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) | 9.4 ps (mean insertion 378.5 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) |
-| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles | 18 cycles | 18 cycles |
-| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 | 0 | 0 |
-| Misaligned reads with one cycle of transmit jitter, and in the first burst after a load | 0 (release 1.1; first burst release 2.2) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`); 65 in the first burst (`+test=first_burst` on release 2.1's RTL, patched bench) | 0 in every run, `first_burst` included (bench_max_misaligned_reads 0) |
-| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS |
-| SLVT share | at most 25% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% |
-| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) | 99.6% (94.5% before leakage recovery) | 99.6% |
-| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) | cells 10.84 uW, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) |
-| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) | 0.62% VDD, 0.72% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) |
-| Outline | 2:1, long edges east and west, die at most 29,002 um2, 54% at the floorplan (58% in release 2.0) | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check | the same outline, 58.2% at the floorplan | the same outline, 53.7% at the floorplan | the same outline and cells as release 2.1, held by the frozen check |
-| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same | the same | the same | the same |
-| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift | 2 x 1,328 and 9 x 1,327 on `clk`, 290 on `ring_clk`, all shift | the same chains as release 2.0, all shift; spare flops on no chain | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift |
-| Power on the workload at TT | at most 55 mW (release 2.0) | 75.3 mW (estimate) | 75.3 mW (estimate) | 38.3 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) |
-| Clock gates | throughout | 8 | 8 | 130 | 130 | 130 |
-| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed | 70,995 synthesized, 85,161 placed | 58,116 synthesized, 75,960 placed (3,224 of them spares and their tie cells) | 75,960 placed, release 2.1's, 5 spares of them used; 58,159 in the patched RTL's synthesis, the equivalence reference |
+| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) | Release 2.0 (r16-candidate) | Release 2.1 (r18-candidate) | Release 2.2 (r20-eco2) | Release 2.3 (r23-release) |
+|---|---|---|---|---|---|---|---|
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) | +26.2 ps (shift mode +186.5 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) |
+| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF | +26.5 ps at SS, +10.9 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF |
+| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
+| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) | 9.4 ps (mean insertion 378.5 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) |
+| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles |
+| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
+| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 | 0 | 0 | 0 |
+| Misaligned reads with one cycle of transmit jitter, and in the first burst after a load | 0 (release 1.1; first burst release 2.2) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`); 65 in the first burst (`+test=first_burst` on release 2.1's RTL, patched bench) | 0 in every run, `first_burst` included (bench_max_misaligned_reads 0) | 0 in every run of both configurations, `first_burst` included |
+| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS |
+| SLVT share | at most 25% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% |
+| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) | 99.6% (94.5% before leakage recovery) | 99.6% | 99.6% |
+| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) | cells 10.84 uW, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) |
+| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) | 0.62% VDD, 0.72% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) |
+| Outline | 2:1, long edges east and west, die at most 29,002 um2, 54% at the floorplan (58% in release 2.0) | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check | the same outline, 58.2% at the floorplan | the same outline, 53.7% at the floorplan | the same outline and cells as release 2.1, held by the frozen check | as release 2.2, both DEFs byte for byte |
+| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same | the same | the same | the same | the same |
+| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift | 2 x 1,328 and 9 x 1,327 on `clk`, 290 on `ring_clk`, all shift | the same chains as release 2.0, all shift; spare flops on no chain | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift |
+| Power on the workload at TT | at most 55 mW (release 2.0) | 75.3 mW (estimate) | 75.3 mW (estimate) | 38.3 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) |
+| Clock gates | throughout | 8 | 8 | 130 | 130 | 130 | 130 |
+| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed | 70,995 synthesized, 85,161 placed | 58,116 synthesized, 75,960 placed (3,224 of them spares and their tie cells) | 75,960 placed, release 2.1's, 5 spares of them used; 58,159 in the patched RTL's synthesis, the equivalence reference | as release 2.2, both layouts byte for byte |
+| Mutants caught, release draw | 26 of 30 over all modules and 14 of 20 in control logic | 26 of 30 and 16 of 20 | eight survivors within the bars | 26 of 30 and 17 of 20 | 27 of 30 and 16 of 20 | 26 of 30 and 16 of 20 (`canceller_eco2`) | 27 of 30 and 17 of 20; ECO 2 26 of 30 and 17 of 20 |
+| Branch coverage | 90% | 99.2% | not recorded | 94.98% | 97.97% | 97.97% | 97.97% (915 of 934) |
 
 The cell figures are those of the Canceller specification, section Tap count: an estimate of about 50,000 placed
 cells and a ceiling of twice that, which the locked limits hold as their cell count.
 
 ## Status
 
-Release 2.2 is release 2.1 with functional ECO 2. r20-eco2 built the ECO on release 2.1's final database and ran
-`make signoff-eco2` with its figures recorded beside the lock: **SIGNOFF PASS** for `canceller_eco2` (29 checks
-passed; antenna, rebuilt, levels, faults and record had nothing to judge there), and the project's own checks passed
-on the ECO's layout with the list of used spares. Its figures stand in `runs/signoff.csv` beside release 2.1's.
-The release run r21-release repeated both on a clean checkout of 954b146 with the release bars and passed (section
-Release 2.2). The commits after 954b146 change documents, run records and the README only. No item is open, and there is no `signoff/pending` or `tb/pending`. Releases 1.0, 1.1, 2.0 and 2.1 were
-signed off by r11-release, r13-release, r17-release and r19-release.
+Release 2.3 is release 2.2 with a stronger testbench. The design, the ECO's RTL patch, the constraints and the flow
+are unchanged, and r23-release rebuilt both layouts on a clean checkout of ddc0723 and signed off both
+configurations with the release bars (section Release 2.3). r22-bench gives every survivor of sign-off's draws its
+state, and b02-differential the differential runs behind the arguments. The commits after ddc0723 change documents,
+run records and the README only. Nothing is open on the sign-off list of either configuration, and there is no
+`signoff/pending` or `tb/pending`. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 were signed off by r11-release, r13-release,
+r17-release, r19-release and r21-release.
 
 - `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 2.1, and `eco/` the patches of ECO 2 that `make` applies
   to a copy under `build/eco2`, with the list of used spares and moved pins that `flow/eco2.tcl` applies to release
@@ -202,10 +229,15 @@ signed off by r11-release, r13-release, r17-release and r19-release.
   `[2][0]`: constant bits that it pairs by function, as in release 1.0 (`[[retimed]]` in
   `signoff/canceller.toml`). Release 2.0 left 324 to 325, all in the dot products, because the check read their stages'
   whole-array assignment behind a gate with 460 registers more than synthesis builds (`runs/r18-candidate.rst`).
-- Seven mutants survive sign-off's release draw within the bars. The filter's `tail` without its reset and restart
-  branch is new to the draw, which changes with the RTL's text; release 2.0's RTL holds the same weakness, and the
-  locked bench has no restart while a product is in flight. With seed 3 the whole draw catches 25 of 30, below its
-  bar, on release 2.0's RTL as on release 2.1's.
+- The survivors of sign-off's mutants are listed with their states in `runs/r22-bench.rst`. The filter's `tail`,
+  the compute reset's test-mode bypass and the row start's `current_buffer` are caught by the new tests, and seed 3
+  now meets its bar on both RTLs. The others change no port by the specification's invariants, with a differential
+  run that found no port difference (`make differential`, `make differential-bad`); that is an argument, not a
+  proof. Release 2.1's `ready_port` stuck at 1 shows at a port in ECO 2's first-burst run, which release 2.1 fails
+  with no mutant, so none of release 2.1's runs catches it, and it is in none of the three states.
+- `restart_in_flight` and `test_mode_reset` place their stimulus with timings measured on the RTL, which the
+  specification bounds only from above; a drift in the design could leave the first passing without reaching its
+  case, or fail the second with no fault (`runs/r22-bench.rst`).
 - The kit ships no layout for the memories. The GDS holds them as empty cells, DRC and LVS saw only their LEF
   abstracts, and the chip must merge their layouts (Canceller integration notes, section Layout view and memories).
 - SRAM timing, power and leakage rest on the kit's abstract, typical-only views with a 10% derate, so the IR drop,
@@ -235,7 +267,10 @@ and the RTL change's reach (`make eco2-rtl-reach`). `make eco2-trial` times the 
 targets stand apart from it: `make rtl-equiv` proves the RTL against release 2.0's register by register, with
 release 2.0's RTL taken from the git history (`make rtl-equiv-bad` shows it failing), and `make hold-muxes`
 totals the hold multiplexers of the gated banks by bank, gate and rule, with `HOLD_BEFORE` set to an earlier
-netlist to compare (`make hold-muxes-bad` shows it failing). `make` needs these tools on the machine:
+netlist to compare (`make hold-muxes-bad` shows it failing). `make differential` runs each mutant patch of
+`tests/mutants/` beside the unpatched RTL under the unchanged bench of both configurations and fails on any
+difference at an output (`make differential-patch PATCH=...` for one, `make differential-bad` shows it failing);
+it takes about an hour and stands outside `make signoff`. `make` needs these tools on the machine:
 
 - the `signoff` command, which is the project's sign-off;
 - the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with their versions and the
@@ -250,6 +285,7 @@ netlist to compare (`make hold-muxes-bad` shows it failing). `make` needs these 
 | `rtl/` | SystemVerilog, one module per file; top `canceller` |
 | `model/` | bit-exact reference model and its unit tests |
 | `tb/`, `tests/cases/` | top-level bench, four-state and scan benches, macro models, generated vectors with their generator |
+| `tests/mutants/` | sign-off's surviving mutants written as patches to the RTL, and the differential run's make rules |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout stages, one Tcl script each, and their settings |
 | `tools/` | everything that names the team's own tools |
