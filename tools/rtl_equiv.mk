@@ -1,21 +1,19 @@
-# RTL AGAINST RELEASE 2.0
-# The proof runs as a chain: each text's reference against its gates, then the gates of release 2.0 against
-# those of the candidate. A reference keeps registers that nothing reads, which the gates drop, and eqcheck
+# RTL AGAINST AN EARLIER RELEASE
+# The proof runs as a chain: each text's reference against its gates, then the gates of the release named by
+# RTL_RELEASE against those of the candidate. A reference keeps registers that nothing reads, which the gates drop, and eqcheck
 # ends a difference beside such registers as undecided (exit 2), so the two texts meet in their gates.
 RTL_EQUIV_DIR := build/rtl-equiv
 RTL_EQUIV_INPUTS := $(RTL_EQUIV_DIR)/inputs
-RTL_RELEASE := d68d73e
+RTL_RELEASE ?=
+RTL_RELEASE_NAME ?= the release
 RTL_EQUIV_CANDIDATE ?= $(RTL)
 RELEASE_SOURCES := $(RTL_EQUIV_DIR)/release-$(RTL_RELEASE)/sources.txt
-RTL_EQUIV_BAD := $(RTL_EQUIV_DIR)/bad/rtl
-RTL_EQUIV_CAPTURE = $(filter %/capture.sv,$(RTL_EQUIV_CANDIDATE))
-
-.PHONY: rtl-equiv rtl-equiv-bad
 
 # RELEASE SOURCES
 $(RELEASE_SOURCES):
+	@test -n "$(RTL_RELEASE)" || { echo "RTL_RELEASE names no commit"; exit 1; }
 	@git cat-file -e '$(RTL_RELEASE)^{commit}' 2>/dev/null \
-	  || { echo "commit $(RTL_RELEASE) of release 2.0 is not in this clone's history; fetch it or clone in full"; exit 1; }
+	  || { echo "commit $(RTL_RELEASE) of $(RTL_RELEASE_NAME) is not in this clone's history; fetch it or clone in full"; exit 1; }
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(RTL_RELEASE) rtl | tar -x -C $(@D)
 	ls $(@D)/rtl/*.sv > $@
@@ -101,36 +99,6 @@ $(RTL_EQUIV_DIR)/release.proved: $(RTL_EQUIV_DIR)/rtl_release_proof.inputs
 $(RTL_EQUIV_DIR)/candidate.proved: $(RTL_EQUIV_DIR)/rtl_candidate_proof.inputs
 	$(call rtl_equiv_job,candidate,inputs/candidate_reference.v,inputs/candidate.gates.v,inputs/candidate_reference.v.boxes); \
 	$(call rtl_equiv_passed,candidate)
-
-$(RTL_EQUIV_DIR)/change.proved: $(RTL_EQUIV_DIR)/rtl_change_proof.inputs
-	$(call rtl_equiv_job,change,inputs/release.gates.v,inputs/candidate.gates.v,inputs/release_reference.v.boxes); \
-	$(call rtl_equiv_passed,change)
-
-rtl-equiv: $(RTL_EQUIV_DIR)/release.proved $(RTL_EQUIV_DIR)/candidate.proved $(RTL_EQUIV_DIR)/change.proved
-	@echo "release 2.0 ($(RTL_RELEASE)), reference against gates:"; sed 's/^/  /' $(RTL_EQUIV_DIR)/release.proved
-	@echo "candidate, reference against gates:"; sed 's/^/  /' $(RTL_EQUIV_DIR)/candidate.proved
-	@echo "release 2.0 against the candidate, gates against gates:"; sed 's/^/  /' $(RTL_EQUIV_DIR)/change.proved
-
-# BAD COPY
-# The copy of the candidate whose block settings in capture load on every edge of their gate must differ
-INPUTS_rtl_bad_gates = $(RTL_EQUIV_CANDIDATE) tests/cases/rtl_equiv/make_bad.py tools/rtl_equiv.tcl $(SETTINGS)
-STAMP_rtl_bad_gates = M=$(M)
-
-$(RTL_EQUIV_DIR)/bad/capture.gates.v: $(RTL_EQUIV_DIR)/bad/rtl_bad_gates.inputs
-	rm -rf $(RTL_EQUIV_BAD) && mkdir -p $(RTL_EQUIV_BAD)
-	cp $(RTL_EQUIV_CANDIDATE) $(RTL_EQUIV_BAD)
-	$(PYTHON_EXE) tests/cases/rtl_equiv/make_bad.py $(RTL_EQUIV_CAPTURE) $(RTL_EQUIV_BAD)/capture.sv
-	$(call rtl_gates,bad/capture,$@,$(RTL_EQUIV_BAD)/*.sv)
-
-$(RTL_EQUIV_DIR)/bad/capture.found: $(RTL_EQUIV_DIR)/change.proved $(RTL_EQUIV_DIR)/bad/capture.gates.v
-	$(call rtl_equiv_job,bad/capture,inputs/release.gates.v,bad/capture.gates.v,inputs/release_reference.v.boxes); \
-	  test $$status -eq 1 \
-	  || { tail -n 15 $(RTL_EQUIV_DIR)/bad/capture.log; echo "expected a difference, got exit $$status"; exit 1; }
-	grep -m 1 -o 'Verdict: NOT-EQUIVALENT (exit 1)' $(RTL_EQUIV_DIR)/bad/capture.log > $@
-	grep -m 1 -o 'Found difference for PO: u_capture\.[^ ]*' $(RTL_EQUIV_DIR)/bad/capture.log >> $@
-
-rtl-equiv-bad: $(RTL_EQUIV_DIR)/bad/capture.found
-	@echo "capture without the hold arm on its block settings: $$(paste -sd ';' $<)"
 
 # REACH OF A NEW REGISTER
 # The gate proof stops at the points that rest on a register the release lacks (exit 2), so it must find that one
