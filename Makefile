@@ -168,7 +168,7 @@ signoff: $(FLOW_DIR)/final.gds views
 	$(MAKE) --no-print-directory check-flow check-floorplan check-spares check-spares-bad scan-shift vt-leakage
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory path-groups handoff-figures power-table power-table-bad
-	$(MAKE) --no-print-directory signoff-eco2
+	$(MAKE) --no-print-directory rtl-proof first-burst-release-2-1
 
 # Power by unit, memory and kind, and each clock gate's flops and open share, from sign-off's power of the
 # workload run and the final netlist
@@ -270,26 +270,26 @@ early: $(FLOW_DIR)/detail_place.odb
 # CONTINUOUS INTEGRATION
 # The steps run in this order, each in its own make, and the first failure ends the run
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff model-tests xprop-rtl ci-flow early ci-equiv
+CI_STEPS := ci-signoff model-tests first-burst-release-2-1 xprop-rtl ci-flow early ci-equiv
+
+# RTL PROOF OF RELEASE 3.0
+# Against release 2.1's RTL, which release 2.2 patched by metal, the only register without a partner is the
+# delay line's new tx_started, the RTL with it held set equals release 2.1 register by register, and its loads
+# are the write side's registers. Release 2.1's RTL comes from the git history.
+RTL_RELEASE := 8553038
+RTL_RELEASE_NAME := release 2.1
+REACH_REGISTER := u_delay_line.tx_started
+REACH_WITHIN := u_delay_line\.(tx_started|idle_count\[\d\]|head\[\d\]|write_address\[\d\]|ram_addr\[\d\])
 
 include tools/equiv.mk
 include tools/xprop.mk
 include tools/scan_shift.mk
 include tools/rtl_equiv.mk
-include eco/eco2.mk
-include eco/eco2_flow.mk
 include tests/mutants/differential.mk
 
 .PHONY: ci ci-signoff model-tests ci-equiv
 
-# The ECO's lock, design, bench, model and first-burst checks run beside the base's, whose mutants take most of
-# the time
-.PHONY: ci-signoff-base
-
 ci-signoff:
-	$(MAKE) --no-print-directory -j 2 -O ci-signoff-base ci-eco2
-
-ci-signoff-base:
 	signoff run signoff/canceller.toml --only $(CI_CHECKS) --out build/signoff-ci -j 8
 
 model-tests:
@@ -310,3 +310,31 @@ ci:
 	echo "CI took $$SECONDS s"; \
 	echo "$$passed passed, $$failed failed$$([ $$skipped -eq 0 ] || echo ", $$skipped skipped")"; \
 	test $$failed -eq 0
+
+.PHONY: rtl-proof first-burst-release-2-1
+
+rtl-proof: rtl-reach rtl-reach-bad
+
+# FIRST BURST ON RELEASE 2.1'S RTL
+# The bench's first_burst run must fail on release 2.1's RTL, where a first sample one or two cycles after a zero
+# of the load's grid replaces that zero: the reason for the RTL change of release 3.0
+OLD_RTL_DIR := build/release-2-1
+OLD_RTL_VERILATOR = verilator --binary --timing -j 4 -Wno-fatal --top-module canceller_tb -o tb
+INPUTS_old_bench = tb/canceller_tb.sv $(wildcard tb/models/*.sv) design.json
+STAMP_old_bench = RTL_RELEASE=$(RTL_RELEASE)
+
+$(OLD_RTL_DIR)/obj/tb: $(OLD_RTL_DIR)/old_bench.inputs
+	@git cat-file -e '$(RTL_RELEASE)^{commit}' 2>/dev/null \
+	  || { echo "commit $(RTL_RELEASE) of release 2.1 is not in this clone's history; fetch it or clone in full"; exit 1; }
+	rm -rf $(OLD_RTL_DIR)/rtl $(OLD_RTL_DIR)/obj
+	git archive $(RTL_RELEASE) rtl | tar -x -C $(OLD_RTL_DIR)
+	$(OLD_RTL_VERILATOR) -Mdir $(OLD_RTL_DIR)/obj \
+	  $$(python3 -c "import json; print(' '.join('$(OLD_RTL_DIR)/' + f for f in json.load(open('design.json'))['files']))") \
+	  tb/models/*.sv tb/canceller_tb.sv > $(OLD_RTL_DIR)/build.log 2>&1 || { tail -n 20 $(OLD_RTL_DIR)/build.log; exit 1; }
+
+# A run ends with BENCH PASS or BENCH FAIL whatever its exit status, so its last line is judged
+first-burst-release-2-1: $(OLD_RTL_DIR)/obj/tb
+	timeout 300 $< +test=first_burst +cases=tests/cases +period_ns=0.904 > $(OLD_RTL_DIR)/first_burst.log 2>&1 || true
+	grep -m 8 -E "^ERROR|misaligned" $(OLD_RTL_DIR)/first_burst.log
+	test "$$(grep -v '^- ' $(OLD_RTL_DIR)/first_burst.log | tail -n 1 | cut -d: -f1)" = "BENCH FAIL"
+	grep -E "^FIGURE misaligned_reads [1-9][0-9]*$$" $(OLD_RTL_DIR)/first_burst.log

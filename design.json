@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=phases",
-      "+test=ring_writes",
+      "+test=ring_writes,jitter",
       "+test=resets,test_mode_reset",
       "+test=silent",
       "+test=short_block,odd_block",
@@ -76,7 +76,7 @@
       "+test=tx_gap",
       "+test=ring_reset_mid_packet",
       "+test=drops",
-      "+test=jitter"
+      "+test=first_burst"
     ]
   },
   "spec": "doc/specification.rst",

@@ -886,11 +886,24 @@ The workload run stays alone, because it gives the activity for power.
      - jitter
      - Transmit samples one cycle early or late at every phase keep every read aligned (no misaligned read).
 
-Functional ECO 2's configuration runs the same tests, with two changes: ``+test=ring_writes,jitter`` shares one run,
-and ``+test=first_burst`` takes the twelfth, checking that the first burst after a configuration load keeps every
-read aligned at each of 18 offsets from the load's zero grid.
-The map of release 2.2's tests to these runs, and the state of every surviving mutant of sign-off's draws, are in
-the run records.
+From release 3.0 on, ``+test=ring_writes,jitter`` shares one run, and the twelfth run is the first burst:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Run
+     - Test
+     - What it checks
+   * - ``+test=first_burst``
+     - first_burst
+     - The first burst after a configuration load keeps every read aligned at each of 18 offsets from the load's
+       zero grid, at DELAY 5, 9 and 12 (no misaligned read; sign-off's goal ``bench_misaligned_reads`` is 0).
+
+Releases 2.2 and 2.3 ran these twelve runs in functional ECO 2's configuration and the eleven above, with
+``+test=jitter`` as the twelfth, in release 2.1's.
+The map of the tests to the runs, and the state of every surviving mutant of sign-off's draws, are in the run
+records.
 
 Branch coverage is 97.97%, with 19 branches left.
 Eleven are hold arms behind a gate that opens only on the bank's load.
@@ -1198,11 +1211,14 @@ Spare cells let a later fix be made as a metal-only change.
   checks read it: a listed spare counts as an ordinary cell, and every other spare must still be tied.
 - The floorplan's utilization counts the synthesized netlist, without the spares.
 
-Functional ECO 2
-~~~~~~~~~~~~~~~~
+Functional ECO 2 (history)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2 adds ``tx_started`` to the delay line (section Delay line) as a metal-only change on release 2.1's final
-routed and filled database.
+Release 3.0 carries ``tx_started`` in its RTL (section Delay line), synthesized and laid out anew, with every spare
+unused.
+Its RTL proof is the reach proof below, against release 2.1's RTL.
+What follows is how release 2.2 added the register as a metal-only change on release 2.1's final routed and filled
+database; releases 2.2 and 2.3 rebuild from their own commits.
 
 - The change is made by hand at one cut.
   The net ``_026758_`` of release 2.1's netlist (``ready_port`` and ``tx_valid_port`` together) has two loads, the

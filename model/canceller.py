@@ -410,9 +410,10 @@ def delay_line_reads(tx_edges, dl_edges, delay, release="1.1", ready_edge=0):
 
     tx_edges maps the edge of each tx_valid to its transmit index; dl_edges are accepted strobes, 18 or more
     cycles apart. The configuration counts as loaded from ready_edge on. release "1.0" writes every tx_valid as
-    a new sample; "1.1" lets one that comes one or two cycles after a zero replace it.
+    a new sample; "1.1" lets one that comes one or two cycles after a zero replace it; "2.2" does so only once a
+    transmit sample has been written since the load.
     """
-    if release not in ("1.0", "1.1"):
+    if release not in ("1.0", "1.1", "2.2"):
         raise ValueError(f"release {release}")
     strobes = set(dl_edges)
     last = max(list(tx_edges) + list(dl_edges)) + 8
@@ -423,6 +424,7 @@ def delay_line_reads(tx_edges, dl_edges, delay, release="1.1", ready_edge=0):
     buffer_valid = False
     buffer_data = None
     ready = False
+    tx_started = False
     ram = {}
     request = None
     reads = {}
@@ -438,8 +440,9 @@ def delay_line_reads(tx_edges, dl_edges, delay, release="1.1", ready_edge=0):
         tx_valid = cycle in tx_edges
         read_start = (cycle - 1) in strobes
         write_event = ready and (tx_valid or idle == SLOT_CYCLES)
-        replaces = release == "1.1" and ready and tx_valid and idle in (AFTER_ZERO_1, AFTER_ZERO_2)
-        buffer_replaces = release == "1.1" and idle in (REPLACED_2, REPLACED_3)
+        replaces = (release != "1.0" and ready and tx_valid and idle in (AFTER_ZERO_1, AFTER_ZERO_2)
+                    and (tx_started or release == "1.1"))
+        buffer_replaces = release != "1.0" and idle in (REPLACED_2, REPLACED_3)
         write_data = tx_edges[cycle] if tx_valid else ZERO
 
         next_buffer_valid = buffer_valid
@@ -466,6 +469,7 @@ def delay_line_reads(tx_edges, dl_edges, delay, release="1.1", ready_edge=0):
         write_address = next_write_address
         buffer_valid = next_buffer_valid
         buffer_data = next_buffer_data
+        tx_started = ready and (tx_started or tx_valid)
         ready = cycle + 1 > ready_edge
     return reads
 

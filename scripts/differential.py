@@ -20,7 +20,7 @@ class Failure(Exception):
 
 def design_tag(design):
     stem = pathlib.Path(design).stem
-    return "release-2-1" if stem == "design" else stem
+    return "release-3-0" if stem == "design" else stem
 
 
 def read_design(path):
