@@ -23,6 +23,7 @@ FUNC_SDC := constraints/canceller_func.sdc
 SHIFT_SDC := constraints/canceller_shift.sdc
 
 .PHONY: synth floorplan place cts route leakage finish gds views picture signoff vt-leakage power-table power-table-bad ci-flow \
+  clock-tree clock-tree-bad \
   hold-muxes hold-muxes-bad \
   check-flow check-floorplan \
   check-floorplan-bad check-spares check-spares-bad early handoff-figures handoff-figures-bad path-groups FORCE
@@ -56,10 +57,12 @@ INPUTS_scan_swap = $(FLOW_DIR)/floorplan.odb flow/scan_swap.tcl $(SETTINGS)
 INPUTS_pdn = $(FLOW_DIR)/scan_swap.odb flow/pdn.tcl $(SETTINGS)
 INPUTS_global_place = $(FLOW_DIR)/pdn.odb flow/place.tcl flow/report.tcl $(SETTINGS) $(FUNC_SDC)
 INPUTS_scan_stitch = $(FLOW_DIR)/global_place.odb flow/scan_stitch.tcl $(SETTINGS)
-INPUTS_spares = $(FLOW_DIR)/scan_stitch.odb flow/spares.tcl $(SETTINGS)
+INPUTS_spares = $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/spare_places.tcl flow/spares.tcl $(SETTINGS)
+INPUTS_spare_places = $(FLOW_DIR)/floorplan.odb scripts/spare_places.py scripts/check_spares.py $(SETTINGS)
 INPUTS_detail_place = $(FLOW_DIR)/spares.odb flow/detail_place.tcl flow/report.tcl $(SETTINGS) $(FUNC_SDC)
 
-INPUTS_cts = $(FLOW_DIR)/detail_place.odb flow/cts.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_cts = $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/spare_places.tcl flow/cts.tcl flow/spare_packing.tcl $(SCENES) \
+  $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 INPUTS_route = $(FLOW_DIR)/cts.odb flow/route.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 INPUTS_leakage = $(FLOW_DIR)/route.odb flow/leakage.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 INPUTS_final = $(FLOW_DIR)/leakage.odb flow/finish.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
@@ -75,6 +78,12 @@ export CTS_ARGS
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan_swap.odb $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/global_place.odb \
   $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/spares.odb $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/cts.odb \
   $(FLOW_DIR)/route.odb $(FLOW_DIR)/leakage.odb $(FLOW_DIR)/final.odb:
+
+# The spare clusters' places follow the floorplan's memories and rows
+$(FLOW_DIR)/spare_places.tcl: $(FLOW_DIR)/spare_places.inputs
+	python3 scripts/spare_places.py $(FLOW_DIR)/floorplan.def --out $@ > $(FLOW_DIR)/spare_places.log 2>&1 \
+	  || { cat $(FLOW_DIR)/spare_places.log; exit 1; }
+	cat $(FLOW_DIR)/spare_places.log
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	$(LAYOUT) $(or $(SCRIPT_$*),flow/$*.tcl) > $(FLOW_DIR)/$*.log 2>&1
@@ -216,6 +225,22 @@ vt-leakage: $(FLOW_DIR)/final.odb
 	grep -E "^(VT|LEAKAGE) " $(FLOW_DIR)/vt_before.log | sed 's/^/before recovery: /'
 	grep -E "^(VT|LEAKAGE) " $(FLOW_DIR)/vt_final.log | sed 's/^/final: /'
 
+# CLOCK TREE BY GATE
+# Buffers, levels, registers and their spread under each clock gate of the built tree, and the drivers of its
+# leaves. TREE_COMPARE names a second tree's DEF, whose gates are set beside these (run record r25-tree).
+clock-tree: $(FLOW_DIR)/cts.odb
+	python3 scripts/clock_tree_table.py $(FLOW_DIR)/cts.def $(if $(TREE_COMPARE),--compare $(TREE_COMPARE)) \
+	  --tsv $(FLOW_DIR)/clock_tree.tsv
+
+# The table must fail on a copy whose first leaf net reaches a register's data pin in place of its clock
+clock-tree-bad: $(FLOW_DIR)/cts.odb
+	mkdir -p $(FLOW_DIR)/bad_tree
+	perl -pe 'if (!$$done && /^\s*- clknet_leaf/) { $$done = s/( \S+ )CLK \)/$$1D )/ }' $(FLOW_DIR)/cts.def \
+	  > $(FLOW_DIR)/bad_tree/cts.def
+	! cmp -s $(FLOW_DIR)/cts.def $(FLOW_DIR)/bad_tree/cts.def
+	! python3 scripts/clock_tree_table.py $(FLOW_DIR)/bad_tree/cts.def > $(FLOW_DIR)/bad_tree/table.log 2>&1
+	grep -E "pin D, which is no clock pin" $(FLOW_DIR)/bad_tree/table.log
+
 # CHECKS
 # The flow through global placement must leave every endpoint timed, every constraint matched, every macro
 # legal and every supply pin connected, in both modes
@@ -270,7 +295,7 @@ early: $(FLOW_DIR)/detail_place.odb
 # CONTINUOUS INTEGRATION
 # The steps run in this order, each in its own make, and the first failure ends the run
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff model-tests first-burst-release-2-1 xprop-rtl ci-flow early ci-equiv
+CI_STEPS := ci-signoff model-tests xprop-rtl ci-flow early ci-equiv
 
 # RTL PROOF OF RELEASE 3.0
 # Against release 2.1's RTL, which release 2.2 patched by metal, the only register without a partner is the
@@ -289,7 +314,13 @@ include tests/mutants/differential.mk
 
 .PHONY: ci ci-signoff model-tests ci-equiv
 
+# Release 2.1's first burst builds its own bench beside sign-off's runs, whose mutants take most of the time
+.PHONY: ci-signoff-base
+
 ci-signoff:
+	$(MAKE) --no-print-directory -j 2 -O ci-signoff-base first-burst-release-2-1
+
+ci-signoff-base:
 	signoff run signoff/canceller.toml --only $(CI_CHECKS) --out build/signoff-ci -j 8
 
 model-tests:

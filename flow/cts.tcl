@@ -82,7 +82,8 @@ set_dont_touch $root
 
 # TREE
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell {*}$cts_args
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell -sink_clustering_buffer $clock_leaf_cell \
+  {*}$cts_args
 
 # Each memory gate hangs on the net that feeds the leaf buffer nearest it, in that buffer's place, so the memory
 # is clocked with the registers of that leaf
@@ -142,9 +143,17 @@ report_clock_skew > $build_dir/cts_skew_before.rpt
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
 
+# SPARES
+source flow/spare_packing.tcl
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 estimate_parasitics -placement
 report_clock_skew > $build_dir/cts_skew.rpt

@@ -109,6 +109,10 @@ set repair_buffer BUFx2_ASAP7_75t_R
 # The trunk comes up from the south pin to a root buffer at the die's centre, and the tree is estimated on M5
 set clock_root_cell BUFx24_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# The leaves of the tree, which drive the registers, are all BUFx16f. Left to pick them by load, the tree builder
+# took BUFx8 for most leaves where the rows had room, with clusters of half release 2.0's size and 1,121 buffers on
+# clk against release 2.0's 704 (run record r25-tree)
+set clock_leaf_cell BUFx16f_ASAP7_75t_R
 # A memory's clock pin takes 25 fF
 set memory_gate_cell ICGx4_ASAP7_75t_R
 set clock_wire_layer M5
@@ -117,13 +121,16 @@ set hold_margin 15
 
 # SPARE CELLS
 # A cluster of spares stands at each point of a square grid over the core that falls on a row clear of the
-# memories' halos. In the open area no row site lies farther from a cluster than half the grid's diagonal, 10.6 um,
-# and the legalizer's spread. On the slivers beside the memories, where points fall in a halo, that grows to
-# about 14.3 um, so the reach the check holds is 15 um. The grid's offset from the core's corner keeps a column
-# nearest the sliver east of the delay memory.
+# memories' halos, and keeps the name of its grid point. In the open area no row site lies farther from a grid
+# point than half the grid's diagonal, 10.6 um. On the slivers beside the memories, where points fall in a halo,
+# that grows to 12.6 um, so each cluster moves by up to spare_move from its grid point toward the sites farthest
+# from any cluster (scripts/spare_places.py). After the clock tree the spares are packed on free sites at their
+# cluster's place (flow/spare_packing.tcl), and the reach that the spare check holds is 11 um. The grid's offset
+# from the core's corner keeps a column nearest the sliver east of the delay memory.
 set spare_pitch 15.0
 set spare_offset 5.5
-set spare_reach 15.0
+set spare_reach 11.0
+set spare_move 4.0
 set spare_cells {
   inv INVx1_ASAP7_75t_R 2
   nand2 NAND2x1_ASAP7_75t_R 2

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 read_db $build_dir/scan_stitch.odb
+source $build_dir/spare_places.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -65,6 +66,7 @@ set skipped 0
 for {set row_index 0} {[$core yMin] + $offset + $row_index * $pitch < [$core yMax]} {incr row_index} {
   set y [expr {[$core yMin] + $offset + $row_index * $pitch}]
   for {set column 0} {[$core xMin] + $offset + $column * $pitch < [$core xMax]} {incr column} {
+    set y [expr {[$core yMin] + $offset + $row_index * $pitch}]
     set x [expr {[$core xMin] + $offset + $column * $pitch}]
     set row [row_at $x $y]
     if {$row eq "" || [in_keepout $x $y]} {
@@ -76,6 +78,15 @@ for {set row_index 0} {[$core yMin] + $offset + $row_index * $pitch < [$core yMa
     set site_x [expr {[$origin xMin] + ($x - [$origin xMin]) / $site * $site}]
 
     set prefix spare_${row_index}_${column}
+    lassign [dict get $spare_places $prefix] place_x place_y
+    set x [expr {round($place_x * $dbu)}]
+    set y [expr {round($place_y * $dbu)}]
+    set row [row_at $x $y]
+    if {$row eq "" || [in_keepout $x $y]} {
+      error "cluster $prefix off the rows"
+    }
+    set origin [$row getBBox]
+    set site_x [expr {[$origin xMin] + ($x - [$origin xMin]) / $site * $site}]
     set members {}
     foreach {kind name count} $spare_cells {
       for {set index 0} {$index < $count} {incr index} {

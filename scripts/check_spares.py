@@ -6,7 +6,7 @@ import subprocess
 import sys
 from collections import defaultdict
 
-SETTINGS = ["spare_pitch", "spare_offset", "spare_reach", "spare_cells", "spare_tie", "macro_halo", "row_height",
+SETTINGS = ["spare_pitch", "spare_offset", "spare_reach", "spare_move", "spare_cells", "spare_tie", "macro_halo", "row_height",
             "tech_lef", "cell_lefs", "memory_lefs"]
 CLOCK_PORTS = ("clk", "ring_clk")
 SPARE = re.compile(r"spare_(\d+)_(\d+)_(.+)")
@@ -32,7 +32,7 @@ def read_settings(path):
     for line in lines:
         name, count = line.split()
         values[name] = [next(lines) for _ in range(int(count))]
-    for name in ("spare_pitch", "spare_offset", "spare_reach", "macro_halo", "row_height"):
+    for name in ("spare_pitch", "spare_offset", "spare_reach", "spare_move", "macro_halo", "row_height"):
         values[name] = float(values[name][0])
     for name in ("spare_tie", "tech_lef"):
         values[name] = values[name][0]
