@@ -154,6 +154,7 @@ set fill_cells [concat {*}[lmap flavour $flavours { list FILLER_ASAP7_75t_$flavo
 set tap_reach 30.0
 
 # LEAKAGE RECOVERY
-# A cell goes to a higher Vt only where its outputs keep this much setup slack
-set recovery_margin 20
+# A cell goes to a higher Vt only where its outputs keep this much setup slack. Sign-off's slack at SS came 3.2 ps
+# above the flow's on release 3.0's layout (+23.2 ps at a margin of 20), so 25 keeps release 2.1's +24.4 ps
+set recovery_margin 25
 set recovery_order {L R}
