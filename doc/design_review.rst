@@ -466,3 +466,60 @@ Canceller interface, on release 2.1's RTL and on ECO 2's, before its test.
      - medium
      - Releases 2.0 to 2.2 rebuild beside the lock of their own release, as releases 1.0 and 1.1 do.
      - the README's releases table
+
+ECO 2 in the RTL and a new implementation (release 3.0)
+-------------------------------------------------------
+
+Release 3.0 folds functional ECO 2 into the RTL, model, case generator and bench, implements the block again on
+release 2.1's outline, floorplan, pins, macros and power grid, and takes the clock tree back at its cause.
+The plan was checked against the project as released in 2.3 (ECO 2's patches and make rules, the sign-off
+configurations, the flow's settings, tree and spare stages, the run records of releases 2.1 to 2.3 and the lock)
+before any change. Cases D1 to D5 failed on the plan as first written, and the plan was corrected before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Two builds cannot find the tree's cause: releases 2.0 and 2.1 differ both in the netlist (hold multiplexers
+       gone) and in 3,224 fixed spare and tie cells, with the same tree stage. The first candidate, spare clock pins
+       on the tree, is ruled out, since the spare stage ties every input pin, the clock included.
+     - high
+     - A third build at 8b4dca1 (release 2.1's RTL before the spare stage): release 2.0 against it for the
+       netlist's share, it against release 2.1 for the spares'.
+     - the three-build comparison gate by gate in r25-tree (the netlist's share is the whole rise, in the leaves),
+       and the new layout's count in r26-candidate
+   * - D2
+     - The folded release draw has no margin and moves into CI: 26 of 30 against a bar of 26, and survivor 2 (the
+       SBI compare) was proved equal only in release 2.1's draw, so an undecided proof under load might fail CI with
+       no change to the design.
+     - medium
+     - Three runs of the folded release draw before the fold lands, one beside a layout run; ``patience`` where a
+       proof comes out undecided, with CI's time recorded; the README states a draw with no margin.
+     - the three runs and the ``patience`` runs in r24-fold (26 of 30 in each; survivor 2's proof undecided at
+       every factor tried, and the count rests on the bench alone); the README's targets table
+   * - D3
+     - ECO 2's bench patch sets the default case folder to the ECO's build folder, which nothing writes once
+       ``eco/`` leaves, so every run fails to load its case and the lock check fails.
+     - medium
+     - The bench and ``first_burst.hex`` are taken from the lock, whose default folder is ``tests/cases``;
+       ``signoff lock`` and ``--only lock,design,bench`` are the fold's first runs.
+     - r24-fold (LOCK PASS; bench 16 of 16, 0 misaligned reads)
+   * - D4
+     - A replacement RTL proof against release 2.2's commit compares release 2.1's text, which has no
+       ``tx_started``, and stops; the patched text against itself proves nothing.
+     - medium
+     - ECO 2's reach proof against release 2.1, with its bad input, moves into the Makefile as release 3.0's RTL
+       proof (``make rtl-proof``); the proof against release 2.0 is retired.
+     - ``make rtl-proof`` in r24-fold and in the release run
+   * - D5
+     - A hold budget at release 2.1's +11.5 ps at FF fights a leaner tree: the worst FF arc is a scan input of
+       chains stitched by place, whose slack moves with the local skew (+10.2 and +10.9 ps in releases 1.0 and 2.0).
+     - medium
+     - Hold is held at zero or above at SS and FF, with release 2.1's hold margin in the flow, not at a past figure.
+     - sign-off's hold at SS and FF in both modes (r26-candidate, r27-release)

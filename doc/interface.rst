@@ -142,6 +142,8 @@ Zeros and late samples
 ~~~~~~~~~~~~~~~~~~~~~~
 
 We state the rule of release 2.2 here once.
+Release 2.2 built it by metal on release 2.1's spare cells, and release 3.0 keeps the same rule with ``tx_started``
+in its RTL.
 
 - When 18 cycles pass after the last write (or after the first configuration load) without ``tx_valid``, the block
   writes a zero sample.

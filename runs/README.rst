@@ -259,3 +259,23 @@ typical-only views is an estimate.
      - 0
      - 12,240.6 (239.6 of it spares)
      - 75,960
+   * - `r24-fold <r24-fold.rst>`_
+     - RTL only: ECO 2 folded into the RTL, model, case generator and bench; lock, design and bench checks,
+       release 2.1's first burst, the release draw four times and seeds 2 and 3, the RTL proof
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r25-tree <r25-tree.rst>`_
+     - the tree stage of releases 2.0, 2.1 and 2.1's RTL before the spares, and trials on release 2.1's
+       placement and release 3.0's netlist; the cause of release 2.1's 1,121 clock buffers
+     - +31.2 (release 2.1, estimate)
+     - 0
+     - +14.6
+     -
+     -
+     -
+     -
