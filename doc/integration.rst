@@ -6,13 +6,15 @@ antenna's samples.
 The modem carries four instances, one for each downlink antenna, on one register ring.
 The block is built with two memory taps (M = 2), as the Canceller specification gives in section Tap count.
 These notes give what an integrator needs to place, power, time and test it.
-The figures are those of release 2.1, release 2.0's function and clock gating without its redundant hold
-multiplexers and with spare cells, from run r18-candidate, its sign-off with the figures recorded.
-Release 2.2 is release 2.1 with functional ECO 2, a metal-only change on five of its spare cells (section Spare
-cells), and run r20-eco2 found its timing, power and drop figures equal to release 2.1's within 0.1 ps and 0.01 mW.
-Release 2.1 is a new layout on the same outline, pins and supply pins as the releases before it.
-Its clock tree has the depth of release 2.0's, but its insertion delay and port timing moved by a few ps (section
-Timing).
+The figures are those of release 3.0, release 2.1 with functional ECO 2 folded into its RTL (``tx_started`` in
+the delay line), from run r26-candidate, its sign-off with the figures recorded.
+Release 3.0 is a new layout on release 2.1's outline, floorplan, memory placement, pin windows and supply pins.
+Its clock tree is leaner, with 606 buffers on ``clk`` (the root buffer included) and 13 on ``ring_clk`` against
+1,122 and 12 in release 2.1, so its insertion delay is 16 ps lower and the port margins moved by up to 21 ps
+(section Timing).
+Release 2.2 had made the same change to release 2.1 as a metal-only ECO on five spare cells, which put the new flop
+on chain 5 and made that chain 1,328 flops long.
+In release 3.0 ``tx_started`` is an ordinary register on a scan chain, and no spare is used (section Spare cells).
 The tables marked as written by ``make handoff-figures`` are the output of ``scripts/handoff_figures.py``, which
 reads the final DEF, the final netlist and the two timing views.
 
@@ -21,7 +23,8 @@ Outline and pins
 
 The outline was frozen at RTL freeze, and the floorplan takes it from the flow's settings.
 It is a 2:1 rectangle with its long edges east and west, and the origin is at the die's south-west corner.
-Release 2.1's synthesized cells and the memories fill 53.7% of the core at the floorplan (release 2.0: 58.2%).
+Release 3.0's synthesized cells and the memories fill 53.8% of the core at the floorplan (release 2.1: 53.7%,
+release 2.0: 58.2%).
 After the clock tree, repair and the spare cells, the placed cells and the memories take 63.8% of it, 62.9%
 without the spares.
 
@@ -57,6 +60,8 @@ The transmit stream and the ring enter on the west edge and the downlink ports o
 middle of the edge between the memory columns.
 Clock, reset and test pins are on the south edge on M5, with ``clk`` and ``rst_n`` in the middle, where the clock
 tree is rooted.
+Every pin stands where release 2.1 has it, except the scan outputs, which are one M5 track (0.096 um) further
+east.
 
 Written by ``make handoff-figures``. Figures are in um. Each coordinate is a pin centre along its edge, y on the west and east edges and x on the south edge. Groups run from south to north on the long edges and from west to east on the south edge.
 
@@ -125,8 +130,8 @@ Written by ``make handoff-figures``. Figures are in um. Each coordinate is a pin
      - M5
      - 12
      - x
-     - 63.468
-     - 64.524
+     - 63.564
+     - 64.620
      - 0.096
 
 The signals and their protocol are given in the Canceller interface document.
@@ -206,20 +211,21 @@ The block's share of the static IR drop is at most 3% a rail.
    :header-rows: 1
 
    * - Rail
-     - Static drop (r18-candidate)
+     - Static drop (r26-candidate)
      - Worst point
    * - VDD
-     - 0.71% (4.9 mV)
-     - a clock leaf buffer on the east edge, at (118.6, 111.0)
+     - 0.61% (4.3 mV)
+     - the register file ``u_solver.u_row_ram``, at (60.2, 224.6)
    * - VSS
-     - 0.79% (5.5 mV)
-     - the same buffer, at (118.6, 111.2)
+     - 0.66% (4.6 mV)
+     - the same point
 
 The drop rests on the memories' stated power, 21 mW in all (4 mW for each 256x128, 3 mW for each 256x64 and 2 mW
 for the 256x32 and the register file), and on the cells' activity in the bench's sustained workload, so it is an
 estimate.
-The block's total power in that workload is 37.6 mW at TT, 23.5 mW of it in the memories (estimate), against
-38.3 mW in release 2.0 and 75.3 mW in releases 1.0 and 1.1.
+The block's total power in that workload is 37.0 mW at TT, 23.5 mW of it in the memories (estimate), against
+37.6 mW in releases 2.1 and 2.2, 38.3 mW in release 2.0 and 75.3 mW in releases 1.0 and 1.1.
+The clock network's buffers and gates take 4.0 mW of it, against 4.6 mW in release 2.1.
 Each memory's clock pin has a gate of its own that opens only in the cycles that access it, and 107 more gates
 hold the register banks' clocks while they do not load (Canceller specification, section Clock gating).
 The power therefore follows the traffic: in the workload the memories' gates are open 0.4 to 11% of the cycles.
@@ -259,11 +265,13 @@ The downlink ports take 65% of the period on the chip side and the transmit stre
 each budget is 316 ps for ``dl_*`` and ``clean_*`` and 504 ps for ``tx_*``, 30 ps of it taken by uncertainty.
 The budgets count from the clock at the registers, on both sides of the boundary, so the chip's tree must deliver
 ``clk`` to its own port registers at the block's mean insertion delay.
-That delay is 388.7 ps at SS in release 2.1, against 378.5 ps in release 2.0 and 302.1 ps in release 1.1, since
-most registers sit behind a bank gate below their unit's gate; a chip balanced to an earlier release's views must
-be balanced again.
+That delay is 372.7 ps at SS in release 3.0, against 388.7 ps in release 2.1, 378.5 ps in release 2.0 and
+302.1 ps in release 1.1.
+From release 2.0 on most registers sit behind a bank gate below their unit's gate, which puts the delay above
+release 1.1's, and release 3.0's leaner tree takes 16 ps off release 2.1's.
+A chip balanced to an earlier release's views must be balanced again.
 
-Written by ``make handoff-figures``. Figures are in ps against the rising edge of clk at the block pins, from the timing views. Each figure is the worst over the bits of the group and over rise and fall. The first entry is the one at the smallest slews and load. The table worst is the largest entry of any table, and the smallest entry for the smallest clock to output, which is the hold side of the outputs. The budget is the block's side of the 904.0 ps period. It counts from the clock at the registers, so the SS first entry of setup is used with the mean insertion delay of 388.7 ps added, and that of the largest clock to output with it taken off. The margin is the budget less what is used.
+Written by ``make handoff-figures``. Figures are in ps against the rising edge of clk at the block pins, from the timing views. Each figure is the worst over the bits of the group and over rise and fall. The first entry is the one at the smallest slews and load. The table worst is the largest entry of any table, and the smallest entry for the smallest clock to output, which is the hold side of the outputs. The budget is the block's side of the 904.0 ps period. It counts from the clock at the registers, so the SS first entry of setup is used with the mean insertion delay of 372.7 ps added, and that of the largest clock to output with it taken off. The margin is the budget less what is used.
 
 .. list-table::
    :header-rows: 1
@@ -282,60 +290,60 @@ Written by ``make handoff-figures``. Figures are in ps against the rising edge o
    * - ``dl_valid``, ``dl_data[31:0]``
      - setup
      - 33
-     - -146.4
-     - -65.0
-     - -102.9
-     - -47.5
+     - -130.9
+     - -48.6
+     - -92.9
+     - -39.4
      - 316.0
-     - 242.3
-     - 73.7
+     - 241.8
+     - 74.2
    * - ``dl_valid``, ``dl_data[31:0]``
      - hold
      - 33
-     - 276.8
-     - 355.3
-     - 165.8
-     - 205.4
+     - 264.4
+     - 343.4
+     - 160.7
+     - 201.0
      -
      -
      -
    * - ``tx_valid``, ``tx_data[31:0]``
      - setup
      - 33
-     - -120.8
-     - -37.9
-     - -89.8
-     - -36.0
+     - -84.5
+     - -14.2
+     - -77.5
+     - -27.6
      - 504.0
-     - 267.9
-     - 236.1
+     - 288.2
+     - 215.8
    * - ``tx_valid``, ``tx_data[31:0]``
      - hold
      - 33
-     - 253.2
-     - 331.7
-     - 155.4
-     - 195.0
+     - 212.2
+     - 291.2
+     - 143.5
+     - 183.8
      -
      -
      -
    * - ``clean_valid``, ``clean_data[31:0]``
      - clock to output, largest
      - 33
-     - 524.0
-     - 897.1
-     - 283.5
-     - 447.0
+     - 487.2
+     - 863.1
+     - 262.3
+     - 427.2
      - 316.0
-     - 135.3
-     - 180.7
+     - 114.5
+     - 201.5
    * - ``clean_valid``, ``clean_data[31:0]``
      - clock to output, smallest
      - 33
-     - 464.1
-     - 464.1
-     - 256.4
-     - 256.4
+     - 429.9
+     - 429.9
+     - 236.0
+     - 236.0
      -
      -
      -
@@ -351,15 +359,15 @@ Written by ``make handoff-figures``. Figures are in ps from the clk pin to the r
      - FF first entry
      - FF table
    * - shortest
-     - 334.2 to 352.6
-     - 334.2 to 430.3
-     - 187.4 to 192.2
-     - 187.4 to 244.0
+     - 310.9 to 320.7
+     - 310.9 to 398.7
+     - 178.8 to 183.0
+     - 178.8 to 235.7
    * - longest
-     - 416.3 to 443.2
-     - 416.3 to 520.9
-     - 230.9 to 237.0
-     - 230.9 to 288.7
+     - 408.0 to 434.5
+     - 408.0 to 512.6
+     - 231.2 to 237.0
+     - 231.2 to 289.4
 
 The block's registers behind ``dl_*`` and ``tx_*`` and in front of ``clean_*`` are the only ones that the ports
 reach, and the cleaned outputs are driven straight from registers.
@@ -404,8 +412,12 @@ Transmit stream
   fills the delay line with zeros.
 - From release 1.1 on a sample one or two cycles after a zero replaces it, so a late sample keeps every read aligned,
   within a burst, at its end and at a resumption on the same grid.
-  A burst's first sample must not land one or two cycles after an idle zero of another grid, such as the zeros
-  that follow the configuration load 18, 36, 54 and so on cycles after it.
+  A burst that resumes on a new grid must not put its first sample one or two cycles after an idle zero of the
+  old grid.
+- From release 2.2 on a zero written before the first transmit sample after the configuration load is never
+  replaced, so the first burst after a load keeps every read aligned at any offset from the load's zeros
+  (Canceller interface, section Zeros and late samples).
+  Releases 1.1 to 2.1 held that burst to the same limit as a resumption.
 - In release 1.0 a sample 19 or 20 cycles after the write before goes in behind the zero as an extra write.
   Each of the next max(DELAY, 5) - 5 reads then takes the transmit sample one newer than DELAY gives, and the last
   of them takes the zero, after which alignment comes back by itself.
@@ -439,6 +451,7 @@ In ``test_mode`` each reset synchronizer hands its reset to the pin, so the test
 The block's constraints time ``func`` and ``shift``; capture is not timed by them, and a tester that captures at
 speed must time it flat.
 The scan flops' only output is QN, so each chain inverts an odd or even number of times, as the last column gives.
+The chains are stitched anew in release 3.0, so patterns made for an earlier release's netlist do not apply.
 
 Written by ``make handoff-figures``. Lengths are in flops, traced through the final netlist.
 
@@ -465,10 +478,10 @@ Written by ``make handoff-figures``. Lengths are in flops, traced through the fi
      - true
    * - 2
      - ``clk``
-     - 1327
+     - 1328
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - inverted
+     - true
    * - 3
      - ``clk``
      - 1327
@@ -527,7 +540,7 @@ Written by ``make handoff-figures``. Lengths are in flops, traced through the fi
 Spare cells
 -----------
 
-Release 2.1 carries spare cells for a later metal-only change.
+Release 3.0 carries release 2.1's spare cells for a later metal-only change, and none of them is used.
 They are laid out in the final database, the GDS, the LEF's obstructions and the routed netlist, and they are
 part of the hand-off views.
 
@@ -551,38 +564,17 @@ part of the hand-off views.
      - every input tied low by a tie cell beside it, the flop's and the gate's clocks included, and every output
        open; no spare is on a clock net or a scan chain
    * - placement
-     - FIRM after detailed placement, on legal row sites near their grid point
+     - each cluster moved up to 4 um from its grid point toward the slivers of rows beside the memories, FIRM after
+       detailed placement, and packed onto free sites at its place after the clock tree, FIRM from then on
    * - reach
-     - every row site within 13.7 um of a spare of each kind (``make check-spares``)
+     - every row site within 10.56 um of a spare of each kind (release 2.1: 13.7 um), held to 11 um by
+       ``make check-spares``
 
 To use a spare, the chip's ECO disconnects the inputs it needs from their tie cells and routes the new nets to
 them, and the output's net to its loads.
 The spare flop joins no scan chain, so a fix that uses it leaves that flop out of the scan test unless the
 chains are stitched again.
 The power figures include the spares' leakage alone, since they never switch.
-
-Release 2.2 uses five spares of cluster 8_0, beside the delay line's write side, and leaves the rest as above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Use in release 2.2
-   * - ``spare_8_0_flop_0``
-     - ``tx_started``, on the leaf ``clknet_leaf_22_clock_root6083`` and on chain 5 between ``idle_count[0]`` and
-       ``idle_count[1]``, which now holds 1,328 flops
-   * - ``spare_8_0_nand2_0``, ``spare_8_0_aoi22_0``
-     - the flop's next state
-   * - ``spare_8_0_inv_0``, ``spare_8_0_nor2_0``
-     - the replace condition gated by ``tx_started``
-   * - left
-     - 1,139 spares: 207 INV, 207 NAND2, 207 NOR2, 103 AOI22, 104 OAI22, 104 BUF, 103 SDFH and 104 ICG
-
-The used spares' freed tie cells stay in place on nets without a load.
-Release 2.2 changes no cell, fill or place, so its LEF, pins, supply pins and outline are release 2.1's, and the
-GDS differs in metal and vias only.
-The routed netlist, the SPEF, the GDS and the timing views change, and chain 5 is one flop longer, so a chip's scan
-patterns must take chain 5 at 1,328 flops.
 
 Vt and leakage record
 ---------------------
@@ -601,15 +593,17 @@ Shares count cells by number, without taps, fill and the memories, and leakage i
      - Release 1.0 (r10-candidate)
      - Release 1.1 (r12-eco1)
      - Release 2.0 (r16-candidate)
-     - Before recovery, release 2.1 (r18-candidate)
      - Release 2.1 (r18-candidate)
+     - Before recovery, release 3.0 (r26-candidate)
+     - Release 3.0 (r26-candidate)
    * - RVT share of cells
      - at least 30%
      - 95.3%
      - 99.8%
      - 99.7%
      - 99.7%
-     - 94.5%
+     - 99.6%
+     - 95.8%
      - 99.6%
    * - LVT share of cells
      -
@@ -617,10 +611,12 @@ Shares count cells by number, without taps, fill and the memories, and leakage i
      - 0.2%
      - 0.3%
      - 0.3%
-     - 5.5%
+     - 0.4%
+     - 4.2%
      - 0.4%
    * - SLVT share of cells
      - at most 25%
+     - 0.0%
      - 0.0%
      - 0.0%
      - 0.0%
@@ -633,10 +629,12 @@ Shares count cells by number, without taps, fill and the memories, and leakage i
      - 8.78 uW
      - 8.79 uW
      - 10.84 uW
-     - 12.01 uW
      - 10.21 uW
+     - 11.20 uW
+     - 10.02 uW
    * - memory leakage at TT (estimate)
      - recorded
+     - 0.902 mW
      - 0.902 mW
      - 0.902 mW
      - 0.902 mW
@@ -649,8 +647,9 @@ Shares count cells by number, without taps, fill and the memories, and leakage i
      - 0.911 mW
      - 0.911 mW
      - 0.913 mW
-     - 0.914 mW
      - 0.913 mW
+     - 0.914 mW
+     - 0.912 mW
 
 In release 1.0, of the 3,221 cells that had more than 20 ps of setup slack, recovery took 3,064 to a higher Vt.
 The 165 LVT cells that stay are the eight clock gates and the logic of the paths with the least slack, most of them
@@ -662,14 +661,17 @@ Release 2.0 keeps 279 LVT cells after recovery, 115 of them clock gates that rep
 banks' trees, and its cell leakage rose with the gated banks' hold multiplexers.
 Release 2.1 keeps 331, 116 of them clock gates, and its cell leakage fell with the multiplexers, though it
 counts the spare cells and their tie cells too.
+Release 3.0's recovery keeps 25 ps of setup slack in place of 20 ps, because at 20 ps its sign-off slack at SS
+came below release 2.1's.
+It takes 2,939 of the 3,101 cells over that margin to a higher Vt and keeps 279 LVT cells.
 The memories' leakage comes from their typical Liberty views and is an estimate.
 
 Hand-off views
 --------------
 
 The views are built by ``make gds`` and ``make views`` from the final database, and they are not committed.
-The timing views of releases 2.0 and 2.1 model the clock gates inside the block, so the chip sees only the ports' arcs
-against ``clk``, with the deeper tree's insertion delay in them.
+From release 2.0 on the timing views model the clock gates inside the block, so the chip sees only the ports'
+arcs against ``clk``, with the gated tree's insertion delay in them.
 Release 1.1's were built the same way at commit 0fdc098 by ``make eco1-gds eco1-views`` from the ECO's final
 database, with the same names.
 

@@ -1106,6 +1106,9 @@ Clock tree
 - The ``ring_clk`` tree is small and stays in the west part of the die with the ring node.
 - The clock gates (section Clock gating) are placed by the placer beside their loads, and the tree builder gives
   each gate's output a tree of its own.
+- Every leaf of the tree is a BUFx16f, which drives about 31 registers.
+  Left to choose, the tree builder drove half as many registers from each leaf, mostly with BUFx8, and release 2.1
+  had 1,121 buffers on ``clk`` where release 2.0 had 704 and release 3.0 has 605.
 - Each memory's gate takes its clock from the net that feeds the leaf buffer nearest it, so the memory is clocked
   with the registers of that leaf.
 
@@ -1192,19 +1195,25 @@ Spare cells
 
 Spare cells let a later fix be made as a metal-only change.
 
-- A cluster stands at each point of a 15 um grid over the core, counted from 5.5 um inside its south-west corner,
+- A cluster belongs to each point of a 15 um grid over the core, counted from 5.5 um inside its south-west corner,
   that falls on a row and outside the memories' halos: 104 clusters.
+  From release 3.0 on, each cluster stands up to 4 um from its point, moved toward the row sites farthest from any
+  cluster, which lie on the strips beside the memories.
 - Each cluster holds two INVx1, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, a BUFx2, an SDFHx1 (the scan flop
   of the chains) and an ICGx1, all RVT, and each of these cells has a TIELOx1 of its own beside it.
 - The cells are named ``spare_<row>_<column>_<kind>_<index>``, and each tie cell adds ``_tielo`` to its spare's name.
 - Every input is tied low, the flop's and the gate's clocks included, and every output is open, so the spares sit
   off the clock tree and out of the scan chains.
 - They are placed after the scan stitch and before detailed placement, which legalizes them, and are FIRM from
-  then on, so no later step moves them.
+  then on.
+  From release 3.0 on, once the clock tree is built and repaired, the ten spares of each cluster are packed onto
+  free sites at the cluster's place and stay FIRM, so that the tree is built on the same spare placement as
+  before and the spares sit within about a cell's width of their place.
   They carry no dont_touch, because a dont_touch flop stops the tree builder.
-- In the open area no row site lies farther than 10.6 um from a cluster (half the grid's diagonal).
-  On the strips of rows beside the memories, whose grid points fall in a halo, it is up to about 14 um, so the
-  spare check holds 15 um.
+- The spare check holds every row site within 11 um of a spare of each kind.
+  On the grid alone that distance reaches 12.6 um on the strips of rows beside the memories, whose grid points
+  fall in a halo (13.7 um in release 2.1 after legalizing).
+  Release 3.0 reaches 10.56 um.
 - The scan chain trace, the floorplan check's chain count and the power table leave out ``spare_*``, and the
   spare check covers them.
   A fix that takes spares into use commits the list of them, with each one's function and connections, and these

@@ -279,3 +279,13 @@ typical-only views is an estimate.
      -
      -
      -
+   * - `r26-candidate <r26-candidate.rst>`_
+     - release 3.0: synthesis to GDS and views, whole sign-off with figures recorded (PASS), 37.0 mW, 619 clock
+       buffers
+     - +25.2 (+27.2)
+     - 0
+     - +6.1 (+5.7)
+     - 0
+     - 0
+     - 12,244.5 (239.6 of it spares)
+     - 76,089
