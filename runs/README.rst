@@ -289,3 +289,13 @@ typical-only views is an estimate.
      - 0
      - 12,244.5 (239.6 of it spares)
      - 76,089
+   * - `r27-release <r27-release.rst>`_
+     - clean checkout of 1242b01 to GDS and views, whole sign-off with the release bars (PASS), the DEF byte for
+       byte r26-candidate's
+     - +25.2 (+27.2)
+     - 0
+     - +6.1 (+5.7)
+     - 0
+     - 0
+     - 12,244.5 (239.6 of it spares)
+     - 76,089

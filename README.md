@@ -23,15 +23,38 @@ drawn by `make picture` from the final layout.
 | 2.0 | `v2.0` | d68d73e | check out d68d73e and run `make signoff` beside the lock of release 2.0 | the limits in force, with the power goal of 55 mW on the workload run |
 | 2.1 | `v2.1` | 8553038 | check out 8553038 and run `make signoff` beside the lock of release 2.1 | the same limits as release 2.0 |
 | 2.2 | `v2.2` | 954b146 | check out 954b146 and run `make signoff` beside the lock of release 2.2: release 2.1 from the RTL, then ECO 2 on its final database | the same limits as release 2.0 |
-| 2.3 | `v2.3` | ddc0723 | check out ddc0723 and run `make signoff`: the layouts of release 2.2, byte for byte, with the new bench | the same limits as release 2.0 |
+| 2.3 | `v2.3` | ddc0723 | check out ddc0723 and run `make signoff` beside the lock of release 2.3: the layouts of release 2.2, byte for byte, with the new bench | the same limits as release 2.0 |
+| 3.0 | `v3.0` | 1242b01 | check out 1242b01 and run `make signoff` beside the lock | the same limits as release 2.0, with ECO 2's bench and `first_burst.hex` in the lock |
 
 Release 2.0 carries release 1.1's function folded into `rtl/`, `model/`, `tb/` and `tests/cases/`: functional ECO
-1's patches, the jitter run among the bench's twelve runs and its case data with the generator. The ECO's patches,
-stage and sign-off configuration left main with the fold, since they rebuild only from release 1.0's routed
-database; the commits above rebuild each release. Releases 1.0 and 1.1 were signed off against the limits in force
+1's patches, the jitter run among the bench's twelve runs and its case data with the generator. Release 3.0 does the
+same for functional ECO 2: `tx_started` in the delay line, the model's and the case generator's patches, the locked
+bench with `first_burst` as the twelfth run and `ring_writes,jitter` sharing one. Each ECO's patches, stage and
+sign-off configuration left main with its fold, since they rebuild only from the database of the release they
+patched; the commits above rebuild each release. Releases 1.0 and 1.1 were signed off against the limits in force
 then, which had neither the power goal nor the workload run. From release 2.3 on the lock also holds the bench and
-its case files, so releases 2.0 to 2.2, whose checkouts carry the bench of release 2.2, rebuild beside the lock of
-their own release, as releases 1.0 and 1.1 do.
+its case files, and release 3.0's lock holds ECO 2's bench, so releases 2.0 to 2.3 rebuild from their own commits
+beside the lock of their own release, as releases 1.0 and 1.1 do.
+
+## Release 3.0
+
+| Item | Value |
+|---|---|
+| Release | 3.0, tag `v3.0`: functional ECO 2 in the RTL, and a new implementation on release 2.1's outline, floorplan, pins, macros and power grid |
+| Change | the function is release 2.2's: a zero written before the first transmit sample after the configuration load is never replaced (`tx_started` in the delay line, line for line as release 2.2's patched RTL); the bench and `first_burst.hex` are the locked ones, with `first_burst` as the twelfth run and `ring_writes,jitter` sharing one |
+| Built as | synthesis, placement, spares, scan, clock tree, routing and fill redone from the folded RTL: 58,159 cells at synthesis, 53.8% of the frozen core at the floorplan, 76,089 placed cells (3,224 of them spares and their tie cells) |
+| Clock tree | **619 clock buffers**, 606 on `clk` with the root buffer and 13 on `ring_clk` (release 2.1: 1,122 and 12; release 2.0: 705 and 16). The leaves are named BUFx16f: release 2.1's tree builder had taken BUFx8 with half-size clusters where the rows had room (`runs/r25-tree.rst`). mean insertion at SS 372.7 ps in the hand-off views (release 2.1: 388.7) and 346.6 ps at the port registers by sign-off (372.8), sign-off's clock skew 30.7 ps (25.2) and clock slew 35.2 ps (26.1), clock buffers' power 3.70 mW (4.30) in the power table |
+| Spare cells | release 2.1's 104 clusters, 1,144 spares and 2,080 tie cells, all unused; every row site within 10.56 um of a spare of each kind (release 2.1: 13.7 um) |
+| Timing at SS, OCV, 30 ps | setup **+27.2 ps** (release 2.1: +24.4), shift mode +119.5 ps; hold +29.0 ps at SS and **+5.7 ps at FF** (release 2.1: +39.5 and +11.5), with release 2.1's 15 ps hold margin in the flow |
+| Power on the workload at TT | **37.0 mW** (36.97 against release 2.2's 37.57), 21.0 mW of it the memories' stated power (estimate) |
+| IR drop | 0.66% (release 2.1: 0.79%, estimate) |
+| Mutants | release draw 26 of 30 and 17 of 20 in each of four runs, at the bar with **no margin**; survivor 2's proof stays undecided at every patience tried; seed 2: 29 of 30 and 16 of 20; seed 3: 27 of 30 and 16 of 20; every survivor keeps its state from r22-bench |
+| Coverage | lines 100% (1,938), branches 97.97% (918 of 937): the same 19 branches as release 2.3, each with its reason (Canceller specification, section Verification) |
+| Proofs | `make rtl-proof`: against release 2.1's RTL only `tx_started` has no partner, the RTL with it held set equals release 2.1 with 14,911 registers paired, it reaches 30 registers and memory pins of the delay line, and the copy held clear differs |
+| Commit signed off | 1242b01 |
+| Runs | r24-fold: the fold's checks, mutants and RTL proof; r25-tree: the tree's cause; r26-candidate: the whole sign-off with the figures recorded; r27-release: `make signoff` with the release bars on a clean checkout |
+| Verdicts | r27-release: **SIGNOFF PASS** with the release bars, 29 checks passed, lock compared, record 23 of 23 equal, nothing open, the final DEF byte for byte r26-candidate's; r26-candidate: SIGNOFF PASS with the figures recorded (28 passed) |
+| CI | `make ci` passed on 194453a (1242b01's build with documents after it) on a clean clone with an empty HOME, 6 steps in 1,327 s while the differential run shared the machine; on e2b4480, 6 steps in 1,368 s while the candidate run shared it |
 
 ## Release 2.3
 
@@ -162,79 +185,85 @@ the record of r11-release.
 Figures come from the runs named in the column heads (records in `runs/`): release 1.0's from r10-candidate on
 commit 74af055, the last commit that changes anything release 1.0's build reads, release 1.1's from r12-eco1,
 the ECO's sign-off, release 2.0's from r16-candidate, release 2.1's from r18-candidate, release 2.2's from
-r20-eco2, the ECO's sign-off, and release 2.3's from r23-release, whose layouts are release 2.2's byte for byte. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
+r20-eco2, the ECO's sign-off, release 2.3's from r23-release, whose layouts are release 2.2's byte for byte, and release 3.0's from r26-candidate, the whole sign-off with the figures recorded. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
 typical-only timing and power views are estimates.
 
-| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) | Release 2.0 (r16-candidate) | Release 2.1 (r18-candidate) | Release 2.2 (r20-eco2) | Release 2.3 (r23-release) |
-|---|---|---|---|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) | +26.2 ps (shift mode +186.5 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) |
-| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF | +26.5 ps at SS, +10.9 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF |
-| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) | 9.4 ps (mean insertion 378.5 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) |
-| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles |
-| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 | 0 | 0 | 0 |
-| Misaligned reads with one cycle of transmit jitter, and in the first burst after a load | 0 (release 1.1; first burst release 2.2) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`); 65 in the first burst (`+test=first_burst` on release 2.1's RTL, patched bench) | 0 in every run, `first_burst` included (bench_max_misaligned_reads 0) | 0 in every run of both configurations, `first_burst` included |
-| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS |
-| SLVT share | at most 25% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% |
-| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) | 99.6% (94.5% before leakage recovery) | 99.6% | 99.6% |
-| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) | cells 10.84 uW, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) |
-| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) | 0.62% VDD, 0.72% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) |
-| Outline | 2:1, long edges east and west, die at most 29,002 um2, 54% at the floorplan (58% in release 2.0) | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check | the same outline, 58.2% at the floorplan | the same outline, 53.7% at the floorplan | the same outline and cells as release 2.1, held by the frozen check | as release 2.2, both DEFs byte for byte |
-| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same | the same | the same | the same | the same |
-| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift | 2 x 1,328 and 9 x 1,327 on `clk`, 290 on `ring_clk`, all shift | the same chains as release 2.0, all shift; spare flops on no chain | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift |
-| Power on the workload at TT | at most 55 mW (release 2.0) | 75.3 mW (estimate) | 75.3 mW (estimate) | 38.3 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) |
-| Clock gates | throughout | 8 | 8 | 130 | 130 | 130 | 130 |
-| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed | 70,995 synthesized, 85,161 placed | 58,116 synthesized, 75,960 placed (3,224 of them spares and their tie cells) | 75,960 placed, release 2.1's, 5 spares of them used; 58,159 in the patched RTL's synthesis, the equivalence reference | as release 2.2, both layouts byte for byte |
-| Mutants caught, release draw | 26 of 30 over all modules and 14 of 20 in control logic | 26 of 30 and 16 of 20 | eight survivors within the bars | 26 of 30 and 17 of 20 | 27 of 30 and 16 of 20 | 26 of 30 and 16 of 20 (`canceller_eco2`) | 27 of 30 and 17 of 20; ECO 2 26 of 30 and 17 of 20 |
-| Branch coverage | 90% | 99.2% | not recorded | 94.98% | 97.97% | 97.97% | 97.97% (915 of 934) |
+| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) | Release 2.0 (r16-candidate) | Release 2.1 (r18-candidate) | Release 2.2 (r20-eco2) | Release 2.3 (r23-release) | Release 3.0 (r26-candidate) |
+|---|---|---|---|---|---|---|---|---|
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) | +26.2 ps (shift mode +186.5 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) | +27.2 ps (shift mode +119.5 ps) |
+| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF | +26.5 ps at SS, +10.9 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +29.0 ps at SS, +5.7 ps at FF |
+| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
+| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) | 9.4 ps (mean insertion 378.5 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 8.1 ps (mean insertion 372.7 ps at SS) |
+| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles |
+| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
+| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 | 0 | 0 | 0 | 0 |
+| Misaligned reads with one cycle of transmit jitter, and in the first burst after a load | 0 (release 1.1; first burst release 2.2) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`); 65 in the first burst (`+test=first_burst` on release 2.1's RTL, patched bench) | 0 in every run, `first_burst` included (bench_max_misaligned_reads 0) | 0 in every run of both configurations, `first_burst` included | 0 in every run, `first_burst` included; 65 in `first_burst` on release 2.1's RTL (`make first-burst-release-2-1`) |
+| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS |
+| SLVT share | at most 25% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% |
+| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) | 99.6% (94.5% before leakage recovery) | 99.6% | 99.6% | 99.6% (95.8% before leakage recovery) |
+| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) | cells 10.84 uW, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.02 uW with the spares (11.20 uW before recovery), block with memories 0.912 mW (estimate) |
+| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) | 0.62% VDD, 0.72% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.61% VDD, 0.66% VSS (estimate) |
+| Outline | 2:1, long edges east and west, die at most 29,002 um2, 54% at the floorplan (58% in release 2.0) | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check | the same outline, 58.2% at the floorplan | the same outline, 53.7% at the floorplan | the same outline and cells as release 2.1, held by the frozen check | as release 2.2, both DEFs byte for byte | the same outline, 53.8% at the floorplan |
+| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same | the same | the same | the same | the same | the same |
+| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift | 2 x 1,328 and 9 x 1,327 on `clk`, 290 on `ring_clk`, all shift | the same chains as release 2.0, all shift; spare flops on no chain | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift | 3 x 1,328 and 8 x 1,327 on `clk`, 290 on `ring_clk`, all shift; spare flops on no chain |
+| Power on the workload at TT | at most 55 mW (release 2.0) | 75.3 mW (estimate) | 75.3 mW (estimate) | 38.3 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) | 37.0 mW (estimate) |
+| Clock gates | throughout | 8 | 8 | 130 | 130 | 130 | 130 | 130 |
+| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed | 70,995 synthesized, 85,161 placed | 58,116 synthesized, 75,960 placed (3,224 of them spares and their tie cells) | 75,960 placed, release 2.1's, 5 spares of them used; 58,159 in the patched RTL's synthesis, the equivalence reference | as release 2.2, both layouts byte for byte | 58,159 synthesized, 76,089 placed (3,224 of them spares and their tie cells) |
+| Mutants caught, release draw | 26 of 30 over all modules and 14 of 20 in control logic | 26 of 30 and 16 of 20 | eight survivors within the bars | 26 of 30 and 17 of 20 | 27 of 30 and 16 of 20 | 26 of 30 and 16 of 20 (`canceller_eco2`) | 27 of 30 and 17 of 20; ECO 2 26 of 30 and 17 of 20 | 26 of 30 and 17 of 20, no margin (four runs) |
+| Branch coverage | 90% | 99.2% | not recorded | 94.98% | 97.97% | 97.97% | 97.97% (915 of 934) | 97.97% (918 of 937) |
+| Clock buffers on `clk` and `ring_clk` | 721 (release 2.0), or the cause shown (release 3.0) | not recorded | not recorded | 705 and 16 (r25-tree) | 1,122 and 12 | 1,122 and 12 | 1,122 and 12 | 606 and 13 (cause in r25-tree) |
+| Farthest row site from a spare of each kind | 11 um or less (release 3.0) | no spares | no spares | no spares | 13.7 um | 13.7 um | 13.7 um | 10.56 um |
 
 The cell figures are those of the Canceller specification, section Tap count: an estimate of about 50,000 placed
 cells and a ceiling of twice that, which the locked limits hold as their cell count.
 
 ## Status
 
-Release 2.3 is release 2.2 with a stronger testbench. The design, the ECO's RTL patch, the constraints and the flow
-are unchanged, and r23-release rebuilt both layouts on a clean checkout of ddc0723 and signed off both
-configurations with the release bars (section Release 2.3). r22-bench gives every survivor of sign-off's draws its
-state, and b02-differential the differential runs behind the arguments. The commits after ddc0723 change documents,
-run records and the README only. Nothing is open on the sign-off list of either configuration, and there is no
-`signoff/pending` or `tb/pending`. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 were signed off by r11-release, r13-release,
-r17-release, r19-release and r21-release.
+Release 3.0 carries functional ECO 2 in its RTL and is a new implementation on release 2.1's outline, floorplan,
+pins, macros and power grid, with the clock tree taken back at its cause and the spares free again (section Release
+3.0). r26-candidate signed it off with the figures recorded, and r27-release rebuilt it on a clean checkout of
+1242b01 and signed it off with the release bars. The commits after 1242b01 change documents, run records and the
+README only. Nothing is open on the sign-off list, and there is no `signoff/pending` or `tb/pending`. Releases 1.0
+to 2.3 were signed off by r11-release, r13-release, r17-release, r19-release, r21-release and r23-release.
 
-- `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 2.1, and `eco/` the patches of ECO 2 that `make` applies
-  to a copy under `build/eco2`, with the list of used spares and moved pins that `flow/eco2.tcl` applies to release
-  2.1's final database. `make signoff` therefore rebuilds and signs off release 2.1 first, then ECO 2.
-- The chains and the checks count the five used spares as ordinary cells, and every other spare must still be tied
-  (`SPARES_USED`, Canceller specification, section Spare cells).
+- `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 3.0: release 2.1's RTL with `tx_started` in the delay
+  line, line for line as release 2.2's patched RTL, and the locked bench. `make rtl-proof` proves it against release
+  2.1's RTL (r24-fold).
+- The clock tree's leaves are named BUFx16f (`clock_leaf_cell` in `flow/settings.tcl`). Release 2.1's 1,121
+  buffers on `clk` came from the tree builder's own leaf choice, BUFx8 with half-size clusters where the rows had
+  room, not from the netlist's sinks or the spares (r25-tree). The builder settles in one of two states, leaves of
+  about 31 or of about 22 registers, and small changes of the placement before the tree move it; the committed
+  flow gives the first, exactly, at its fixed thread count. A change before the tree can give the second (about 900
+  buffers) and must be read with `make clock-tree`.
+- The release draw of sign-off's mutants sits at the bar, 26 of 30 against 26, in four runs, so it has no margin.
+  Survivor 2's proof stays undecided at every patience tried (up to 10), and the count rests on the bench alone
+  (r24-fold).
+- The twelve `scan_out` pins stand one M5 track (0.096 um) east of release 2.1's, which the pin placer chose
+  within the same region; every other pin and the supply pins are release 2.1's (`runs/r26-candidate.rst`).
 - The bench cannot see the reads of transmit samples 1 and 2 in the first burst's cases with one zero before it, nor
   those of older zeros, since the estimate is zero before sample max(DELAY, 5) + M; the model's tests check every
   read.
-- the equivalence tool's own proof of the ECO's netlist gave no answer (`tools/README.rst`); the ECO's equivalence rests on
-  sign-off's equiv and rtl checks, and the RTL change's reach on `make eco2-rtl-reach`.
-- `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 2.1. Its RTL differs from release 2.0's only in the
-  hold arms that repeated their gate's enable and in how the dot products' stage rows are written, and `make
-  rtl-equiv` proves the two equal register by register (Design review, section Area recovery).
 - The outline is frozen: the floorplan takes the core from `flow/settings.tcl`, and the floorplan check fails a
   netlist that no longer gives about 54% in it (58% in release 2.0, whose gated banks all kept a hold multiplexer).
-- Spare cells stand on a 15 um grid from the scan stitch on, FIRM after detailed placement. The farthest row site
-  is 13.7 um from a spare of each kind, over the 11 um that the plan estimated, on the strips of rows beside the
-  memories. `make check-spares` holds them to 15 um.
+- Spare cells: the clusters of release 2.1 (kinds, count, names), each moved up to 4 um from its 15 um grid point
+  toward the slivers beside the memories (`scripts/spare_places.py`) and packed on free sites at its place after
+  the clock tree (`flow/spare_packing.tcl`), FIRM from there on, all unused. `make check-spares` holds every row
+  site within 11 um of a spare of each kind.
 - The design uses M = 2 taps (12 coefficients), because every M from 2 to 5 synthesized above the 50,000 cells
   that the specification estimates and the smallest is nearest (`runs/s01-taps.rst`).
 - The bench also runs on a copy of the RTL at another tap count (`scripts/bench_at_taps.sh M`). Release 1.0's
-  eleven runs passed at M = 2, 3, 4 and 5; this was not run again for releases 1.1 to 2.1, whose jitter case data
-  is written at M = 2 only.
+  eleven runs passed at M = 2, 3, 4 and 5; this was not run again for releases 1.1 to 3.0, whose jitter and
+  first-burst case data is written at M = 2 only.
 - The RTL check leaves 2 of its 45,438 compare points to random cycles, the power unit's `stage_two[1][0]` and
   `[2][0]`: constant bits that it pairs by function, as in release 1.0 (`[[retimed]]` in
   `signoff/canceller.toml`). Release 2.0 left 324 to 325, all in the dot products, because the check read their stages'
   whole-array assignment behind a gate with 460 registers more than synthesis builds (`runs/r18-candidate.rst`).
-- The survivors of sign-off's mutants are listed with their states in `runs/r22-bench.rst`. The filter's `tail`,
-  the compute reset's test-mode bypass and the row start's `current_buffer` are caught by the new tests, and seed 3
-  now meets its bar on both RTLs. The others change no port by the specification's invariants, with a differential
-  run that found no port difference (`make differential`, `make differential-bad`); that is an argument, not a
-  proof. Release 2.1's `ready_port` stuck at 1 shows at a port in ECO 2's first-burst run, which release 2.1 fails
-  with no mutant, so none of release 2.1's runs catches it, and it is in none of the three states.
+- The survivors of sign-off's mutants are listed with their states in `runs/r22-bench.rst`, and release 3.0's
+  draws keep them (`runs/r24-fold.rst`): the filter's `tail`, the compute reset's test-mode bypass and the row
+  start's `current_buffer` are caught by named tests, and the others change no port by the specification's
+  invariants, with a differential run that found no port difference (`make differential`, `make
+  differential-bad`); that is an argument, not a proof. Release 2.1's `ready_port` survivor, which no state
+  settled, left with release 2.1's RTL; the folded RTL's `ready_port` mutant is ECO 2's, argued.
 - `restart_in_flight` and `test_mode_reset` place their stimulus with timings measured on the RTL, which the
   specification bounds only from above; a drift in the design could leave the first passing without reaching its
   case, or fail the second with no fault (`runs/r22-bench.rst`).
@@ -247,35 +276,32 @@ r17-release, r19-release and r21-release.
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command on the lock, design, bench, coverage and mutants, beside
-it the ECO's lock, design and bench checks, the patched model's tests and the first-burst run on release 2.1's RTL
-(which must fail), and then the
+it the locked bench's `first_burst` run on release 2.1's RTL from the git history (which must fail), and then the
 reference model's unit tests, the four-state reset simulation, the flow through global placement and scan
 stitching with its checks (floorplan, pins, macros, chains, layers, and a seeded bad copy that must fail),
 `signoff run --early` on the placed DEF, and the equivalence proof of the placed netlist against the RTL, with a
-bad copy whose first scan flop has its scan enable tied high. The
-bench's twelve runs include the jitter run. It ends with a line `N passed, N failed`. `.ci/run` installs
-what it needs and calls it.
+bad copy whose first scan flop has its scan enable tied high. It ends with a line `N passed, N failed`. `.ci/run`
+installs what it needs and calls it. CI clones need the history back to release 2.1 (commit 8553038).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make views`: LEF, Liberty
 at SS and FF, netlist, SPEF at SS and FF, SDC for each mode), runs the whole sign-off with the release bars and the
-project's own checks, the last of them the power table (`make power-table`: power by unit, memory and kind, and
-each clock gate's flops and open share, from sign-off's power of the workload run). `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of
-the release bars. The own checks include the spare check (`make check-spares` and its bad input). It then builds
-ECO 2 on release 2.1's final database and runs `make signoff-eco2`: the patched model's tests, the whole sign-off of
-`signoff/canceller_eco2.toml`, the own checks on the ECO's layout with the list of used spares (`make eco2-checks`)
-and the RTL change's reach (`make eco2-rtl-reach`). `make eco2-trial` times the new arcs on estimated wires. Two more
-targets stand apart from it: `make rtl-equiv` proves the RTL against release 2.0's register by register, with
-release 2.0's RTL taken from the git history (`make rtl-equiv-bad` shows it failing), and `make hold-muxes`
-totals the hold multiplexers of the gated banks by bank, gate and rule, with `HOLD_BEFORE` set to an earlier
-netlist to compare (`make hold-muxes-bad` shows it failing). `make differential` runs each mutant patch of
-`tests/mutants/` beside the unpatched RTL under the unchanged bench of both configurations and fails on any
-difference at an output (`make differential-patch PATCH=...` for one, `make differential-bad` shows it failing);
-it takes about an hour and stands outside `make signoff`. `make` needs these tools on the machine:
+project's own checks, the power table (`make power-table`: power by unit, memory and kind, and each clock gate's
+flops and open share, from sign-off's power of the workload run), release 3.0's RTL proof (`make rtl-proof`: against
+release 2.1's RTL only `tx_started` has no partner, the RTL with it held set equals release 2.1 register by
+register, what it reaches is listed, and the copy held clear must differ) and the first-burst run on release 2.1's
+RTL. `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of the release bars.
+The own checks include the spare check (`make check-spares` and its bad input). Targets outside `make signoff`:
+`make clock-tree` reads the built tree gate by gate, with `TREE_COMPARE` set to another tree's DEF to compare
+(`make clock-tree-bad` shows it failing); `make hold-muxes` totals the hold multiplexers of the gated banks by bank,
+gate and rule, with `HOLD_BEFORE` set to an earlier netlist to compare (`make hold-muxes-bad` shows it failing);
+`make differential` runs each mutant patch of `tests/mutants/` beside the unpatched RTL under the unchanged bench
+and fails on any difference at an output (`make differential-patch PATCH=...` for one, `make differential-bad`
+shows it failing). `make` needs these tools on the machine:
 
 - the `signoff` command, which is the project's sign-off;
 - the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with their versions and the
   step each one runs;
-- OpenROAD (pictures, Vt and leakage report, worst paths by group), Verilator 5, KLayout with its Python module, Python 3 with pytest,
+- OpenROAD (pictures, Vt and leakage report, worst paths by group), Verilator 5, KLayout with its Python module, Python 3 with pytest and NumPy,
   and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
@@ -289,8 +315,7 @@ it takes about an hour and stands outside `make signoff`. `make` needs these too
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout stages, one Tcl script each, and their settings |
 | `tools/` | everything that names the team's own tools |
-| `scripts/` | the project's own checks and reports (floorplan and scan, chains, spare cells, Vt and leakage, worst paths by group, hand-off figures, power table, hold multiplexers, bench at another M) |
-| `eco/` | functional ECO 2: patches to a copy of the RTL, model, case generator and bench, its design description, the lists of used spares and moved pins, and its make rules |
-| `signoff/` | sign-off configurations (`canceller.toml`, `canceller_eco2.toml`) and the locked limits |
+| `scripts/` | the project's own checks and reports (floorplan and scan, chains, spare cells and their places, clock tree by gate, Vt and leakage, worst paths by group, hand-off figures, power table, hold multiplexers, bench at another M, differential runs) |
+| `signoff/` | the sign-off configuration (`canceller.toml`) and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and a record of each run that decided something |
