@@ -54,7 +54,7 @@ beside the lock of their own release, as releases 1.0 and 1.1 do.
 | Commit signed off | 1242b01 |
 | Runs | r24-fold: the fold's checks, mutants and RTL proof; r25-tree: the tree's cause; r26-candidate: the whole sign-off with the figures recorded; r27-release: `make signoff` with the release bars on a clean checkout |
 | Verdicts | r27-release: **SIGNOFF PASS** with the release bars, 29 checks passed, lock compared, record 23 of 23 equal, nothing open, the final DEF byte for byte r26-candidate's; r26-candidate: SIGNOFF PASS with the figures recorded (28 passed) |
-| CI | `make ci` passed on 194453a (1242b01's build with documents after it) on a clean clone with an empty HOME, 6 steps in 1,327 s while the differential run shared the machine; on e2b4480, 6 steps in 1,368 s while the candidate run shared it |
+| CI | `make ci` passed on 194453a (1242b01's build with documents after it) on a clean clone with an empty HOME, 6 steps in 1,355 s on an otherwise idle machine (1,327 s while the differential run shared it), over the 20-minute aim by about 3 minutes: sign-off's bench, coverage and mutants take 573 s, and the flow to detailed placement before `signoff run --early`, now with the spare places step, 373 s |
 
 ## Release 2.3
 
