@@ -1,5 +1,5 @@
 # EQUIVALENCE WITH THE RTL
-EQUIV_DIR := build/equiv
+EQUIV_DIR := build/equiv/$(LEVEL)
 EQUIV_INPUTS := $(EQUIV_DIR)/inputs
 EQUIV_STAGE ?= detail_place
 EQUIV_NETLIST := $(EQUIV_INPUTS)/$(EQUIV_STAGE)_functional.v

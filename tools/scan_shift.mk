@@ -1,7 +1,7 @@
 # SCAN SHIFT THROUGH EVERY CHAIN
-SCAN_DIR ?= build/scan
+SCAN_DIR ?= build/scan/$(LEVEL)
 SCAN_SEED ?= 1
-SCAN_NETLIST ?= build/flow/final.v
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_MACROS = $(sort $(wildcard tb/models/fake*.sv))
 SCAN_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 SCAN_SIM = poppy sim --top scan_shift_tb --seed $(SCAN_SEED) --threads 4 -nospecify --timescale 1ns/1ps

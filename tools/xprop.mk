@@ -1,5 +1,5 @@
 # FOUR-STATE SIMULATION AFTER RESET
-XPROP_DIR := build/checks/xprop
+XPROP_DIR := build/checks/xprop/$(LEVEL)
 XPROP_SEED ?= 1
 XPROP_RTL ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
 XPROP_NETLIST ?= build/synth/canceller.v
