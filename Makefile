@@ -1,8 +1,19 @@
 M ?= 2
 SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
-SIGNOFF_DIR := build/signoff-full
 export M
+
+# LEVELS
+# One netlist is built on two outlines: canceller, release 3.0's macro, and canceller_wide, its derivative with
+# the long edges north and south. LEVEL picks one; its settings are flow/levels/LEVEL.tcl, whose build folder the
+# layout uses, and its sign-off configuration signoff/LEVEL.toml.
+LEVELS := canceller canceller_wide
+LEVEL ?= canceller
+export LEVEL
+LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
+FLOW_DIR := $(shell sed -n 's/^set level_build_dir //p' $(LEVEL_SETTINGS) 2>/dev/null)
+$(if $(FLOW_DIR),,$(error no build folder in $(LEVEL_SETTINGS) for level $(LEVEL)))
+SIGNOFF_DIR := build/signoff-$(LEVEL)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 # The list of spares that a metal-only fix has taken into use, which the checks then treat as ordinary cells.
 # Left empty, every spare must still be unused.
@@ -22,7 +33,7 @@ SETTINGS := flow/settings.tcl
 FUNC_SDC := constraints/canceller_func.sdc
 SHIFT_SDC := constraints/canceller_shift.sdc
 
-.PHONY: synth floorplan place cts route leakage finish gds views picture signoff vt-leakage power-table power-table-bad ci-flow \
+.PHONY: synth floorplan place cts route leakage finish gds views picture placement-review signoff vt-leakage power-table power-table-bad ci-flow \
   clock-tree clock-tree-bad \
   hold-muxes hold-muxes-bad \
   check-flow check-floorplan \
@@ -41,31 +52,32 @@ finish: $(FLOW_DIR)/final.odb
 # only when these differ, so its date follows the content and not the dates of the files.
 %.inputs: $$(INPUTS_$$(notdir $$*)) FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(STAMP_$(notdir $*))"; sha256sum $(INPUTS_$(notdir $*)); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { echo "$(STAMP_$(notdir $*))"; sha256sum $(INPUTS_$(notdir $*)); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # SYNTHESIS
 INPUTS_synth = $(RTL) tools/synth.tcl $(SETTINGS) $(FUNC_SDC)
+# Synthesis reads only the shared settings, so both levels take the same netlist
 STAMP_synth = M=$(M)
 
 $(SYNTH_DIR)/canceller.v: $(SYNTH_DIR)/synth.inputs
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1
 
 # LAYOUT
-INPUTS_floorplan = $(SYNTH_DIR)/canceller.v flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC)
-INPUTS_scan_swap = $(FLOW_DIR)/floorplan.odb flow/scan_swap.tcl $(SETTINGS)
-INPUTS_pdn = $(FLOW_DIR)/scan_swap.odb flow/pdn.tcl $(SETTINGS)
-INPUTS_global_place = $(FLOW_DIR)/pdn.odb flow/place.tcl flow/report.tcl $(SETTINGS) $(FUNC_SDC)
-INPUTS_scan_stitch = $(FLOW_DIR)/global_place.odb flow/scan_stitch.tcl $(SETTINGS)
-INPUTS_spares = $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/spare_places.tcl flow/spares.tcl $(SETTINGS)
-INPUTS_spare_places = $(FLOW_DIR)/floorplan.odb scripts/spare_places.py scripts/check_spares.py $(SETTINGS)
-INPUTS_detail_place = $(FLOW_DIR)/spares.odb flow/detail_place.tcl flow/report.tcl $(SETTINGS) $(FUNC_SDC)
+INPUTS_floorplan = $(SYNTH_DIR)/canceller.v flow/floorplan.tcl $(SETTINGS) $(LEVEL_SETTINGS) $(FUNC_SDC)
+INPUTS_scan_swap = $(FLOW_DIR)/floorplan.odb flow/scan_swap.tcl $(SETTINGS) $(LEVEL_SETTINGS)
+INPUTS_pdn = $(FLOW_DIR)/scan_swap.odb flow/pdn.tcl $(SETTINGS) $(LEVEL_SETTINGS)
+INPUTS_global_place = $(FLOW_DIR)/pdn.odb flow/place.tcl flow/report.tcl $(SETTINGS) $(LEVEL_SETTINGS) $(FUNC_SDC)
+INPUTS_scan_stitch = $(FLOW_DIR)/global_place.odb flow/scan_stitch.tcl $(SETTINGS) $(LEVEL_SETTINGS)
+INPUTS_spares = $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/spare_places.tcl flow/spares.tcl $(SETTINGS) $(LEVEL_SETTINGS)
+INPUTS_spare_places = $(FLOW_DIR)/floorplan.odb scripts/spare_places.py scripts/check_spares.py $(SETTINGS) $(LEVEL_SETTINGS)
+INPUTS_detail_place = $(FLOW_DIR)/spares.odb flow/detail_place.tcl flow/report.tcl $(SETTINGS) $(LEVEL_SETTINGS) $(FUNC_SDC)
 
 INPUTS_cts = $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/spare_places.tcl flow/cts.tcl flow/spare_packing.tcl $(SCENES) \
-  $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
-INPUTS_route = $(FLOW_DIR)/cts.odb flow/route.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
-INPUTS_leakage = $(FLOW_DIR)/route.odb flow/leakage.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
-INPUTS_final = $(FLOW_DIR)/leakage.odb flow/finish.tcl $(SCENES) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+  $(SETTINGS) $(LEVEL_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_route = $(FLOW_DIR)/cts.odb flow/route.tcl $(SCENES) $(SETTINGS) $(LEVEL_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_leakage = $(FLOW_DIR)/route.odb flow/leakage.tcl $(SCENES) $(SETTINGS) $(LEVEL_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
+INPUTS_final = $(FLOW_DIR)/leakage.odb flow/finish.tcl $(SCENES) $(SETTINGS) $(LEVEL_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 SCENES = flow/scenes.tcl flow/scene_report.tcl flow/report.tcl
 STAMP_cts = CTS_ARGS=$(CTS_ARGS)
 
@@ -95,37 +107,37 @@ PYTHON_EXE ?= python3
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit
 
 gds: $(FLOW_DIR)/final.gds
-views: $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/canceller_ff.lib $(VIEW_DIR)/canceller_shift.sdc
+views: $(VIEW_DIR)/$(LEVEL)_ss.lib $(VIEW_DIR)/$(LEVEL)_ff.lib $(VIEW_DIR)/$(LEVEL)_shift.sdc
 picture: doc/layout.png doc/layout_routed.png
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/gds.log 2>&1
 
-$(VIEW_DIR)/canceller_ss.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $(FUNC_SDC)
+$(VIEW_DIR)/$(LEVEL)_ss.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $(FUNC_SDC)
 	mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=slow $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_ss.log 2>&1
 
-$(VIEW_DIR)/canceller_ff.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $(FUNC_SDC)
+$(VIEW_DIR)/$(LEVEL)_ff.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $(FUNC_SDC)
 	mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=fast $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_ff.log 2>&1
 
-$(VIEW_DIR)/canceller_shift.sdc: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $(SHIFT_SDC)
+$(VIEW_DIR)/$(LEVEL)_shift.sdc: $(FLOW_DIR)/final.odb flow/views.tcl $(SETTINGS) $(SHIFT_SDC)
 	mkdir -p $(VIEW_DIR)
 	VIEW_MODE=shift $(LAYOUT) flow/views.tcl > $(VIEW_DIR)/views_shift.log 2>&1
 
 # The integration notes' figures of outline, pins, supply pins, port timing and chains, read from the views
-handoff-figures: $(FLOW_DIR)/final.odb $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/canceller_ff.lib
+handoff-figures: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(LEVEL)_ss.lib $(VIEW_DIR)/$(LEVEL)_ff.lib
 	mkdir -p $(FLOW_DIR)/handoff
 	$(PYTHON_EXE) scripts/handoff_figures.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
-	  --lib-ss $(VIEW_DIR)/canceller_ss.lib --lib-ff $(VIEW_DIR)/canceller_ff.lib --settings $(SETTINGS) \
+	  --lib-ss $(VIEW_DIR)/$(LEVEL)_ss.lib --lib-ff $(VIEW_DIR)/$(LEVEL)_ff.lib --settings $(SETTINGS) \
 	  --out $(FLOW_DIR)/handoff/figures.rst $(USED_SPARES_OPTION)
 
 # The figures must fail on a slow view without the setup arcs of dl_data
-handoff-figures-bad: $(FLOW_DIR)/final.odb $(VIEW_DIR)/canceller_ss.lib $(VIEW_DIR)/canceller_ff.lib
+handoff-figures-bad: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(LEVEL)_ss.lib $(VIEW_DIR)/$(LEVEL)_ff.lib
 	mkdir -p $(FLOW_DIR)/handoff/bad
-	$(PYTHON_EXE) tests/cases/handoff_figures/make_bad.py $(VIEW_DIR)/canceller_ss.lib $(FLOW_DIR)/handoff/bad/canceller_ss.lib
+	$(PYTHON_EXE) tests/cases/handoff_figures/make_bad.py $(VIEW_DIR)/$(LEVEL)_ss.lib $(FLOW_DIR)/handoff/bad/$(LEVEL)_ss.lib
 	! $(PYTHON_EXE) scripts/handoff_figures.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
-	  --lib-ss $(FLOW_DIR)/handoff/bad/canceller_ss.lib --lib-ff $(VIEW_DIR)/canceller_ff.lib --settings $(SETTINGS) \
+	  --lib-ss $(FLOW_DIR)/handoff/bad/$(LEVEL)_ss.lib --lib-ff $(VIEW_DIR)/$(LEVEL)_ff.lib --settings $(SETTINGS) \
 	  --out $(FLOW_DIR)/handoff/bad/figures.rst $(USED_SPARES_OPTION) > $(FLOW_DIR)/handoff/bad/figures.log 2>&1
 	grep -q "dl_data\[0\] has no setup_rising" $(FLOW_DIR)/handoff/bad/figures.log
 
@@ -156,6 +168,20 @@ $(PATHS_DIR)/lvt_cells.tsv: $(FLOW_DIR)/final.odb scripts/lvt_cells.tcl $(SETTIN
 	  openroad -exit -no_init -no_splash -threads 4 scripts/lvt_cells.tcl > $(PATHS_DIR)/lvt_cells.log 2>&1 \
 	  || { tail -n 20 $(PATHS_DIR)/lvt_cells.log; exit 1; }
 
+# PLACEMENT REVIEW
+# Before the tree: the placement density, global routing's congestion map and overflow, and the worst path of each
+# group at SS with wires estimated from the placement and ideal clocks
+REVIEW_DIR := $(FLOW_DIR)/review
+
+placement-review: $(FLOW_DIR)/detail_place.odb scripts/placement_review.tcl scripts/path_groups.tcl
+	mkdir -p $(REVIEW_DIR)
+	$(DRAW) scripts/placement_review.tcl > $(REVIEW_DIR)/review.log 2>&1 || { tail -n 20 $(REVIEW_DIR)/review.log; exit 1; }
+	grep -E "^\[INFO GRT-0096\]|Total|overflow" $(REVIEW_DIR)/review.log | tail -n 12
+	PATHS_CORNER=SS PATHS_MODE=func PATHS_DB=$(FLOW_DIR)/detail_place.def PATHS_SPEF=placement \
+	  PATHS_OUT=$(REVIEW_DIR)/paths_SS_func.tsv openroad -exit -no_init -no_splash -threads 4 scripts/path_groups.tcl \
+	  > $(REVIEW_DIR)/paths.log 2>&1 || { tail -n 20 $(REVIEW_DIR)/paths.log; exit 1; }
+	cat $(REVIEW_DIR)/paths_SS_func.tsv
+
 # The floorplan picture for the README and the routed one for the notes
 $(FLOW_DIR)/layout.png $(FLOW_DIR)/layout_routed.png &: $(FLOW_DIR)/final.odb flow/picture.tcl $(SETTINGS)
 	$(DRAW) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
@@ -170,18 +196,52 @@ doc/layout.png doc/layout_routed.png: doc/%: $(FLOW_DIR)/%
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 
+# Both levels are built and signed off, one sign-off run at a time, each with the project's own checks on its
+# layout; the proofs on the RTL run once. The layouts build side by side, since they share only the netlist.
+signoff:
+	$(MAKE) --no-print-directory -j 2 -O $(LEVELS:%=layout-%)
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory signoff-level LEVEL=$(level)$(newline))
+	$(MAKE) --no-print-directory rtl-proof first-burst-release-2-1
+
+define newline
+
+
+endef
+
+.PHONY: $(LEVELS:%=layout-%) signoff-level released-layout released-layout-bad
+$(LEVELS:%=layout-%): layout-%: $(SYNTH_DIR)/canceller.v
+	$(MAKE) --no-print-directory LEVEL=$* gds views
+
 # The IR drop check's feed points follow the final die, so they are written from its DEF first
-signoff: $(FLOW_DIR)/final.gds views
-	$(PYTHON_EXE) scripts/power_sources.py $(FLOW_DIR)/final.def signoff/canceller.toml
-	signoff run signoff/canceller.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-flow check-floorplan check-spares check-spares-bad scan-shift vt-leakage
+signoff-level: $(FLOW_DIR)/final.gds views
+	$(PYTHON_EXE) scripts/power_sources.py $(FLOW_DIR)/final.def $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-flow check-floorplan check-floorplan-bad check-spares check-spares-bad \
+	  scan-shift vt-leakage
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory path-groups handoff-figures power-table power-table-bad
-	$(MAKE) --no-print-directory rtl-proof first-burst-release-2-1
+	$(if $(filter canceller,$(LEVEL)),$(MAKE) --no-print-directory released-layout released-layout-bad)
+
+# RELEASED LAYOUT
+# canceller's final DEF must stay release 3.0's byte for byte, since the first modem's chip is built on it
+RELEASED_DEF_MD5 := 03af2fcc922b6e37a1198556e5a140f5
+
+released-layout: $(FLOW_DIR)/final.odb
+	@test "$(LEVEL)" = canceller || { echo "released-layout holds canceller's layout only"; exit 1; }
+	test "$$(md5sum < $(FLOW_DIR)/final.def | cut -d' ' -f1)" = $(RELEASED_DEF_MD5)
+	@echo "$(FLOW_DIR)/final.def is release 3.0's, MD5 $(RELEASED_DEF_MD5)"
+
+# The comparison must fail on a copy with one placement moved by one database unit
+released-layout-bad: $(FLOW_DIR)/final.odb
+	mkdir -p $(FLOW_DIR)/bad_release
+	perl -pe 'if (!$$done && s/\+ (PLACED|FIXED) \( (\d+) /"+ $$1 ( " . ($$2 + 1) . " "/e) { $$done = 1 }' \
+	  $(FLOW_DIR)/final.def > $(FLOW_DIR)/bad_release/final.def
+	! cmp -s $(FLOW_DIR)/final.def $(FLOW_DIR)/bad_release/final.def
+	! test "$$(md5sum < $(FLOW_DIR)/bad_release/final.def | cut -d' ' -f1)" = $(RELEASED_DEF_MD5)
 
 # Power by unit, memory and kind, and each clock gate's flops and open share, from sign-off's power of the
 # workload run and the final netlist
-POWER_TABLE = $(PYTHON_EXE) scripts/power_table.py --netlist $(FLOW_DIR)/final.v --limits signoff/canceller.limits.toml \
+POWER_TABLE = $(PYTHON_EXE) scripts/power_table.py --netlist $(FLOW_DIR)/final.v --limits signoff/$(LEVEL).limits.toml \
   --activity $(SIGNOFF_DIR)/activity/activity.tcl \
   --power-mw $$($(PYTHON_EXE) -c "import json; print(json.load(open('$(SIGNOFF_DIR)/report.json'))['figures']['power_mw'])") \
   $(USED_SPARES_OPTION)
@@ -289,13 +349,18 @@ ci-flow: check-flow check-floorplan check-floorplan-bad
 
 # The early sign-off run holds the placed layout's constraints and taps to the specification's limits
 early: $(FLOW_DIR)/detail_place.odb
-	test -f signoff/canceller.toml
-	signoff run signoff/canceller.toml --early $(FLOW_DIR)/detail_place.def --out build/signoff-early
+	test -f $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out build/signoff-early-$(LEVEL)
 
 # CONTINUOUS INTEGRATION
-# The steps run in this order, each in its own make, and the first failure ends the run
+# Two groups, each of steps that share no input and run side by side. The first holds sign-off's function group
+# (bench, coverage, mutants) with release 2.1's first burst, the model tests, the RTL's four-state run and both
+# levels' layouts to detailed placement with the flow and floorplan checks. The second holds both levels' early
+# sign-off runs and the equivalence proofs of both placed netlists with their bad copies. A failed group ends the run.
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff model-tests xprop-rtl ci-flow early ci-equiv
+CI_FIRST := ci-function model-tests xprop-rtl $(LEVELS:%=ci-place-%)
+CI_SECOND := $(LEVELS:%=ci-early-%) $(LEVELS:%=ci-equiv-%)
+CI_JOBS ?= 8
 
 # RTL PROOF OF RELEASE 3.0
 # Against release 2.1's RTL, which release 2.2 patched by metal, the only register without a partner is the
@@ -312,35 +377,46 @@ include tools/scan_shift.mk
 include tools/rtl_equiv.mk
 include tests/mutants/differential.mk
 
-.PHONY: ci ci-signoff model-tests ci-equiv
+.PHONY: ci ci-function ci-signoff-base model-tests $(CI_FIRST) $(CI_SECOND)
 
-# Release 2.1's first burst builds its own bench beside sign-off's runs, whose mutants take most of the time
-.PHONY: ci-signoff-base
+# Step $(1) runs command $(2) and reports its time
+define ci_step
+	@start=$$SECONDS; if $(2); then echo "CI step $(1) passed in $$((SECONDS - start)) s"; \
+	else echo "CI step $(1) FAILED in $$((SECONDS - start)) s"; exit 1; fi
+endef
 
-ci-signoff:
-	$(MAKE) --no-print-directory -j 2 -O ci-signoff-base first-burst-release-2-1
+ci-function:
+	$(call ci_step,$@,$(MAKE) --no-print-directory -j 2 -O ci-signoff-base first-burst-release-2-1)
 
 ci-signoff-base:
 	signoff run signoff/canceller.toml --only $(CI_CHECKS) --out build/signoff-ci -j 8
+	signoff run signoff/canceller_wide.toml --only lock --out build/signoff-ci-wide
 
 model-tests:
-	python3 -m pytest -q model/test_canceller.py
+	$(call ci_step,$@,python3 -m pytest -q model/test_canceller.py)
 
-ci-equiv: equiv equiv-bad
+# The levels' layouts share the netlist, which is made once before them
+$(LEVELS:%=ci-place-%): ci-place-%: $(SYNTH_DIR)/canceller.v
+	$(call ci_step,$@,$(MAKE) --no-print-directory LEVEL=$* ci-flow place)
+
+$(LEVELS:%=ci-early-%): ci-early-%:
+	$(call ci_step,$@,$(MAKE) --no-print-directory LEVEL=$* early)
+
+$(LEVELS:%=ci-equiv-%): ci-equiv-%:
+	$(call ci_step,$@,$(MAKE) --no-print-directory LEVEL=$* equiv equiv-bad)
 
 ci:
-	@passed=0; failed=0; skipped=0; \
-	for step in $(CI_STEPS); do \
-	  if [ $$failed -gt 0 ]; then skipped=$$((skipped + 1)); continue; fi; \
-	  echo "CI step $$step"; \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	  else failed=$$((failed + 1)); result=FAILED; fi; \
-	  echo "CI step $$step $$result in $$((SECONDS - start)) s"; \
-	done; \
-	echo "CI took $$SECONDS s"; \
-	echo "$$passed passed, $$failed failed$$([ $$skipped -eq 0 ] || echo ", $$skipped skipped")"; \
-	test $$failed -eq 0
+	@start=$$SECONDS; status=0; \
+	echo "CI group 1: $(CI_FIRST)"; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(CI_FIRST) || status=1; \
+	echo "CI group 1 took $$((SECONDS - start)) s"; \
+	if [ $$status -eq 0 ]; then \
+	  echo "CI group 2: $(CI_SECOND)"; \
+	  $(MAKE) --no-print-directory -k -j $(CI_JOBS) -O $(CI_SECOND) || status=1; \
+	fi; \
+	echo "CI took $$((SECONDS - start)) s"; \
+	if [ $$status -eq 0 ]; then echo "CI PASS"; else echo "CI FAIL"; fi; \
+	exit $$status
 
 .PHONY: rtl-proof first-burst-release-2-1
 

@@ -55,17 +55,29 @@ proc find_macro {pattern} {
   return [lindex $found 0]
 }
 
-# Memory pins sit on M4 tracks when the macro's y is a multiple of the M4 pitch, so a macro under the north
-# edge stands up to one pitch below it
+# Memory pins sit on M4 tracks when the macro's y is a multiple of the M4 pitch, so a macro on the north edge
+# stands up to one pitch below it and one on the south edge up to one pitch above it
 proc on_pin_track {y} {
   global macro_pin_pitch
   expr {$macro_pin_pitch * floor($y / $macro_pin_pitch + 1e-6)}
+}
+
+proc above_pin_track {y} {
+  global macro_pin_pitch
+  set track [on_pin_track $y]
+  expr {$track < $y - 1e-6 ? $track + $macro_pin_pitch : $y}
 }
 
 proc macro_size {inst} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc macro_box {name} {
+  set box [[find_macro *$name.*] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }
 }
 
 set core_left $core_margin_x
@@ -78,41 +90,31 @@ set core_top [expr {$core_margin_y + $core_height}]
 # pitches, rounded up to whole rows.
 set stack_gap [expr {$row_height * ceil(4 * $macro_pin_pitch / $row_height)}]
 
-# Each column stands flush on its core edge with the pins toward the centre: the west column mirrored, the east
-# one as drawn. The capture memory takes the south corner, the factor banks stack down from the north corner,
-# and the gap between them is the pin window.
-foreach {column orientation} [list $west_column MY $east_column R0] {
-  set below [lrange $column 0 [expr {[lsearch $column window] - 1}]]
-  set above [lrange $column [expr {[lsearch $column window] + 1}] end]
-
-  set y $core_bottom
-  foreach name $below {
-    set inst [find_macro *$name.*]
-    lassign [macro_size $inst] width height
-    set x [expr {$orientation eq "MY" ? $core_left : $core_right - $width}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    set y [expr {$y + $height}]
+# Each memory takes the place that the level's settings give it, in their order
+foreach {name orientation x_place y_place} $macro_places {
+  set inst [find_macro *$name.*]
+  lassign [macro_size $inst] width height
+  switch -- $x_place {
+    west { set x $core_left }
+    east { set x [expr {$core_right - $width}] }
+    centre { set x [expr {$site_width * round(($core_left + $core_right - $width) / 2 / $site_width)}] }
+    default { set x [expr {$core_left + $site_width * round($x_place / $site_width)}] }
   }
-  set window_bottom($orientation) $y
-
-  set y $core_top
-  set gap 0.0
-  foreach name [lreverse $above] {
-    set inst [find_macro *$name.*]
-    lassign [macro_size $inst] width height
-    set y [on_pin_track [expr {$y - $gap - $height}]]
-    set x [expr {$orientation eq "MY" ? $core_left : $core_right - $width}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    set gap $stack_gap
+  switch -- [lindex $y_place 0] {
+    south { set y [above_pin_track $core_bottom] }
+    north { set y [on_pin_track [expr {$core_top - $height}]] }
+    below {
+      set y [on_pin_track [expr {[lindex [macro_box [lindex $y_place 1]] 1] - $stack_gap - $height}]]
+    }
+    between {
+      set low [lindex [macro_box [lindex $y_place 1]] 3]
+      set high [lindex [macro_box [lindex $y_place 2]] 1]
+      set y [on_pin_track [expr {($low + $high - $height) / 2}]]
+    }
+    default { error "memory $name: no y place $y_place" }
   }
-  set window_top($orientation) $y
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
-
-# The row memory sits flush on the north edge in the middle, with its pins toward the solver below and west of it
-set inst [find_macro *$north_centre.*]
-lassign [macro_size $inst] width height
-set x [expr {$site_width * round(($core_left + $core_right - $width) / 2 / $site_width)}]
-place_macro -macro_name [$inst getName] -location [list $x [on_pin_track [expr {$core_top - $height}]]] -orientation R0 -exact
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -150,30 +152,61 @@ proc port_names {patterns} {
   return $names
 }
 
-# Each long edge keeps its interfaces in a window centred between its memories, one share of it for each group
-foreach {edge groups orientation} [list left $west_ports MY right $east_ports R0] {
-  set middle [expr {($window_bottom($orientation) + $window_top($orientation)) / 2}]
-  set share [expr {$pin_window / [llength $groups]}]
-  set low [expr {$middle - $pin_window / 2}]
-  foreach group $groups {
-    set_io_pin_constraint -region $edge:$low-[expr {$low + $share}] -group -order -pin_names [port_names $group]
-    set low [expr {$low + $share}]
+# The level's pin plan, edge by edge. Places along the west and east edges count from the die's south end, along
+# the south and north edges from its west end.
+proc between {first second} {
+  upvar 1 edge edge
+  lassign [macro_box $first] x0 y0 x1 y1
+  lassign [macro_box $second] u0 v0 u1 v1
+  if {$edge in {west east}} {
+    expr {$y1 < $v0 ? ($y1 + $v0) / 2 : ($v1 + $y0) / 2}
+  } else {
+    expr {$x1 < $u0 ? ($x1 + $u0) / 2 : ($u1 + $x0) / 2}
   }
 }
 
-# The compute clock and reset enter at the middle of the south edge, where the tree is rooted, with the scan
-# inputs and test controls to the west of them and the scan outputs to the east
-lassign $south_ports test_in centre test_out
 set middle [expr {$site_width * round($die_width / 2 / $site_width)}]
-set x $middle
-foreach port [port_names $centre] {
-  place_pin -pin_name $port -layer $vertical_pin_layer -location [list $x 0] -force_to_die_boundary
-  set x [expr {$x + 1.0}]
+set row_end $middle
+set sides {west left east right south bottom north top}
+foreach entry $pin_plan {
+  set kind [lindex $entry 0]
+  set edge [lindex $entry 1]
+  set side [dict get $sides $edge]
+  switch -- $kind {
+    window {
+      lassign $entry kind edge centre span groups
+      set centre [expr $centre]
+      set span [expr $span]
+      set share [expr {$span / [llength $groups]}]
+      set low [expr {$centre - $span / 2}]
+      foreach group $groups {
+        set_io_pin_constraint -region $side:$low-[expr {$low + $share}] -group -order -pin_names [port_names $group]
+        set low [expr {$low + $share}]
+      }
+    }
+    row {
+      lassign $entry kind edge start step group
+      set at [expr $start]
+      foreach port [port_names $group] {
+        switch -- $edge {
+          west { set location [list 0 $at] }
+          east { set location [list $die_width $at] }
+          south { set location [list $at 0] }
+          north { set location [list $at $die_height] }
+        }
+        set layer [expr {$edge in {west east} ? $horizontal_pin_layer : $vertical_pin_layer}]
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        set at [expr {$at + $step}]
+      }
+      set row_end $at
+    }
+    region {
+      lassign $entry kind edge from to group
+      set_io_pin_constraint -region $side:[expr $from]-[expr $to] -group -order -pin_names [port_names $group]
+    }
+    default { error "pin plan: no entry kind $kind" }
+  }
 }
-set_io_pin_constraint -region bottom:[expr {$middle - $south_pin_span}]-[expr {$middle - 1}] -group -order \
-  -pin_names [port_names $test_in]
-set_io_pin_constraint -region bottom:[expr {$x + 1}]-[expr {$x + $south_pin_span}] -group -order \
-  -pin_names [port_names $test_out]
 
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 

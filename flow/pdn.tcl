@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 foreach layer {M5 M6 M7 M8} {
   set strap [set [string tolower $layer]_strap]
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
-    -pitch [dict get $strap pitch] -offset [dict get $strap offset] -extend_to_core_ring
+    -pitch [dict get $strap pitch] -offset [dict get $grid_offsets $layer] -extend_to_core_ring
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

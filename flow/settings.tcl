@@ -1,8 +1,10 @@
 # DESIGN
+# One flow builds each level of the macro from the same netlist. A level's outline, pins, macro places, grid
+# offsets, spare grid and build folder are its own settings in flow/levels/LEVEL.tcl, which this file reads.
 set design canceller
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "canceller"}]
 set taps [expr {[info exists ::env(M)] ? $::env(M) : 2}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # LIBRARIES
@@ -39,39 +41,9 @@ set synthesis_dont_use [concat $dont_use_cells SDF*]
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-# The outline is frozen at the RTL freeze. It was sized for the synthesized cells and the memories at 54%, two high
-# for one wide, in whole rows; integration builds on its pins and supply pins, so a later netlist keeps it.
-# A netlist that no longer gives about this utilization on the frozen core fails the floorplan check.
-set core_width 118.26
-set core_height 236.52
-set core_utilization 0.54
-set core_aspect 2.0
-set core_margin_x 1.08
-# The south margin is eight rows and a whole number of M4 pitches, so the pins of the south memories land on tracks
-set core_margin_y 2.16
 set macro_halo 2.0
 set macro_pin_pitch 0.048
-set pin_window 20.0
 
-set west_column {u_capture_ram_b window u_delay_ram u_factor_ram_0}
-set east_column {u_capture_ram_a window u_factor_ram_1 u_factor_ram_2}
-set north_centre u_row_ram
-
-# Ports by edge, in groups from south to north on the long edges and from west to east on the south edge
-set west_ports {
-  {tx_valid tx_data*}
-  {ring_clk ring_rst_n node_id* ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
-}
-set east_ports {
-  {dl_valid dl_data*}
-  {clean_valid clean_data*}
-}
-set south_ports {
-  {scan_in* test_mode scan_en}
-  {clk rst_n}
-  {scan_out*}
-}
-set south_pin_span 30.0
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 
@@ -80,10 +52,11 @@ set tap_distance 25
 
 # POWER GRID
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 1.2 pitch 21.6 offset 4.0}
+# Strap widths, spacings and pitches; each level gives their offsets
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4}
+set m7_strap {width 0.544 spacing 0.256 pitch 10.8}
+set m8_strap {width 1.6 spacing 1.2 pitch 21.6}
 
 # Each memory gets M5 straps of its own across its M4 supply bars, held clear of its signal pins on one edge
 set memory_strap {width 0.12 spacing 0.072 pitch 1.08}
@@ -120,17 +93,9 @@ set clock_trunk_layers M5-M7
 set hold_margin 15
 
 # SPARE CELLS
-# A cluster of spares stands at each point of a square grid over the core that falls on a row clear of the
-# memories' halos, and keeps the name of its grid point. In the open area no row site lies farther from a grid
-# point than half the grid's diagonal, 10.6 um. On the slivers beside the memories, where points fall in a halo,
-# that grows to 12.6 um, so each cluster moves by up to spare_move from its grid point toward the sites farthest
-# from any cluster (scripts/spare_places.py). After the clock tree the spares are packed on free sites at their
-# cluster's place (flow/spare_packing.tcl), and the reach that the spare check holds is 11 um. The grid's offset
-# from the core's corner keeps a column nearest the sliver east of the delay memory.
-set spare_pitch 15.0
-set spare_offset 5.5
+# Each level gives its spare grid. After the clock tree the spares are packed on free sites at their cluster's
+# place (flow/spare_packing.tcl), and the reach that the spare check holds is 11 um.
 set spare_reach 11.0
-set spare_move 4.0
 set spare_cells {
   inv INVx1_ASAP7_75t_R 2
   nand2 NAND2x1_ASAP7_75t_R 2
@@ -158,3 +123,10 @@ set tap_reach 30.0
 # above the flow's on release 3.0's layout (+23.2 ps at a margin of 20), so 25 keeps release 2.1's +24.4 ps
 set recovery_margin 25
 set recovery_order {L R}
+
+# LEVEL
+if {![file exists flow/levels/$level.tcl]} {
+  error "no settings for level $level in flow/levels"
+}
+source flow/levels/$level.tcl
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : $level_build_dir}]

@@ -12,12 +12,14 @@ foreach lib [concat [set ${corner}_libs] $memory_libs] {
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 
+# The view files carry the level's name; the macro in each is the top module, canceller, so one library holds
+# the views of one level only.
 # The models count from the port itself, so the SDC's driving cells are left out, as the chip's own drivers
 # stand in for them
 set sdc [open constraints/${design}_$mode.sdc]
 set lines [split [read $sdc] "\n"]
 close $sdc
-set view_sdc $view_dir/${design}_${mode}_views.sdc
+set view_sdc $view_dir/${level}_${mode}_views.sdc
 set sdc [open $view_sdc w]
 puts $sdc [join [lsearch -all -inline -not $lines {set_driving_cell *}] "\n"]
 close $sdc
@@ -27,7 +29,7 @@ read_sdc $view_sdc
 # Each mode's constraints are written out resolved, the port budgets counted from the register that the slow
 # corner's tree clocks nearest its mean arrival
 if {$corner eq "slow"} {
-  write_sdc $view_dir/${design}_$mode.sdc
+  write_sdc $view_dir/${level}_$mode.sdc
 }
 if {$mode ne "func"} {
   exit
@@ -36,14 +38,14 @@ if {$mode ne "func"} {
 # PARASITICS
 set suffix [dict get {slow ss fast ff} $corner]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/${design}_$suffix.spef
-read_spef $view_dir/${design}_$suffix.spef
+write_spef $view_dir/${level}_$suffix.spef
+read_spef $view_dir/${level}_$suffix.spef
 
 # TIMING MODEL
-write_timing_model -library_name ${design}_$suffix $view_dir/${design}_$suffix.lib
+write_timing_model -library_name ${level}_$suffix $view_dir/${level}_$suffix.lib
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  write_verilog -remove_cells [concat $fill_cells $tap_cell] $view_dir/$design.v
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  write_verilog -remove_cells [concat $fill_cells $tap_cell] $view_dir/$level.v
 }
