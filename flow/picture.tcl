@@ -71,50 +71,98 @@ foreach instance [$block getInsts] {
 }
 
 # PIN WINDOWS
-set window_names {west "tx, ring" east "dl, clean" south "clk, rst_n, scan"}
-dict for {edge text} $window_names {
-  # Window extent from the pins
-  set low {}
-  set high {}
-  foreach port [$block getBTerms] {
-    set box [$port getBBox]
-    switch $edge {
-      west { set on_edge [expr {[$box xMin] == [$die xMin]}] }
-      east { set on_edge [expr {[$box xMax] == [$die xMax]}] }
-      south { set on_edge [expr {[$box yMin] == [$die yMin]}] }
-    }
-    if {!$on_edge || [$port getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {$edge eq "south"} {
-      lappend low [$box xMin]
-      lappend high [$box xMax]
-    } else {
-      lappend low [$box yMin]
-      lappend high [$box yMax]
-    }
+# Each level's labels by edge: the text, the ports it names and its line, counted outward from the markers. A
+# label stands at the middle of its ports, and labels of pins a few um apart take lines of their own.
+set pin_labels {
+  canceller {
+    west {{tx, ring} * 0}
+    east {{dl, clean} * 0}
+    south {{clk, rst_n, scan} * 0}
   }
-  if {$low eq ""} {
-    error "no pins on the $edge edge"
-  }
-  set centre [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2.0 / $dbu}]
-
-  # Label beyond the markers
-  switch $edge {
-    west {
-      set position [list [expr {$die_left - $label_gap}] $centre]
-      set anchor "right center"
-    }
-    east {
-      set position [list [expr {$die_right + $label_gap}] $centre]
-      set anchor "left center"
-    }
+  canceller_wide {
+    north {{dl, clean} * 0}
     south {
-      set position [list $centre [expr {$die_bottom - $label_gap}]]
-      set anchor "top center"
+      {ring in} {ring_clk ring_rst_n node_id* ring_in_*} 0
+      tx {tx_*} 0
+      {ring out} {ring_out_*} 0
+      {scan in} {scan_in* test_mode scan_en} 1
+      {scan out} {scan_out*} 1
+      {clk, rst_n} {clk rst_n} 2
     }
   }
-  add_label -position $position -anchor $anchor -color yellow -size $label_size $text
+}
+if {![dict exists $pin_labels $level]} {
+  error "no pin labels for level $level"
+}
+
+# The floorplan picture is picture_width pixels across the die and the side margins, and a line of labels takes
+# about 16 pixels
+set picture_width 600
+set side_margin 24.0
+set line_step [expr {16.0 * ($die_right - $die_left + 2 * $side_margin) / $picture_width}]
+
+set label_lines {}
+dict for {edge labels} [dict get $pin_labels $level] {
+  dict set label_lines $edge [expr {1 + [tcl::mathfunc::max {*}[lmap {text patterns line} $labels { set line }]]}]
+  foreach {text patterns line} $labels {
+    # Label extent from its pins
+    set low {}
+    set high {}
+    foreach port [$block getBTerms] {
+      if {[$port getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$port getBBox]
+      switch $edge {
+        west { set on_edge [expr {[$box xMin] == [$die xMin]}] }
+        east { set on_edge [expr {[$box xMax] == [$die xMax]}] }
+        south { set on_edge [expr {[$box yMin] == [$die yMin]}] }
+        north { set on_edge [expr {[$box yMax] == [$die yMax]}] }
+      }
+      set named 0
+      foreach pattern $patterns {
+        if {[string match $pattern [$port getName]]} {
+          set named 1
+        }
+      }
+      if {!$on_edge || !$named} {
+        continue
+      }
+      if {$edge in {south north}} {
+        lappend low [$box xMin]
+        lappend high [$box xMax]
+      } else {
+        lappend low [$box yMin]
+        lappend high [$box yMax]
+      }
+    }
+    if {$low eq ""} {
+      error "no pins of the label \"$text\" on the $edge edge"
+    }
+    set centre [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2.0 / $dbu}]
+
+    # Label beyond the markers
+    set offset [expr {$label_gap + $line * $line_step}]
+    switch $edge {
+      west {
+        set position [list [expr {$die_left - $offset}] $centre]
+        set anchor "right center"
+      }
+      east {
+        set position [list [expr {$die_right + $offset}] $centre]
+        set anchor "left center"
+      }
+      south {
+        set position [list $centre [expr {$die_bottom - $offset}]]
+        set anchor "top center"
+      }
+      north {
+        set position [list $centre [expr {$die_top + $offset}]]
+        set anchor "bottom center"
+      }
+    }
+    add_label -position $position -anchor $anchor -color yellow -size $label_size $text
+  }
 }
 
 # FLOORPLAN PICTURE
@@ -142,7 +190,13 @@ foreach {option value} [list Taps 0 Filler 0 IO 0 GridX $bin GridY $bin ShowLege
 gui::set_heatmap Placement rebuild
 
 # Room for the window labels
-set side_margin 24.0
-set floorplan_area [list [expr {$die_left - $side_margin}] [expr {$die_bottom - 2 * $label_gap - 2.0}] \
-  [expr {$die_right + $side_margin}] [expr {$die_top + 2.0}]]
-save_picture $build_dir/layout.png $floorplan_area 600
+proc label_room {edge} {
+  global label_lines label_gap line_step
+  if {![dict exists $label_lines $edge]} {
+    return 2.0
+  }
+  expr {2 * $label_gap + 2.0 + ([dict get $label_lines $edge] - 1) * $line_step}
+}
+set floorplan_area [list [expr {$die_left - $side_margin}] [expr {$die_bottom - [label_room south]}] \
+  [expr {$die_right + $side_margin}] [expr {$die_top + [label_room north]}]]
+save_picture $build_dir/layout.png $floorplan_area $picture_width

@@ -7,8 +7,8 @@ import subprocess
 import sys
 
 SETTINGS = [
-    "core_width", "core_height", "core_utilization", "core_aspect", "macro_halo", "macro_pin_pitch", "pin_window",
-    "west_column", "east_column", "north_centre", "west_ports", "east_ports", "south_ports",
+    "core_width", "core_height", "core_utilization", "core_margin_x", "core_margin_y", "long_edges",
+    "row_height", "site_width", "macro_halo", "macro_pin_pitch", "macro_places",
     "min_routing_layer", "max_routing_layer", "scan_chains", "scan_reset_ports",
     "tech_lef", "cell_lefs", "memory_lefs",
 ]
@@ -16,28 +16,56 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SIGNAL_TOP = "M7"
 SLIVER_UM = 14.0
 FLUSH_UM = 0.001
-ROW_UM = 0.27
+EDGE_UM = 0.5
+EDGES = ("west", "east", "south", "north")
+# Orientations of the settings (placement commands) and their DEF names
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MXR90": "FW", "MYR90": "FE"}
+TURNS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
+
+class SettingsError(Exception):
+    pass
+
+
+def run_tcl(script, what):
+    # tclsh reading its script from a pipe goes on past an error and exits 0, so the script runs under catch
+    script = f"if {{[catch {{\n{script}\n}} message]}} {{\n  puts stderr $message\n  exit 1\n}}\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SettingsError(f"cannot read {what}: {result.stderr.strip() or 'tclsh failed'}")
+    return result.stdout
 
 
 def read_settings(path):
     # The flow's settings are Tcl, so tclsh reads them and prints each as a list, one element a line
     script = f"source {path}\n" + "".join(
         f'puts "{name} [llength ${name}]"\nforeach element ${name} {{ puts $element }}\n' for name in SETTINGS)
-    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
-    lines = iter(text.splitlines())
+    lines = iter(run_tcl(script, f"the settings from {path}").splitlines())
     values = {}
     for line in lines:
         name, count = line.split()
         values[name] = [next(lines) for _ in range(int(count))]
-    scalar = {"core_width", "core_height", "core_utilization", "core_aspect", "macro_halo", "macro_pin_pitch", "pin_window"}
+    scalar = {"core_width", "core_height", "core_utilization", "core_margin_x", "core_margin_y", "row_height",
+              "site_width", "macro_halo", "macro_pin_pitch"}
     for name in scalar:
         values[name] = float(values[name][0])
-    for name in ("west_ports", "east_ports", "south_ports"):
-        values[name] = " ".join(values[name]).split()
-    for name in ("north_centre", "min_routing_layer", "max_routing_layer", "tech_lef"):
+    for name in ("min_routing_layer", "max_routing_layer", "tech_lef"):
         values[name] = values[name][0]
     chains = values["scan_chains"]
     values["scan_chains"] = {chains[i]: [int(port) for port in chains[i + 1].split()] for i in range(0, len(chains), 2)}
+    places = values["macro_places"]
+    if len(places) % 4:
+        raise SettingsError(f"macro_places holds {len(places)} words, not instance, orientation, x and y for each memory")
+    values["macro_places"] = [places[i:i + 4] for i in range(0, len(places), 4)]
     return values
 
 
@@ -97,13 +125,21 @@ def read_def(path):
     pins = {}
     for statement in statements(text, "PINS"):
         name = plain(statement.split()[1])
-        layer = re.search(r"\+ LAYER (\S+)", statement)
-        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \)", statement)
+        layer = re.search(r"\+ LAYER (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", statement)
         net = re.search(r"\+ NET (\S+)", statement)
         special = "+ SPECIAL" in statement
+        shape = None
+        if layer and place and place.group(3) in TURNS:
+            x, y = float(place.group(1)), float(place.group(2))
+            corners = [TURNS[place.group(3)](float(u), float(v)) for u, v in (layer.group(2, 3), layer.group(4, 5))]
+            shape = (min(u for u, _ in corners) + x, min(v for _, v in corners) + y,
+                     max(u for u, _ in corners) + x, max(v for _, v in corners) + y)
+            shape = tuple(value / units for value in shape)
         pins[name] = {
             "layer": layer.group(1) if layer else None,
             "place": (float(place.group(1)) / units, float(place.group(2)) / units) if place else None,
+            "shape": shape,
             "net": plain(net.group(1)) if net else None,
             "special": special,
         }
@@ -154,20 +190,54 @@ def box(design, masters, name):
     return x, y, x + width, y + height, orient
 
 
+def flush_edges(box, core, pitch):
+    # The core edges that a memory stands flush with. A memory on the south or north edge stands on the nearest M4
+    # track inside it, up to one pitch in.
+    x0, y0, x1, y1 = box[:4]
+    left, bottom, right, top = core
+    edges = []
+    if abs(x0 - left) <= FLUSH_UM:
+        edges.append("west")
+    if abs(right - x1) <= FLUSH_UM:
+        edges.append("east")
+    if -FLUSH_UM <= y0 - bottom < pitch:
+        edges.append("south")
+    if -FLUSH_UM <= top - y1 < pitch:
+        edges.append("north")
+    return edges
+
+
 def check_floorplan(design, masters, settings, check):
     # OUTLINE
-    die_width, die_height = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
-    check.expect(abs(die_height / die_width - 2.0) < 0.005,
-                 f"outline {die_width:.2f} x {die_height:.2f} um is not two high for one wide")
-    left = min(row[0] for row in design["rows"])
-    bottom = min(row[1] for row in design["rows"])
-    right = max(row[0] + row[2] for row in design["rows"])
-    top = max(row[1] for row in design["rows"]) + ROW_UM
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    long_edges = set(settings["long_edges"])
+    if long_edges == {"west", "east"}:
+        check.expect(abs(die_height / die_width - 2.0) < 0.005,
+                     f"outline {die_width:.2f} x {die_height:.2f} um is not two high for one wide")
+    elif long_edges == {"south", "north"}:
+        check.expect(abs(die_width / die_height - 2.0) < 0.005,
+                     f"outline {die_width:.2f} x {die_height:.2f} um is not two wide for one high")
+    else:
+        check.fail(f"long edges {' and '.join(settings['long_edges'])} are not two opposite edges")
+    # The core is the extent of the rows and the memories, since a strip of memories on an edge may hold no rows
+    row_height = settings["row_height"]
+    macros = {name: box(design, masters, name) for name, component in design["components"].items()
+              if masters[component["master"]]["class"].startswith("BLOCK")}
+    extents = [(x, y, x + width, y + row_height) for x, y, width in design["rows"]] + [box[:4] for box in macros.values()]
+    left = min(extent[0] for extent in extents)
+    bottom = min(extent[1] for extent in extents)
+    right = max(extent[2] for extent in extents)
+    top = max(extent[3] for extent in extents)
     core_area = (right - left) * (top - bottom)
-    # The outline is frozen: the rows span the settings' core, whatever the netlist
+    # The outline is frozen: the rows and memories span the settings' core, whatever the netlist
     check.expect(abs(right - left - settings["core_width"]) <= FLUSH_UM and abs(top - bottom - settings["core_height"]) <= FLUSH_UM,
                  f"core {right - left:.2f} x {top - bottom:.2f} um is not the frozen "
                  f"{settings['core_width']:.2f} x {settings['core_height']:.2f} um")
+    margins = {"west": left - die[0], "east": die[2] - right, "south": bottom - die[1], "north": die[3] - top}
+    for edge, margin in margins.items():
+        wanted = settings["core_margin_x"] if edge in ("west", "east") else settings["core_margin_y"]
+        check.expect(abs(margin - wanted) <= FLUSH_UM, f"the {edge} margin is {margin:.3f} um, not {wanted:.3f} um")
 
     # UTILIZATION
     used = 0.0
@@ -183,85 +253,249 @@ def check_floorplan(design, masters, settings, check):
 
     # MACROS
     pitch = settings["macro_pin_pitch"]
-    macros = {name: box(design, masters, name) for name, component in design["components"].items()
-              if masters[component["master"]]["class"].startswith("BLOCK")}
+    site = settings["site_width"]
+    core = (left, bottom, right, top)
 
     def find(pattern):
         found = [name for name in macros if fnmatch.fnmatchcase(name, f"*{pattern}.*")]
         check.expect(len(found) == 1, f"memory {pattern} matches {len(found)} macros")
         return found[0] if len(found) == 1 else None
 
-    windows = {}
-    for column, side, orient in ((settings["west_column"], "west", "FN"), (settings["east_column"], "east", "N")):
-        split = column.index("window")
-        below, above = column[:split], column[split + 1:]
-        boxes = {}
-        for pattern in below + above:
-            name = find(pattern)
-            if not name:
-                continue
-            x0, y0, x1, y1, placed = macros[name]
-            boxes[pattern] = (y0, y1)
-            check.expect(placed == orient, f"{name} is placed {placed}, the {side} column faces the centre as {orient}")
-            edge = x0 - left if side == "west" else right - x1
-            check.expect(abs(edge) <= FLUSH_UM, f"{name} stands {edge:.3f} um off the {side} core edge")
-        if len(boxes) != len(column) - 1:
-            continue
-        level = bottom
-        for pattern in below:
-            check.expect(abs(boxes[pattern][0] - level) <= FLUSH_UM, f"memory {pattern} is not stacked from the south edge")
-            level = boxes[pattern][1]
-        windows[side] = (level, boxes[above[0]][0]) if above else (level, top)
-        # The top memory is flush with the north edge and each one below stands apart by the floorplan's gap of
-        # four M4 pitches in whole rows, within one pitch
-        level = top
-        gap = 0.0
-        for pattern in reversed(above):
-            check.expect(gap <= level - boxes[pattern][1] < gap + pitch,
-                         f"memory {pattern} is not stacked from the north edge")
-            level = boxes[pattern][0]
-            gap = ROW_UM * math.ceil(4 * pitch / ROW_UM - 1e-6)
-        gap = windows[side][1] - windows[side][0]
-        check.expect(gap >= settings["pin_window"], f"the {side} pin window between the memories is only {gap:.1f} um")
+    named = {}
+    for pattern, orientation, x_place, y_place in settings["macro_places"]:
+        name = find(pattern)
+        if name:
+            named[pattern] = name
+    for name in sorted(set(macros) - set(named.values())):
+        check.fail(f"{name} has no place in the settings")
 
-    name = find(settings["north_centre"])
-    if name:
+    # A memory's lowest pins sit one M4 pitch above its edge, so memories stacked on one edge stand apart by at
+    # least four pitches, rounded up to whole rows, and less than one pitch more
+    gap = row_height * math.ceil(4 * pitch / row_height - 1e-6)
+    for pattern, orientation, x_place, y_place in settings["macro_places"]:
+        name = named.get(pattern)
+        if not name:
+            continue
         x0, y0, x1, y1, placed = macros[name]
-        check.expect(0 <= top - y1 < pitch, f"{name} is not flush with the north core edge")
-        check.expect(abs((x0 + x1) / 2 - (left + right) / 2) <= 1.0, f"{name} is not in the middle of the north edge")
+        wanted = ORIENTATIONS.get(orientation)
+        check.expect(placed == wanted, f"{name} is placed {placed}, the settings turn it {orientation} ({wanted})")
         check.expect(placed in ("N", "FN"), f"{name} is placed {placed}, not upright")
+        tracks = (y0 - die[1]) / pitch
+        check.expect(abs(tracks - round(tracks)) < 0.01,
+                     f"{name} at y {y0:.3f} um is off the M4 tracks, not a multiple of {pitch:.3f} um")
+
+        if x_place == "west":
+            check.expect(abs(x0 - left) <= FLUSH_UM, f"{name} stands {x0 - left:.3f} um off the west core edge")
+        elif x_place == "east":
+            check.expect(abs(right - x1) <= FLUSH_UM, f"{name} stands {right - x1:.3f} um off the east core edge")
+        elif x_place == "centre":
+            check.expect(abs((x0 + x1) / 2 - (left + right) / 2) <= 1.0, f"{name} is not in the middle of the core")
+        elif re.fullmatch(r"\d+(\.\d*)?", x_place):
+            check.expect(abs(x0 - left - float(x_place)) <= site + FLUSH_UM,
+                         f"{name} stands {x0 - left:.3f} um from the west core edge, not {float(x_place):.3f} um")
+        else:
+            check.fail(f"{pattern} has the x place {x_place}, which is not west, east, centre or a distance")
+
+        words = y_place.split()
+        if words == ["south"]:
+            check.expect(-FLUSH_UM <= y0 - bottom < pitch, f"{name} is not flush with the south core edge")
+        elif words == ["north"]:
+            check.expect(-FLUSH_UM <= top - y1 < pitch, f"{name} is not flush with the north core edge")
+        elif len(words) == 2 and words[0] == "below":
+            above = named.get(words[1])
+            if above:
+                distance = macros[above][1] - y1
+                check.expect(gap - FLUSH_UM <= distance < gap + pitch,
+                             f"{name} stands {distance:.3f} um below {words[1]}, not stacked under it by {gap:.2f} um")
+            else:
+                check.fail(f"{pattern} stands below {words[1]}, which is no memory of the settings")
+        elif len(words) == 3 and words[0] == "between":
+            low, high = named.get(words[1]), named.get(words[2])
+            if low and high:
+                middle = (macros[low][3] + macros[high][1]) / 2
+                check.expect(abs((y0 + y1) / 2 - middle) <= pitch,
+                             f"{name} is not in the middle between {words[1]} and {words[2]}")
+            else:
+                check.fail(f"{pattern} stands between {words[1]} and {words[2]}, which are not both memories of the settings")
+        else:
+            check.fail(f"{pattern} has the y place {y_place}, which is not south, north, below a memory or between two")
 
     # KEEP-OUTS
     halo = settings["macro_halo"]
     for x, y, width in design["rows"]:
         check.expect(width >= SLIVER_UM, f"row at ({x:.2f}, {y:.2f}) is {width:.2f} um long, too short for a tap")
         for name, (x0, y0, x1, y1, _) in macros.items():
-            if x < x1 + halo - FLUSH_UM and x + width > x0 - halo + FLUSH_UM and y < y1 + halo - FLUSH_UM and y + ROW_UM > y0 - halo + FLUSH_UM:
+            if x < x1 + halo - FLUSH_UM and x + width > x0 - halo + FLUSH_UM and y < y1 + halo - FLUSH_UM and y + row_height > y0 - halo + FLUSH_UM:
                 check.fail(f"row at ({x:.2f}, {y:.2f}) enters the keep-out of {name}")
-    return {"core": (left, bottom, right, top), "windows": windows, "macros": macros}
+
+    flush = {edge: [name for name, box in macros.items() if edge in flush_edges(box, core, pitch)] for edge in EDGES}
+    return {"core": core, "macros": macros, "named": named, "flush": flush}
 
 
-def check_pins(design, settings, check, plan):
+# The pin plan's places are Tcl expressions, so tclsh works them out as the floorplan does, with the memories where
+# the floorplan DEF has them and the DEF's ports. Each group prints a line of its kind, edge, lowest and highest
+# place and port patterns, and a row's ports follow it, one a line with its place.
+PLAN_SCRIPT = r"""
+source @SETTINGS@
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set boxes {@BOXES@}
+set ports {@PORTS@}
+
+proc macro_box {name} {
+  global boxes
+  if {![dict exists $boxes $name]} {
+    error "the pin plan names $name, which is no memory of the floorplan"
+  }
+  dict get $boxes $name
+}
+
+proc between {first second} {
+  upvar 1 edge edge
+  lassign [macro_box $first] x0 y0 x1 y1
+  lassign [macro_box $second] u0 v0 u1 v1
+  if {$edge in {west east}} {
+    expr {$y1 < $v0 ? ($y1 + $v0) / 2 : ($v1 + $y0) / 2}
+  } else {
+    expr {$x1 < $u0 ? ($x1 + $u0) / 2 : ($u1 + $x0) / 2}
+  }
+}
+
+proc port_names {patterns} {
+  global ports
+  set names {}
+  foreach pattern $patterns {
+    lappend names {*}[lsort -dictionary [lsearch -all -inline -glob $ports $pattern]]
+  }
+  return $names
+}
+
+set middle [expr {$site_width * round($die_width / 2 / $site_width)}]
+set row_end $middle
+foreach entry $pin_plan {
+  set kind [lindex $entry 0]
+  set edge [lindex $entry 1]
+  switch -- $kind {
+    window {
+      lassign $entry kind edge centre span groups
+      set centre [expr $centre]
+      set span [expr $span]
+      foreach group $groups {
+        puts "window $edge [expr {$centre - $span / 2}] [expr {$centre + $span / 2}] [join $group]"
+      }
+    }
+    row {
+      lassign $entry kind edge start step group
+      set at [expr $start]
+      set places {}
+      foreach port [port_names $group] {
+        lappend places "place $port $at"
+        set at [expr {$at + $step}]
+      }
+      puts "row $edge [expr $start] [expr {$at - $step}] [join $group]"
+      puts [join $places \n]
+      set row_end $at
+    }
+    region {
+      lassign $entry kind edge from to group
+      puts "region $edge [expr $from] [expr $to] [join $group]"
+    }
+    default {
+      error "pin plan: no entry kind $kind"
+    }
+  }
+}
+"""
+
+
+def read_pin_plan(path, plan, ports):
+    # Memory boxes by their names in the settings, which the plan's places refer to
+    boxes = " ".join(f"{pattern} {{{' '.join(f'{value:.4f}' for value in plan['macros'][name][:4])}}}"
+                     for pattern, name in plan["named"].items())
+    script = (PLAN_SCRIPT.replace("@SETTINGS@", path).replace("@BOXES@", boxes)
+              .replace("@PORTS@", " ".join(f"{{{port}}}" for port in sorted(ports))))
+    entries, places = [], {}
+    for line in run_tcl(script, "the pin plan").splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "place" and len(words) == 3:
+            places[words[1]] = float(words[2])
+        elif words[0] in ("window", "row", "region") and len(words) >= 5 and words[1] in EDGES:
+            entries.append({"kind": words[0], "edge": words[1], "low": min(float(words[2]), float(words[3])),
+                            "high": max(float(words[2]), float(words[3])), "patterns": words[4:]})
+        else:
+            raise SettingsError(f"cannot read the pin plan's line '{line}'")
+    return entries, places
+
+
+def edge_of(design, x, y):
     die = design["die"]
-    sides = {"west": settings["west_ports"], "east": settings["east_ports"], "south": settings["south_ports"]}
-    seen = set()
+    distances = {"west": abs(x - die[0]), "east": abs(die[2] - x), "south": abs(y - die[1]), "north": abs(die[3] - y)}
+    edge = min(distances, key=distances.get)
+    return edge if distances[edge] < EDGE_UM else None
+
+
+def span_along(edge, box):
+    return (box[1], box[3]) if edge in ("west", "east") else (box[0], box[2])
+
+
+def check_pins(design, settings, check, plan, entries, places):
+    pitch = settings["macro_pin_pitch"]
+    closed = {"west", "east"} if set(settings["long_edges"]) == {"south", "north"} else set()
+
+    # Windows and regions clear of the memories on their edge
+    for entry in entries:
+        edge, low, high = entry["edge"], entry["low"], entry["high"]
+        patterns = ", ".join(entry["patterns"])
+        if edge in closed:
+            check.fail(f"the pin plan puts {patterns} on the {edge} edge, but the east and west edges carry no pins")
+        for name in plan["flush"][edge]:
+            start, end = span_along(edge, plan["macros"][name])
+            if low < end and high > start:
+                check.fail(f"the {edge} {entry['kind']} of {patterns} from {low:.2f} to {high:.2f} um faces {name}, "
+                           f"which stands flush with the {edge} core edge")
+
     for name, pin in design["pins"].items():
         if pin["special"] or pin["net"] in ("VDD", "VSS"):
             check.expect(pin["layer"] in ("M8", None), f"supply pin {name} is on {pin['layer']}, not the M8 straps")
             continue
         layer = pin["layer"]
         check.expect(layer in LAYERS[:LAYERS.index(SIGNAL_TOP) + 1], f"port {name} is on {layer}, above {SIGNAL_TOP}")
-        side = next((side for side, patterns in sides.items() if any(fnmatch.fnmatchcase(name, p) for p in patterns)), None)
-        if side is None:
-            check.fail(f"port {name} has no edge in the settings")
+        if pin["shape"] is None:
+            check.fail(f"port {name} has no placed shape")
             continue
-        seen.add(name)
-        x, y = pin["place"]
-        on_edge = {"west": abs(x - die[0]) < 0.5, "east": abs(x - die[2]) < 0.5, "south": abs(y - die[1]) < 0.5}[side]
-        check.expect(on_edge, f"port {name} at ({x:.2f}, {y:.2f}) is not on the {side} edge")
-        if side in plan["windows"] and on_edge:
-            low, high = plan["windows"][side]
-            check.expect(low <= y <= high, f"port {name} at y {y:.2f} lies outside the {side} pin window")
+        x0, y0, x1, y1 = pin["shape"]
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        edge = edge_of(design, x, y)
+        if edge is None:
+            check.fail(f"port {name} at ({x:.2f}, {y:.2f}) is on no die edge")
+            continue
+        if edge in closed:
+            check.fail(f"port {name} at ({x:.2f}, {y:.2f}) is on the {edge} edge, but the east and west edges carry no pins")
+            continue
+        entry = next((entry for entry in entries if any(fnmatch.fnmatchcase(name, p) for p in entry["patterns"])), None)
+        if entry is None:
+            check.fail(f"port {name} is in no entry of the pin plan")
+            continue
+        if edge != entry["edge"]:
+            check.fail(f"port {name} at ({x:.2f}, {y:.2f}) is not on the {entry['edge']} edge")
+            continue
+
+        # Along the edge: a row's port at its place, any other within its window or region
+        start, end = span_along(edge, pin["shape"])
+        along = (start + end) / 2
+        if entry["kind"] == "row":
+            place = places.get(name)
+            check.expect(place is not None and abs(along - place) < pitch,
+                         f"port {name} is at {along:.3f} um along the {edge} edge, not at its place in the row")
+        else:
+            check.expect(entry["low"] <= along <= entry["high"],
+                         f"port {name} at {along:.2f} um lies outside the {edge} {entry['kind']} from "
+                         f"{entry['low']:.2f} to {entry['high']:.2f} um")
+        for macro in plan["flush"][edge]:
+            low, high = span_along(edge, plan["macros"][macro])
+            check.expect(not (start < high and end > low),
+                         f"port {name} at {along:.2f} um faces {macro}, which stands flush with the {edge} core edge")
 
 
 def check_layers(design, settings, check):
@@ -409,14 +643,23 @@ def main():
     parser.add_argument("--used-spares", help="list of the spares that a fix has taken into use")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    check = Check()
+    try:
+        settings = read_settings(arguments.settings)
+    except SettingsError as error:
+        check.fail(str(error))
+        print(f"floorplan check failed: {len(check.failures)} faults")
+        return 1
     masters = read_lefs([settings["tech_lef"], *settings["cell_lefs"], *settings["memory_lefs"]])
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
 
-    check = Check()
     plan = check_floorplan(floorplan, masters, settings, check)
-    check_pins(placed, settings, check, plan)
+    try:
+        entries, places = read_pin_plan(arguments.settings, plan, placed["pins"])
+        check_pins(placed, settings, check, plan, entries, places)
+    except SettingsError as error:
+        check.fail(str(error))
     check_layers(placed, settings, check)
     check_keepouts(placed, masters, settings, plan, check)
     check_chains(placed, masters, settings, check, read_used_spares(arguments.used_spares))

@@ -12,7 +12,7 @@ import scan_chains
 CLOCK = "clk"
 SUPPLIES = ("VDD", "VSS")
 SUPPLY_LAYER = "M8"
-EDGES = ("west", "east", "south")
+EDGES = ("west", "east", "south", "north")
 EDGE_UM = 0.5
 ORIENTS = {
     "N": lambda x, y: (x, y),
@@ -47,19 +47,49 @@ def require(messages):
 
 # SETTINGS
 
+def run_tcl(script, what):
+    # tclsh reading its script from a pipe goes on past an error and exits 0, so the script runs under catch
+    script = f"if {{[catch {{\n{script}\n}} message]}} {{\n  puts stderr $message\n  exit 1\n}}\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Missing([f"cannot read {what}: {result.stderr.strip()}"])
+    return result.stdout
+
+
 def read_settings(path, names):
     # The flow's settings are Tcl, so tclsh reads them and prints each as a list, one element a line
     script = f"source {path}\n" + "".join(
         f'puts "{name} [llength ${name}]"\nforeach element ${name} {{ puts $element }}\n' for name in names)
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
-    if result.returncode != 0:
-        raise Missing([f"cannot read {', '.join(names)} from {path}: {result.stderr.strip()}"])
-    lines = iter(result.stdout.splitlines())
+    lines = iter(run_tcl(script, f"{', '.join(names)} from {path}").splitlines())
     values = {}
     for line in lines:
         name, count = line.split()
         values[name] = [next(lines) for _ in range(int(count))]
     return values
+
+
+def read_pin_groups(path):
+    # The pin plan's entries hold Tcl expressions and nested lists, so tclsh prints each port group with its edge
+    script = (f"source {path}\n"
+              "puts \"long_edges [join $long_edges]\"\n"
+              "foreach entry $pin_plan {\n"
+              "  switch -- [lindex $entry 0] {\n"
+              "    window { set groups [lindex $entry 4] }\n"
+              "    row - region { set groups [list [lindex $entry 4]] }\n"
+              "    default { error \"pin plan: no entry kind [lindex $entry 0]\" }\n"
+              "  }\n"
+              "  foreach group $groups { puts \"[lindex $entry 1] [join $group]\" }\n"
+              "}\n")
+    long_edges, groups = [], []
+    for line in run_tcl(script, f"the pin plan from {path}").splitlines():
+        words = line.split()
+        if words and words[0] == "long_edges":
+            long_edges = words[1:]
+        elif len(words) >= 2 and words[0] in EDGES:
+            groups.append((words[0], words[1:]))
+        else:
+            raise Missing([f"{path}: cannot read the pin plan's line '{line}'"])
+    return long_edges, groups
 
 
 # DEF
@@ -170,13 +200,20 @@ def read_supply_wires(words, units):
 
 
 def read_def(path):
-    design = {"name": None, "units": None, "die": None, "rows": [], "pins": {}, "wires": {}}
+    design = {"name": None, "units": None, "die": None, "rows": [], "pins": {}, "wires": {}, "fixed": []}
     section = None
     body = []
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
+                continue
+            if section == "COMPONENTS":
+                if words[:2] == ["END", "COMPONENTS"]:
+                    section = None
+                elif "FIXED" in words:
+                    place = words.index("FIXED")
+                    design["fixed"].append((words[2], float(words[place + 2]), float(words[place + 3]), words[place + 5]))
                 continue
             if section:
                 if words[0] == "END" and words[1:] == [section]:
@@ -206,7 +243,7 @@ def read_def(path):
                 design["rows"].append({"x": float(words[3]), "y": float(words[4]), "orient": words[5],
                                        "columns": int(repeat[1]), "lines": int(repeat[3]),
                                        "step": (float(repeat[5]), float(repeat[6]))})
-            elif words[0] in ("PINS", "SPECIALNETS"):
+            elif words[0] in ("PINS", "SPECIALNETS", "COMPONENTS"):
                 section = words[0]
     return design
 
@@ -423,19 +460,51 @@ def outline_table(design, settings):
         right = row["x"] + (row["columns"] - 1) * row["step"][0] + site_width
         top = row["y"] + (row["lines"] - 1) * row["step"][1] + row_height
         boxes.append((row["x"], row["y"], right, top))
-    left = min(box[0] for box in boxes) / units
-    bottom = min(box[1] for box in boxes) / units
-    right = max(box[2] for box in boxes) / units
-    top = max(box[3] for box in boxes) / units
+    rows_box = [min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes),
+                max(box[3] for box in boxes)]
+
+    # Memories on an edge may stand in a strip without rows, so the core takes in the memories too
+    sizes = read_lef_sizes(settings["memory_lefs"])
+    memories = []
+    for master, x, y, orient in design["fixed"]:
+        if master in sizes:
+            width, height = (value * units for value in sizes[master])
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            memories.append((x, y, x + width, y + height))
+    core = [min([rows_box[0]] + [box[0] for box in memories]), min([rows_box[1]] + [box[1] for box in memories]),
+            max([rows_box[2]] + [box[2] for box in memories]), max([rows_box[3]] + [box[3] for box in memories])]
+    left, bottom, right, top = [value / units for value in core]
+    beyond = [edge for edge, index in (("west", 0), ("south", 1), ("east", 2), ("north", 3)) if core[index] != rows_box[index]]
 
     header = ["Box", "West x", "South y", "East x", "North y", "Width", "Height"]
     rows = [
         ["Die", um(x0), um(y0), um(x1), um(y1), um(x1 - x0), um(y1 - y0)],
         ["Core", um(left), um(bottom), um(right), um(top), um(right - left), um(top - bottom)],
     ]
-    note = ("Figures are in um with the origin at the die's south-west corner (0, 0). "
-            "The core is the extent of the standard cell rows.")
+    extent = "the standard cell rows"
+    if beyond:
+        extent += (f" and the memories, since memories on the {' and '.join(beyond)} edge{'s' if len(beyond) > 1 else ''} "
+                   f"stand where no rows run")
+    note = f"Figures are in um with the origin at the die's south-west corner (0, 0). The core is the extent of {extent}."
     return list_table("Outline", header, rows, note)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif name and words[:1] == ["SIZE"]:
+                    sizes[name] = (float(words[1]), float(words[3]))
+                    name = None
+    if not sizes:
+        raise Missing([f"no memory sizes in {', '.join(paths)}"])
+    return sizes
 
 
 def layers_of(pin):
@@ -446,7 +515,8 @@ def pin_table(design, netlist, settings):
     messages = []
     units = design["units"]
     x0, y0, x1, y1 = [value / units for value in design["die"]]
-    groups = {edge: [element.split() for element in settings[f"{edge}_ports"]] for edge in EDGES}
+    long_edges, plan = settings["pin_plan"]
+    groups = {edge: [patterns for side, patterns in plan if side == edge] for edge in EDGES}
     signals = {name: pin for name, pin in design["pins"].items() if not pin["special"] and pin["net"] not in SUPPLIES}
 
     # Every port placed
@@ -472,9 +542,11 @@ def pin_table(design, netlist, settings):
         north = max(shape[4] for shape in pin["shapes"])
         members.setdefault(owners[0], []).append((name, layers_of(pin), (west + east) / 2, (south + north) / 2))
 
-    # Rows by edge
+    # Rows by edge, each edge's groups in order along it
     rows = []
     for edge in EDGES:
+        across = edge in ("south", "north")
+        edge_rows = []
         for index, patterns in enumerate(groups[edge]):
             pins = members.get((edge, index), [])
             for pattern in patterns:
@@ -483,19 +555,31 @@ def pin_table(design, netlist, settings):
             if not pins:
                 continue
             for name, _, x, y in pins:
-                distance = {"west": x - x0, "east": x1 - x, "south": y - y0}[edge]
+                distance = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}[edge]
                 if abs(distance) > EDGE_UM:
                     messages.append(f"pin {name} at ({um(x)}, {um(y)}) is not on the {edge} edge")
-            axis = "x" if edge == "south" else "y"
-            places = sorted(x if edge == "south" else y for _, _, x, y in pins)
+            places = sorted(x if across else y for _, _, x, y in pins)
             layers = sorted({layer for _, names, _, _ in pins for layer in names})
-            rows.append([edge, ", ".join(literal(pattern) for pattern in patterns), ", ".join(layers), str(len(pins)),
-                         axis, um(places[0]), um(places[-1]), spacing(places)])
+            edge_rows.append((places[0], [edge, ", ".join(literal(pattern) for pattern in patterns), ", ".join(layers),
+                                          str(len(pins)), "x" if across else "y", um(places[0]), um(places[-1]),
+                                          spacing(places)]))
+        rows += [row for _, row in sorted(edge_rows, key=lambda item: item[0])]
     require(messages)
+
+    def named(edges):
+        return f"the {' and '.join(edges)} edge{'s' if len(edges) > 1 else ''}"
+
+    def where(edges):
+        return "the long edges" if set(edges) == set(long_edges) else named(edges)
+
+    vertical = [edge for edge in ("west", "east") if groups[edge]]
+    horizontal = [edge for edge in ("south", "north") if groups[edge]]
+    along = ([f"y on {named(vertical)}"] if vertical else []) + ([f"x on {named(horizontal)}"] if horizontal else [])
+    order = (([f"from south to north on {where(vertical)}"] if vertical else [])
+             + ([f"from west to east on {where(horizontal)}"] if horizontal else []))
     header = ["Edge", "Ports", "Layer", "Pins", "Along", "Lowest", "Highest", "Pitch"]
-    note = ("Figures are in um. Each coordinate is a pin centre along its edge, y on the west and east edges and "
-            "x on the south edge. Groups run from south to north on the long edges and from west to east on the "
-            "south edge.")
+    note = (f"Figures are in um. Each coordinate is a pin centre along its edge, {' and '.join(along)}. "
+            f"Groups run {' and '.join(order)}.")
     return list_table("Pin windows", header, rows, note, [8, 40, 8, 6, 6, 10, 10, 12])
 
 
@@ -737,7 +821,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="final gate netlist")
     parser.add_argument("--lib-ss", required=True, help="slow corner timing view")
     parser.add_argument("--lib-ff", required=True, help="fast corner timing view")
-    parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings with the port groups and chains")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings with the pin plan and chains")
     parser.add_argument("--func-sdc", default="constraints/canceller_func.sdc", help="functional mode constraints")
     parser.add_argument("--shift-sdc", default="constraints/canceller_shift.sdc", help="shift mode constraints")
     parser.add_argument("--used-spares", help="list of the spares that a fix has taken into use")
@@ -755,7 +839,8 @@ def main():
             messages.extend(missing.messages)
 
     try:
-        settings = read_settings(arguments.settings, ["west_ports", "east_ports", "south_ports", "site_width", "row_height"])
+        settings = read_settings(arguments.settings, ["site_width", "row_height", "memory_lefs"])
+        settings["pin_plan"] = read_pin_groups(arguments.settings)
     except Missing as missing:
         settings = None
         messages.extend(missing.messages)
