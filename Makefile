@@ -108,7 +108,11 @@ DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit
 
 gds: $(FLOW_DIR)/final.gds
 views: $(VIEW_DIR)/$(LEVEL)_ss.lib $(VIEW_DIR)/$(LEVEL)_ff.lib $(VIEW_DIR)/$(LEVEL)_shift.sdc
-picture: doc/layout.png doc/layout_routed.png
+# The pictures carry the level's name after the first: doc/layout.png for canceller, doc/layout_wide.png for the
+# derivative
+PICTURE_SUFFIX := $(patsubst canceller%,%,$(LEVEL))
+PICTURES := doc/layout$(PICTURE_SUFFIX).png doc/layout$(PICTURE_SUFFIX)_routed.png
+picture: $(PICTURES)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/gds.log 2>&1
@@ -183,10 +187,14 @@ placement-review: $(FLOW_DIR)/detail_place.odb scripts/placement_review.tcl scri
 	cat $(REVIEW_DIR)/paths_SS_func.tsv
 
 # The floorplan picture for the README and the routed one for the notes
-$(FLOW_DIR)/layout.png $(FLOW_DIR)/layout_routed.png &: $(FLOW_DIR)/final.odb flow/picture.tcl $(SETTINGS)
+$(FLOW_DIR)/layout.png $(FLOW_DIR)/layout_routed.png &: $(FLOW_DIR)/final.odb flow/picture.tcl $(SETTINGS) \
+  $(LEVEL_SETTINGS)
 	$(DRAW) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
-doc/layout.png doc/layout_routed.png: doc/%: $(FLOW_DIR)/%
+doc/layout$(PICTURE_SUFFIX).png: $(FLOW_DIR)/layout.png
+	cp $< $@
+
+doc/layout$(PICTURE_SUFFIX)_routed.png: $(FLOW_DIR)/layout_routed.png
 	cp $< $@
 
 # SIGN-OFF
@@ -314,16 +322,21 @@ check-floorplan: $(FLOW_DIR)/scan_stitch.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/scan_stitch.def $(USED_SPARES_OPTION)
 
 # The floorplan check must fail on a layout with a turned memory, a core off the frozen outline, a port on the
-# wrong edge and a broken chain
+# wrong edge and a broken chain, and on canceller_wide also a port on the east edge and a memory off its M4 track
 check-floorplan-bad: $(FLOW_DIR)/scan_stitch.odb
 	mkdir -p $(FLOW_DIR)/bad
-	python3 tests/cases/check_floorplan/make_bad.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/scan_stitch.def $(FLOW_DIR)/bad
+	python3 tests/cases/check_floorplan/make_bad.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/scan_stitch.def $(FLOW_DIR)/bad \
+	  --level $(LEVEL)
 	! python3 scripts/check_floorplan.py $(FLOW_DIR)/bad/floorplan.def $(FLOW_DIR)/bad/scan_stitch.def \
 	  $(USED_SPARES_OPTION) > $(FLOW_DIR)/bad/check.log 2>&1
 	grep -q "u_delay_ram" $(FLOW_DIR)/bad/check.log
 	grep -q "not the frozen" $(FLOW_DIR)/bad/check.log
 	grep -q "dl_data\[0\]" $(FLOW_DIR)/bad/check.log
 	grep -q "chain 3" $(FLOW_DIR)/bad/check.log
+	$(if $(filter canceller_wide,$(LEVEL)),grep -q "$(EAST_PIN_FAULT)" $(FLOW_DIR)/bad/check.log)
+	$(if $(filter canceller_wide,$(LEVEL)),grep -q "u_factor_ram_1.* off the M4 tracks" $(FLOW_DIR)/bad/check.log)
+
+EAST_PIN_FAULT := port tx_valid .* on the east edge, but the east and west edges carry no pins
 
 # Every grid point of the settings holds a cluster of each kind of spare, tied off in its own cluster, fixed on
 # the rows and off the clock tree and the chains, and no row site lies beyond the spare reach. The spares in

@@ -61,37 +61,44 @@ foreach lib [concat $corner_libs $memory_libs] {
 puts "PATHS flavours [lsort [dict keys $used]]"
 
 # PARASITICS
-# The extraction may write another hierarchy divider than the timer's, so the SPEF is read with its own
-set channel [open $spef]
-set divider ""
-while {$divider eq "" && [gets $channel line] >= 0} {
-  regexp {^\*DIVIDER\s+(\S)} $line -> divider
-}
-close $channel
-if {$divider eq ""} {
-  puts "PATHS FAIL no DIVIDER in $spef"
-  exit 1
-}
-sta::set_path_divider $divider
-read_spef $spef
-sta::set_path_divider /
+# A placed layout before the tree has no SPEF: PATHS_SPEF=placement estimates the wires from the placement and
+# keeps the clocks ideal, as the flow judges placement
+set placed_only [expr {$spef eq "placement"}]
+if {$placed_only} {
+  source $platform_dir/setRC.tcl
+} else {
+  # The extraction may write another hierarchy divider than the timer's, so the SPEF is read with its own
+  set channel [open $spef]
+  set divider ""
+  while {$divider eq "" && [gets $channel line] >= 0} {
+    regexp {^\*DIVIDER\s+(\S)} $line -> divider
+  }
+  close $channel
+  if {$divider eq ""} {
+    puts "PATHS FAIL no DIVIDER in $spef"
+    exit 1
+  }
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
 
-# A driver without parasitics is fine on a dangling output only. Anywhere else the SPEF and the layout disagree.
-with_output_to_variable report { report_parasitic_annotation -report_unannotated }
-set loaded_drivers 0
-foreach line [split $report "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
+  # A driver without parasitics is fine on a dangling output only. Anywhere else the SPEF and the layout disagree.
+  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  set loaded_drivers 0
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set net [[sta::find_pin $name] net]
+    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr loaded_drivers
+    }
   }
-  set net [[sta::find_pin $name] net]
-  if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    incr loaded_drivers
+  if {![regexp {Found \d+ unannotated} $report] || $loaded_drivers > 0} {
+    puts "PATHS FAIL $loaded_drivers driven nets have no parasitics in $spef"
+    exit 1
   }
-}
-if {![regexp {Found \d+ unannotated} $report] || $loaded_drivers > 0} {
-  puts "PATHS FAIL $loaded_drivers driven nets have no parasitics in $spef"
-  exit 1
 }
 
 # CONSTRAINTS
@@ -107,8 +114,11 @@ if {$mode eq "shift"} {
     set_case_analysis 0 [sta::find_pin [get_full_name $gate]/SE]
   }
 }
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$placed_only}]
 read_sdc constraints/canceller_$mode.sdc
+if {$placed_only} {
+  estimate_parasitics -placement
+}
 # Recovery, removal and inferred clock gating checks are timed, as at sign-off
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
