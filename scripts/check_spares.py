@@ -24,6 +24,8 @@ def read_settings(path):
     # The flow's settings are Tcl, so tclsh prints each as a list, one element a line
     script = f"source {path}\n" + "".join(
         f'puts "{name} [llength ${name}]"\nforeach element ${name} {{ puts $element }}\n' for name in SETTINGS)
+    # tclsh reading its script from a pipe goes on past an error and exits 0, so the script runs under catch
+    script = f"if {{[catch {{\n{script}\n}} message]}} {{\n  puts stderr $message\n  exit 1\n}}\n"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         raise Unreadable(f"cannot read the spare settings from {path}: {result.stderr.strip()}")

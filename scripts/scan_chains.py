@@ -128,6 +128,8 @@ def read_netlist(path):
 def read_chain_clocks(settings):
     # The layout settings are Tcl, so tclsh prints the chain list of each clock
     script = f"source {settings}\nforeach {{clock ports}} $scan_chains {{ puts \"$clock $ports\" }}\n"
+    # tclsh reading its script from a pipe goes on past an error and exits 0, so the script runs under catch
+    script = f"if {{[catch {{\n{script}\n}} message]}} {{\n  puts stderr $message\n  exit 1\n}}\n"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         raise SystemExit(f"cannot read scan_chains from {settings}: {result.stderr.strip()}")
