@@ -523,3 +523,66 @@ before any change. Cases D1 to D5 failed on the plan as first written, and the p
      - medium
      - Hold is held at zero or above at SS and FF, with release 2.1's hold margin in the flow, not at a past figure.
      - sign-off's hold at SS and FF in both modes (r26-candidate, r27-release)
+
+The wide derivative (release 3.1)
+---------------------------------
+
+Release 3.1 adds ``canceller_wide``, release 3.0's netlist on the core turned, for a slot whose long edges run east
+and west, and keeps ``canceller`` as released. The plan was checked against release 3.0's flow, outline and run
+records and the locked limits of both levels before any change. Cases W1 to W5 failed on the plan as first written,
+and the plan was corrected before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The turned core breaks the die goal or the memories' pin tracks. Release 3.0's die is 29,001.95 um2 against
+       a goal of 29,002. The turned core with release 3.0's margins gives 238.68 x 122.58 um, 29,257 um2 and
+       1.947:1. With the margins turned too, the south margin of 1.08 um is 22.5 M4 pitches, so a memory on the
+       south core edge has its pins between tracks.
+     - high
+     - Margins of 2.16 um east and west and 1.08 um north and south (die 240.84 x 120.42 um). A memory on the
+       south edge stands at the nearest y that puts its pins on M4 tracks, and the floorplan check allows that
+       pitch.
+     - sign-off's die area goal (r31-wide-candidate); the floorplan check on the derivative, whose bad input moves
+       ``u_factor_ram_1`` half a pitch off its track; router and sign-off DRC on the routed memory pins
+   * - W2
+     - The tree study would move the released layout. Release 3.0's trials landed in the tree's second state five
+       times in eight, so three perturbation builds almost surely show it, and the first plan then fixed the flow
+       for both levels, changing ``canceller``'s DEF and the insertion delay to which the first modem's chip is
+       balanced.
+     - high
+     - ``canceller`` stays byte for byte with no exception. A state fix goes into the derivative's settings and is
+       tried once on ``canceller``'s placement as a study only. After three well-founded attempts the derivative
+       signs off in the state its committed files give, and says so.
+     - ``make released-layout`` in ``make signoff`` (r28-levels, r32-release); the perturbation builds and the
+       three attempts in r30-wide-tree (no fix found, so no study)
+   * - W3
+     - CI would overrun by design. Release 3.0's CI takes 1,355 s one step after another, and a second level adds
+       its flow, its early run and the equivalence proof of its placed netlist with the bad copy, which the first
+       plan left out before raising the aim to 25 minutes.
+     - medium
+     - The function group runs once beside both flows to detailed placement, then both early runs and both proofs
+       side by side. The aim stays 20 minutes.
+     - CI's time by step on an idle machine in r32-release
+   * - W4
+     - The drop is judged at feed points that three of four instances would not get. The derivative is 240.84 um
+       wide, 11.15 pitches of the chip's 21.6 um M9 grid, so four instances side by side see the grid at four
+       offsets while sign-off's drop uses one.
+     - medium
+     - The integration notes fix the instance pitch along the slot at 259.2 um (twelve M9 pitches), so every
+       instance has the feed points that sign-off used.
+     - sign-off's drop on the derivative (r31-wide-candidate); the integration notes' grid table
+   * - W5
+     - The plan kept an ECO stage that release 3.0 no longer has (its flow is route with repair at global route,
+       leakage recovery, finish). Adding one to the shared flow would move ``canceller``'s DEF.
+     - low
+     - No stage is added after routing. A violation left is fixed at its cause in the derivative's settings.
+     - ``canceller``'s final DEF MD5; the derivative's flow log (hold at FF +12.4 ps after detailed routing, with
+       no stage added) in r31-wide-candidate

@@ -1097,6 +1097,59 @@ The solver occupies the north half between the three factor banks, so its read-m
 width.
 Capture fills the south half between its two SRAMs, next to both windows.
 
+Derivative outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``canceller_wide`` carries the same netlist for a slot whose long edges run east and west.
+ASAP7's rows run east to west in the chip, so the macro cannot be turned. The derivative is laid out again on
+release 3.0's core turned, with the rows along the long edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - core, release 3.0's turned (4,380 sites by 438 rows)
+     - 236.52 x 118.26 um, 53.8% of it at the floorplan
+   * - margins with release 3.0's kept (1.08 um east and west, 2.16 um north and south)
+     - die 238.68 x 122.58 um, 29,257 um2, 1.947:1, over the 29,002 um2 goal
+   * - margins turned, 2.16 um east and west and 1.08 um north and south
+     - die 240.84 x 120.42 um, 29,001.95 um2, 2:1
+   * - south margin in M4 pitches of 0.048 um
+     - 22.5, so a memory on the south edge stands at y = 1.104 um, half a pitch in, with its pins on tracks
+
+The long edges face the receive chain (north) and the transmit stream and ring (south). The east and west edges
+face the neighbouring instances and carry no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Contents
+   * - west end
+     - ``u_capture_ram_b`` flush with the west and south edges and ``u_capture_ram_a`` against the north edge with
+       a channel of 18 um of rows between them, both facing east
+   * - south edge, west of the middle
+     - ``u_delay_ram``, facing east toward the transmit window
+   * - north edge, east of the middle
+     - ``u_factor_ram_0``, facing east across the solver
+   * - east edge
+     - ``u_factor_ram_1``, ``u_row_ram`` and ``u_factor_ram_2`` from the south, facing west, the row memory in the
+       middle so that the gaps beside it hold no rows
+   * - north pins, middle
+     - ``clean_*`` and ``dl_*`` in one 20 um window over the filter
+   * - south pins
+     - ``ring_in_*``, ``ring_clk``, ``ring_rst_n`` and ``node_id*`` at the west end, the scan inputs and test
+       controls, ``clk`` and ``rst_n``, ``tx_*`` in a 20 um window at the middle, the scan outputs, and
+       ``ring_out_*`` at the east end
+
+Between memories every row is at least 14 um long, because a shorter row gets no tap, and the memories stand so that
+no spare grid point is lost to two halos at once.
+The spare grid is canceller's, 15 um from 5.5 um, with 102 clusters.
+Four instances stand side by side at a pitch of 259.2 um, twelve pitches of the chip's 21.6 um M9 grid, so every
+instance meets that grid at the offsets that its drop was judged with (Canceller integration notes, section The
+wide derivative).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -1111,6 +1164,10 @@ Clock tree
   had 1,121 buffers on ``clk`` where release 2.0 had 704 and release 3.0 has 605.
 - Each memory's gate takes its clock from the net that feeds the leaf buffer nearest it, so the memory is clocked
   with the registers of that leaf.
+- The tree builder settles in one of two states for the same netlist, leaves of about 30 registers or of about 21,
+  and small changes of the placement before the tree choose between them. Neither the slew aim, the cluster size
+  and span nor the leaves' load limit set the state (run r30-wide-tree). Both layouts are in the large-leaf state:
+  ``canceller`` with 606 buffers on ``clk`` and ``canceller_wide`` with 587, the root buffer included.
 
 Clock gating
 ~~~~~~~~~~~~
