@@ -15,6 +15,9 @@ Its clock tree is leaner, with 606 buffers on ``clk`` (the root buffer included)
 Release 2.2 had made the same change to release 2.1 as a metal-only ECO on five spare cells, which put the new flop
 on chain 5 and made that chain 1,328 flops long.
 In release 3.0 ``tx_started`` is an ordinary register on a scan chain, and no spare is used (section Spare cells).
+Release 3.1 adds the derivative ``canceller_wide``, the same netlist on an outline with its long edges north and
+south for a slot whose long edges run east and west (section The wide derivative), and keeps ``canceller`` byte for
+byte as release 3.0 built it.
 The tables marked as written by ``make handoff-figures`` are the output of ``scripts/handoff_figures.py``, which
 reads the final DEF, the final netlist and the two timing views.
 
@@ -708,3 +711,179 @@ database, with the same names.
    * - ``views/canceller_shift.sdc``
      - the block's shift constraints
      - ``shift``
+
+The wide derivative
+-------------------
+
+``canceller_wide`` is release 3.0's netlist laid out again for the second modem, whose four instances stand side by
+side under the receive chain in a slot with long edges east and west.
+Its function, ports, clocks, modes, constraints, scan chains and limits are ``canceller``'s.
+Its outline, pins, supply pins, clock tree and timing views are its own, and the figures below are from run
+r31-wide-candidate.
+
+The die is 240.84 x 120.42 um with the core at 2.16 um from the east and west edges and 1.08 um from the north and
+south edges, and its long edges run east and west.
+The capture memories take the west end, the solver's four memories the east end, and the delay memory stands on the
+south edge beside the transmit window.
+The east and west edges carry no pins, because they face the neighbouring instances.
+All signal pins are on M5.
+
+Written by ``make handoff-figures``, pin centres in um from the die's west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Lowest x
+     - Highest x
+   * - south
+     - ``ring_clk``, ``ring_rst_n``, ``node_id*``, ``ring_in_valid``, ``ring_in_data*``
+     - 21
+     - 32.076
+     - 33.996
+   * - south
+     - ``scan_in*``, ``test_mode``, ``scan_en``
+     - 14
+     - 94.956
+     - 96.204
+   * - south
+     - ``clk``, ``rst_n``
+     - 2
+     - 108.444
+     - 109.404
+   * - south
+     - ``tx_valid``, ``tx_data*``
+     - 33
+     - 110.508
+     - 113.580
+   * - south
+     - ``scan_out*``
+     - 12
+     - 131.436
+     - 132.492
+   * - south
+     - ``ring_out_valid``, ``ring_out_data*``
+     - 17
+     - 206.028
+     - 207.564
+   * - north
+     - ``clean_valid``, ``clean_data*``
+     - 33
+     - 115.404
+     - 118.476
+   * - north
+     - ``dl_valid``, ``dl_data*``
+     - 33
+     - 120.492
+     - 123.564
+
+The pin placer may move pins within their window or region, so the regions of the layout's settings are the
+frozen plan and the figures above are this layout's.
+
+Slot and supply
+~~~~~~~~~~~~~~~
+
+The four instances must stand at a pitch of 259.2 um along the slot, twelve pitches of the chip's 21.6 um M9 grid,
+which leaves 18.36 um between neighbours and takes 1,018.44 um for four.
+The die's width of 240.84 um is 11.15 M9 pitches, so at any other pitch the instances would meet the grid at
+different offsets, while the block's drop was judged at one.
+The ring runs along the south edge from one instance's ``ring_out_*`` (x about 207 um) to the next one's
+``ring_in_*`` (x about 33 um, 85 um further along the slot), and the transmit stream reaches every instance at the
+middle of its south edge.
+
+The supply pins are six M8 straps of each rail, 1.6 um wide, east to west across the core at a pitch of 21.6 um,
+with the first VDD centre at y = 7.88 um and the first VSS centre at y = 5.08 um.
+The chip's M9 grid must cross them as over ``canceller``: straps of each rail every 21.6 um, the first VDD centre
+at x = 5.4 um and the first VSS centre at x = 16.2 um from the block's west edge.
+That gives 66 feed points on each rail, and sign-off's static drop at them is 0.96% on VDD and 0.75% on VSS, both
+worst at the row memory on the east edge (estimate, on the memories' stated power).
+The chip's own drop down to the M9 straps is the chip's budget, as for ``canceller``.
+
+Timing
+~~~~~~
+
+The budgets are ``canceller``'s and count from the clock at the registers.
+The derivative's tree is shorter, because the trunk climbs half as far from the south pin to the die's centre: the
+mean insertion delay at SS is 329.9 ps against 372.7 ps in ``canceller``.
+
+Written by ``make handoff-figures``, in ps at SS (worst bit, first entry of the tables):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS first entry
+     - FF first entry
+     - Budget
+     - Used at SS
+     - Margin
+   * - ``dl_valid``, ``dl_data[31:0]``
+     - setup
+     - -96.8
+     - -69.9
+     - 316.0
+     - 233.1
+     - 82.9
+   * - ``dl_valid``, ``dl_data[31:0]``
+     - hold
+     - 217.0
+     - 130.1
+     -
+     -
+     -
+   * - ``tx_valid``, ``tx_data[31:0]``
+     - setup
+     - -68.1
+     - -60.5
+     - 504.0
+     - 261.8
+     - 242.2
+   * - ``tx_valid``, ``tx_data[31:0]``
+     - hold
+     - 179.9
+     - 117.4
+     -
+     -
+     -
+   * - ``clean_valid``, ``clean_data[31:0]``
+     - clock to output, largest
+     - 444.4
+     - 237.7
+     - 316.0
+     - 114.5
+     - 201.5
+   * - ``clean_valid``, ``clean_data[31:0]``
+     - clock to output, smallest
+     - 387.8
+     - 211.2
+     -
+     -
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree path, ``clk`` to the registers
+     - SS first entry
+     - FF first entry
+   * - shortest
+     - 275.9 to 288.5 ps
+     - 151.2 to 154.0 ps
+   * - longest
+     - 364.0 to 383.8 ps
+     - 203.1 to 207.2 ps
+
+Views
+~~~~~
+
+``make LEVEL=canceller_wide gds views`` writes the derivative's files into ``build/flow-wide/`` with the level's
+name: ``final.gds``, ``views/canceller_wide.lef``, ``canceller_wide_ss.lib``, ``canceller_wide_ff.lib``,
+``canceller_wide.v``, ``canceller_wide_ss.spef``, ``canceller_wide_ff.spef``, ``canceller_wide_func.sdc`` and
+``canceller_wide_shift.sdc``.
+The macro in the LEF, the cell in the timing models and the module in the netlist are all named ``canceller``, as in
+``canceller``'s own views, so one library can hold the views of one level only.
+A chip that needs both must keep them in separate libraries, or rename one level's views as a whole.
+

@@ -80,7 +80,7 @@ set pin_labels {
     south {{clk, rst_n, scan} * 0}
   }
   canceller_wide {
-    north {{dl, clean} * 0}
+    north {{clean, dl} * 0}
     south {
       {ring in} {ring_clk ring_rst_n node_id* ring_in_*} 0
       tx {tx_*} 0

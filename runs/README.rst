@@ -299,3 +299,41 @@ typical-only views is an estimate.
      - 0
      - 12,244.5 (239.6 of it spares)
      - 76,089
+   * - `r28-levels <r28-levels.rst>`_
+     - canceller from synthesis to the final DEF with the settings split by level: floorplan, tree and final DEF
+       byte for byte release 3.0's
+     - +25.2 (as r26-candidate)
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 12,244.5
+     - 76,089
+   * - `r29-wide-place <r29-wide-place.rst>`_
+     - canceller_wide to detailed placement, three floorplans; placement review of the third beside canceller's
+     - +75.2 (ideal clocks)
+     - 0
+     - -8.7 (ideal clocks)
+     - 0
+     -
+     - 11,174.3
+     - 64,934
+   * - `r30-wide-tree <r30-wide-tree.rst>`_
+     - canceller_wide's tree gate by gate, three perturbation builds and three attempts at the tree's state
+     - +39.1
+     - 0
+     - +14.0
+     -
+     -
+     -
+     -
+   * - `r31-wide-candidate <r31-wide-candidate.rst>`_
+     - release 3.1's canceller_wide: floorplan to GDS and views, whole sign-off with figures recorded (PASS),
+       36.8 mW, 604 clock buffers
+     - +25.1 (+28.3)
+     - 0
+     - +12.4 (+10.7)
+     - 0
+     - 0
+     - 12,119.5 (235.0 of it spares)
+     - 74,959
