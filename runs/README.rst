@@ -337,3 +337,13 @@ typical-only views is an estimate.
      - 0
      - 12,119.5 (235.0 of it spares)
      - 74,959
+   * - `r32-release <r32-release.rst>`_
+     - clean checkout of cb17620: both levels to GDS and views, whole sign-off of each with the release bars
+       (PASS), canceller's DEF release 3.0's byte for byte, the derivative's r31-wide-candidate's; CI in 862 s
+     - +25.1 (+28.3), canceller +25.2 (+27.2)
+     - 0
+     - +12.4 (+10.7), canceller +6.1 (+5.7)
+     - 0
+     - 0
+     - 12,119.5 and 12,244.5
+     - 74,959 and 76,089

@@ -14,6 +14,15 @@ north edge, the placed cells in red, the transmit and ring pins on the west edge
 edge and the clock, reset and scan pins on the south edge. `doc/layout_routed.png` shows the routed block. Both are
 drawn by `make picture` from the final layout.
 
+From release 3.1 the same netlist is also built as `canceller_wide`, 240.84 x 120.42 um with its long edges north
+and south, for a modem whose slot runs east and west (`make picture LEVEL=canceller_wide`):
+
+<img src="doc/layout_wide.png" alt="Floorplan of canceller_wide" width="600">
+
+Capture and its memories take the west end and the solver's memories the east end; the downlink and cleaned samples
+enter and leave on the north edge, the transmit stream, clock, reset, scan and ring on the south edge, and the east
+and west edges, which face the neighbouring instances, carry no pins.
+
 ## Releases
 
 | Release | Tag | Commit signed off | Rebuild | Signed off against |
@@ -24,7 +33,8 @@ drawn by `make picture` from the final layout.
 | 2.1 | `v2.1` | 8553038 | check out 8553038 and run `make signoff` beside the lock of release 2.1 | the same limits as release 2.0 |
 | 2.2 | `v2.2` | 954b146 | check out 954b146 and run `make signoff` beside the lock of release 2.2: release 2.1 from the RTL, then ECO 2 on its final database | the same limits as release 2.0 |
 | 2.3 | `v2.3` | ddc0723 | check out ddc0723 and run `make signoff` beside the lock of release 2.3: the layouts of release 2.2, byte for byte, with the new bench | the same limits as release 2.0 |
-| 3.0 | `v3.0` | 1242b01 | check out 1242b01 and run `make signoff` beside the lock | the same limits as release 2.0, with ECO 2's bench and `first_burst.hex` in the lock |
+| 3.0 | `v3.0` | 1242b01 | check out 1242b01, copy the lock's files in (release 3.1's lock adds `signoff/canceller_wide.limits.toml`) and run `make signoff` | the same limits as release 2.0, with ECO 2's bench and `first_burst.hex` in the lock |
+| 3.1 | `v3.1` | cb17620 | check out cb17620 and run `make signoff` beside the lock: `canceller`, byte for byte release 3.0's, and `canceller_wide` | the same limits for both levels, `canceller_wide`'s in a locked file of its own |
 
 Release 2.0 carries release 1.1's function folded into `rtl/`, `model/`, `tb/` and `tests/cases/`: functional ECO
 1's patches, the jitter run among the bench's twelve runs and its case data with the generator. Release 3.0 does the
@@ -35,6 +45,26 @@ patched; the commits above rebuild each release. Releases 1.0 and 1.1 were signe
 then, which had neither the power goal nor the workload run. From release 2.3 on the lock also holds the bench and
 its case files, and release 3.0's lock holds ECO 2's bench, so releases 2.0 to 2.3 rebuild from their own commits
 beside the lock of their own release, as releases 1.0 and 1.1 do.
+
+## Release 3.1
+
+| Item | Value |
+|---|---|
+| Release | 3.1, tag `v3.1`: the wide derivative `canceller_wide`, release 3.0's netlist on the core turned, signed off beside `canceller`, which stays byte for byte release 3.0's |
+| Levels | one flow with shared stage scripts; each level's outline, margins, memory places, pin plan, grid offsets, spare grid and build folder in `flow/levels/LEVEL.tcl`, its sign-off configuration in `signoff/LEVEL.toml`; `make LEVEL=canceller_wide ...` builds the derivative |
+| `canceller` | rebuilt from the split settings, its final DEF is release 3.0's, MD5 03af2fcc922b6e37a1198556e5a140f5 (`make released-layout` in `make signoff`, with a bad copy; r28-levels) |
+| Outline | die 240.84 x 120.42 um (29,001.95 um2, 2:1), margins 2.16 um east and west and 1.08 um north and south, 53.8% at the floorplan; the south memories stand half an M4 pitch in, with their pins on tracks |
+| Floorplan | capture and its memories at the west end, the solver's four memories at the east end, the delay memory on the south edge beside the transmit window; every row between memories at least 14 um; judged at placement with no overflow and +75.2 ps of setup before the tree (r29-wide-place) |
+| Pins | north: `clean_*`, `dl_*` in one window over the filter; south: `ring_in_*` group at the west end, scan inputs and test controls, `clk`, `rst_n`, `tx_*` at the middle, scan outputs, `ring_out_*` at the east end; none on the east and west edges |
+| Clock tree | **587 buffers on `clk`** with the root buffer and 17 on `ring_clk`, leaves of 29.7 registers: the large-leaf state. Of three perturbation builds two gave the small-leaf state (979 and 966); three attempts to set the state by the builder's options (slew aim, cluster size and span, load limit) failed, so it is signed off in the state its committed files give and the state is left to chance (r30-wide-tree) |
+| Timing at SS, OCV, 30 ps | setup **+28.3 ps**, shift mode +112.4 ps; hold +35.1 ps at SS and **+10.7 ps at FF**; flow hold at FF after detailed routing +12.4 ps, with no stage added after routing |
+| Power, drop | **36.8 mW** on the workload at TT (estimate); static drop 0.96% VDD and 0.75% VSS at 66 feed points a rail, with the instances 259.2 um apart in the slot (estimate) |
+| Spares | 102 clusters of release 3.0's kinds, every row site within 10.82 um of a spare of each kind |
+| Function | bench, coverage and mutants as `canceller`'s, as they must be with the same RTL and bench: 26 of 30 and 17 of 20, lines 100%, branches 97.97% |
+| Commit signed off | cb17620 |
+| Runs | r28-levels, r29-wide-place, r30-wide-tree, r31-wide-candidate (the derivative's sign-off with the figures recorded), r32-release (`make signoff` with the release bars on a clean checkout, both levels) |
+| Verdicts | r32-release: **SIGNOFF PASS** for `canceller` (29 checks passed, record 23 of 23 equal, final DEF release 3.0's MD5) and for `canceller_wide` (29 passed, record 23 of 23 equal, final DEF r31-wide-candidate's), lock compared, nothing open, own checks passed on both layouts, 137 minutes; r31-wide-candidate: SIGNOFF PASS for `canceller_wide` with the figures recorded (28 passed) |
+| CI | `make ci` passed on ddaf14e (cb17620's files with documents after it) on a clean clone with an empty HOME, on an otherwise idle machine, in **862 s**: two groups of steps side by side, the function group (567 s) beside both layouts to detailed placement, then both early runs and both equivalence proofs (295 s); release 3.0 took 1,355 s one step after another |
 
 ## Release 3.0
 
@@ -185,47 +215,58 @@ the record of r11-release.
 Figures come from the runs named in the column heads (records in `runs/`): release 1.0's from r10-candidate on
 commit 74af055, the last commit that changes anything release 1.0's build reads, release 1.1's from r12-eco1,
 the ECO's sign-off, release 2.0's from r16-candidate, release 2.1's from r18-candidate, release 2.2's from
-r20-eco2, the ECO's sign-off, release 2.3's from r23-release, whose layouts are release 2.2's byte for byte, and release 3.0's from r26-candidate, the whole sign-off with the figures recorded. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
+r20-eco2, the ECO's sign-off, release 2.3's from r23-release, whose layouts are release 2.2's byte for byte, release 3.0's from r26-candidate, the whole sign-off with the figures recorded, and release 3.1's from
+r32-release for `canceller`, whose layout is release 3.0's byte for byte, and r31-wide-candidate for
+`canceller_wide`. Bench figures come from the run named in the row. Figures that rest on the SRAMs' abstract,
 typical-only timing and power views are estimates.
 
-| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) | Release 2.0 (r16-candidate) | Release 2.1 (r18-candidate) | Release 2.2 (r20-eco2) | Release 2.3 (r23-release) | Release 3.0 (r26-candidate) |
-|---|---|---|---|---|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) | +26.2 ps (shift mode +186.5 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) | +27.2 ps (shift mode +119.5 ps) |
-| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF | +26.5 ps at SS, +10.9 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +29.0 ps at SS, +5.7 ps at FF |
-| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner |
-| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) | 9.4 ps (mean insertion 378.5 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 8.1 ps (mean insertion 372.7 ps at SS) |
-| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles |
-| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 | 0 | 0 | 0 | 0 |
-| Misaligned reads with one cycle of transmit jitter, and in the first burst after a load | 0 (release 1.1; first burst release 2.2) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`); 65 in the first burst (`+test=first_burst` on release 2.1's RTL, patched bench) | 0 in every run, `first_burst` included (bench_max_misaligned_reads 0) | 0 in every run of both configurations, `first_burst` included | 0 in every run, `first_burst` included; 65 in `first_burst` on release 2.1's RTL (`make first-burst-release-2-1`) |
-| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS |
-| SLVT share | at most 25% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% |
-| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) | 99.6% (94.5% before leakage recovery) | 99.6% | 99.6% | 99.6% (95.8% before leakage recovery) |
-| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) | cells 10.84 uW, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.02 uW with the spares (11.20 uW before recovery), block with memories 0.912 mW (estimate) |
-| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) | 0.62% VDD, 0.72% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.61% VDD, 0.66% VSS (estimate) |
-| Outline | 2:1, long edges east and west, die at most 29,002 um2, 54% at the floorplan (58% in release 2.0) | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check | the same outline, 58.2% at the floorplan | the same outline, 53.7% at the floorplan | the same outline and cells as release 2.1, held by the frozen check | as release 2.2, both DEFs byte for byte | the same outline, 53.8% at the floorplan |
-| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same | the same | the same | the same | the same | the same |
-| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift | 2 x 1,328 and 9 x 1,327 on `clk`, 290 on `ring_clk`, all shift | the same chains as release 2.0, all shift; spare flops on no chain | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift | 3 x 1,328 and 8 x 1,327 on `clk`, 290 on `ring_clk`, all shift; spare flops on no chain |
-| Power on the workload at TT | at most 55 mW (release 2.0) | 75.3 mW (estimate) | 75.3 mW (estimate) | 38.3 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) | 37.0 mW (estimate) |
-| Clock gates | throughout | 8 | 8 | 130 | 130 | 130 | 130 | 130 |
-| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed | 70,995 synthesized, 85,161 placed | 58,116 synthesized, 75,960 placed (3,224 of them spares and their tie cells) | 75,960 placed, release 2.1's, 5 spares of them used; 58,159 in the patched RTL's synthesis, the equivalence reference | as release 2.2, both layouts byte for byte | 58,159 synthesized, 76,089 placed (3,224 of them spares and their tie cells) |
-| Mutants caught, release draw | 26 of 30 over all modules and 14 of 20 in control logic | 26 of 30 and 16 of 20 | eight survivors within the bars | 26 of 30 and 17 of 20 | 27 of 30 and 16 of 20 | 26 of 30 and 16 of 20 (`canceller_eco2`) | 27 of 30 and 17 of 20; ECO 2 26 of 30 and 17 of 20 | 26 of 30 and 17 of 20, no margin (four runs) |
-| Branch coverage | 90% | 99.2% | not recorded | 94.98% | 97.97% | 97.97% | 97.97% (915 of 934) | 97.97% (918 of 937) |
-| Clock buffers on `clk` and `ring_clk` | 721 (release 2.0), or the cause shown (release 3.0) | not recorded | not recorded | 705 and 16 (r25-tree) | 1,122 and 12 | 1,122 and 12 | 1,122 and 12 | 606 and 13 (cause in r25-tree) |
-| Farthest row site from a spare of each kind | 11 um or less (release 3.0) | no spares | no spares | no spares | 13.7 um | 13.7 um | 13.7 um | 10.56 um |
+| Target | Specification | Release 1.0 (r10-candidate) | Release 1.1 (r12-eco1) | Release 2.0 (r16-candidate) | Release 2.1 (r18-candidate) | Release 2.2 (r20-eco2) | Release 2.3 (r23-release) | Release 3.0 (r26-candidate) | Release 3.1, `canceller` (r32-release) | Release 3.1, `canceller_wide` (r31-wide-candidate) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps | 904 ps, setup slack >= 0 | +13.2 ps (shift mode +118.1 ps) | +9.7 ps (shift mode +111.9 ps) | +26.2 ps (shift mode +186.5 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) | +24.4 ps (shift mode +108.3 ps) | +27.2 ps (shift mode +119.5 ps) | release 3.0's layout byte for byte | +28.3 ps (shift mode +112.4 ps) |
+| Hold at SS and FF, 10 ps | >= 0 | +39.1 ps at SS, +10.2 ps at FF | +39.1 ps at SS, +10.2 ps at FF | +26.5 ps at SS, +10.9 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +39.5 ps at SS, +11.5 ps at FF | +29.0 ps at SS, +5.7 ps at FF | release 3.0's layout byte for byte | +35.1 ps at SS, +10.7 ps at FF |
+| Ring clock, and scan shift at 100 MHz | 10 ns | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | met in every mode and corner | release 3.0's layout byte for byte | met in every mode and corner |
+| Port registers against the mean clock arrival | within 30 ps | 15.4 ps (mean insertion 296 ps at SS) | 15.5 ps (mean insertion 296 ps at SS) | 9.4 ps (mean insertion 378.5 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 5.9 ps (mean insertion 388.7 ps at SS) | 8.1 ps (mean insertion 372.7 ps at SS) | release 3.0's layout byte for byte | 10.6 ps (mean insertion 329.9 ps at SS) |
+| Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | release 3.0's layout byte for byte | 18 cycles |
+| Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | release 3.0's layout byte for byte | 2 cycles |
+| Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 | 0 | 0 | 0 | 0 | release 3.0's layout byte for byte | 0 |
+| Misaligned reads with one cycle of transmit jitter, and in the first burst after a load | 0 (release 1.1; first burst release 2.2) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`); 65 in the first burst (`+test=first_burst` on release 2.1's RTL, patched bench) | 0 in every run, `first_burst` included (bench_max_misaligned_reads 0) | 0 in every run of both configurations, `first_burst` included | 0 in every run, `first_burst` included; 65 in `first_burst` on release 2.1's RTL (`make first-burst-release-2-1`) | release 3.0's layout byte for byte | 0 in every run, `first_burst` included |
+| Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | release 3.0's layout byte for byte | -31.4 and -58.8 dBFS |
+| SLVT share | at most 25% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | release 3.0's layout byte for byte | 0.0% |
+| RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) | 99.6% (94.5% before leakage recovery) | 99.6% | 99.6% | 99.6% (95.8% before leakage recovery) | release 3.0's layout byte for byte | 99.5% (94.9% before leakage recovery) |
+| TT leakage | recorded | cells 8.78 uW (9.99 uW before recovery), block with memories 0.911 mW (estimate) | cells 8.79 uW, block with memories 0.911 mW (estimate) | cells 10.84 uW, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.21 uW with the spares, block with memories 0.913 mW (estimate) | cells 10.02 uW with the spares (11.20 uW before recovery), block with memories 0.912 mW (estimate) | release 3.0's layout byte for byte | cells 9.92 uW with the spares (11.48 uW before recovery), block with memories 0.912 mW (estimate) |
+| Static IR drop per rail | at most 3% | 1.77% VDD, 1.92% VSS (estimate) | 1.77% VDD, 1.92% VSS (estimate) | 0.62% VDD, 0.72% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.71% VDD, 0.79% VSS (estimate) | 0.61% VDD, 0.66% VSS (estimate) | release 3.0's layout byte for byte | 0.96% VDD, 0.75% VSS (estimate) |
+| Outline | 2:1, long edges east and west, die at most 29,002 um2, 54% at the floorplan (58% in release 2.0) | die 120.42 x 240.84 um (29,002 um2), core 118.26 x 236.52 um, 54.0% | the same outline, held by the frozen check | the same outline, 58.2% at the floorplan | the same outline, 53.7% at the floorplan | the same outline and cells as release 2.1, held by the frozen check | as release 2.2, both DEFs byte for byte | the same outline, 53.8% at the floorplan | release 3.0's layout byte for byte | die 240.84 x 120.42 um (29,002 um2), long edges north and south, core 236.52 x 118.26 um, 53.8% at the floorplan |
+| Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 | the same | the same | the same | the same | the same | the same | release 3.0's layout byte for byte | M2 to M7 used, supply pins on M8 |
+| Scan | 12 chains, 11 on `clk` within one flop | 11 x 1,326 on `clk`, 290 on `ring_clk`, all shift | the same chains, all shift | 2 x 1,328 and 9 x 1,327 on `clk`, 290 on `ring_clk`, all shift | the same chains as release 2.0, all shift; spare flops on no chain | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift | 3 x 1,328 and 8 x 1,327 on `clk` (chain 5 gains the ECO's flop), 290 on `ring_clk`, all shift | 3 x 1,328 and 8 x 1,327 on `clk`, 290 on `ring_clk`, all shift; spare flops on no chain | release 3.0's layout byte for byte | 3 x 1,328 and 8 x 1,327 on `clk`, 290 on `ring_clk`, all shift; spare flops on no chain |
+| Power on the workload at TT | at most 55 mW (release 2.0) | 75.3 mW (estimate) | 75.3 mW (estimate) | 38.3 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) | 37.6 mW (estimate) | 37.0 mW (estimate) | release 3.0's layout byte for byte | 36.8 mW (estimate) |
+| Clock gates | throughout | 8 | 8 | 130 | 130 | 130 | 130 | 130 | release 3.0's layout byte for byte | 130 |
+| Cells | about 50,000 (ceiling 100,000) | 59,164 synthesized, 68,678 placed (M = 2) | 59,714 synthesized, 68,768 placed | 70,995 synthesized, 85,161 placed | 58,116 synthesized, 75,960 placed (3,224 of them spares and their tie cells) | 75,960 placed, release 2.1's, 5 spares of them used; 58,159 in the patched RTL's synthesis, the equivalence reference | as release 2.2, both layouts byte for byte | 58,159 synthesized, 76,089 placed (3,224 of them spares and their tie cells) | release 3.0's layout byte for byte | 58,159 synthesized, 74,959 placed (3,162 of them spares and their tie cells) |
+| Mutants caught, release draw | 26 of 30 over all modules and 14 of 20 in control logic | 26 of 30 and 16 of 20 | eight survivors within the bars | 26 of 30 and 17 of 20 | 27 of 30 and 16 of 20 | 26 of 30 and 16 of 20 (`canceller_eco2`) | 27 of 30 and 17 of 20; ECO 2 26 of 30 and 17 of 20 | 26 of 30 and 17 of 20, no margin (four runs) | release 3.0's layout byte for byte | 26 of 30 and 17 of 20, as `canceller` |
+| Branch coverage | 90% | 99.2% | not recorded | 94.98% | 97.97% | 97.97% | 97.97% (915 of 934) | 97.97% (918 of 937) | release 3.0's layout byte for byte | 97.97% (918 of 937), as `canceller` |
+| Clock buffers on `clk` and `ring_clk` | 721 (release 2.0), or the cause shown (release 3.0) | not recorded | not recorded | 705 and 16 (r25-tree) | 1,122 and 12 | 1,122 and 12 | 1,122 and 12 | 606 and 13 (cause in r25-tree) | release 3.0's layout byte for byte | 587 and 17, the large-leaf state, left to chance (r30-wide-tree) |
+| Farthest row site from a spare of each kind | 11 um or less (release 3.0) | no spares | no spares | no spares | 13.7 um | 13.7 um | 13.7 um | 10.56 um | release 3.0's layout byte for byte | 10.82 um |
 
 The cell figures are those of the Canceller specification, section Tap count: an estimate of about 50,000 placed
 cells and a ceiling of twice that, which the locked limits hold as their cell count.
 
 ## Status
 
-Release 3.0 carries functional ECO 2 in its RTL and is a new implementation on release 2.1's outline, floorplan,
-pins, macros and power grid, with the clock tree taken back at its cause and the spares free again (section Release
-3.0). r26-candidate signed it off with the figures recorded, and r27-release rebuilt it on a clean checkout of
-1242b01 and signed it off with the release bars. The commits after 1242b01 change documents, run records and the
-README only. Nothing is open on the sign-off list, and there is no `signoff/pending` or `tb/pending`. Releases 1.0
-to 2.3 were signed off by r11-release, r13-release, r17-release, r19-release, r21-release and r23-release.
+Release 3.1 adds the wide derivative `canceller_wide` and keeps `canceller` byte for byte as release 3.0 built it
+(section Release 3.1). r31-wide-candidate signed off the derivative with its figures recorded, and r32-release
+rebuilt both levels on a clean checkout of cb17620 and signed them off with the release bars. The commits after
+cb17620 change documents, run records, pictures and the README only. Nothing is open on either sign-off list, and
+there is no `signoff/pending` or `tb/pending`. Release 3.0 was signed off by r27-release, and releases 1.0 to 2.3
+by r11-release, r13-release, r17-release, r19-release, r21-release and r23-release.
 
+- The derivative's tree is in the large-leaf state because its committed files give it, not because a setting
+  holds it there: two of three small changes before the tree gave about 970 buffers on `clk`, and the builder's
+  slew aim, cluster size and span and load limit do not set the state (r30-wide-tree). Read a changed tree with
+  `make LEVEL=canceller_wide clock-tree`.
+- The derivative's farthest row site from a spare clock gate is 10.82 um, within the check's 11 um with less room
+  than `canceller`'s 10.56 um, and the spare places step left 10.36 um against its 10.5 um.
+- The derivative's instances must stand 259.2 um apart in the slot, so that each meets the chip's M9 grid where its
+  drop was judged (Canceller integration notes, section The wide derivative). The two levels' views name the same
+  macro, `canceller`, so one library holds one level's views only.
 - `rtl/`, `model/`, `tb/` and `tests/cases/` carry release 3.0: release 2.1's RTL with `tx_started` in the delay
   line, line for line as release 2.2's patched RTL, and the locked bench. `make rtl-proof` proves it against release
   2.1's RTL (r24-fold).
@@ -243,8 +284,9 @@ to 2.3 were signed off by r11-release, r13-release, r17-release, r19-release, r2
 - The bench cannot see the reads of transmit samples 1 and 2 in the first burst's cases with one zero before it, nor
   those of older zeros, since the estimate is zero before sample max(DELAY, 5) + M; the model's tests check every
   read.
-- The outline is frozen: the floorplan takes the core from `flow/settings.tcl`, and the floorplan check fails a
-  netlist that no longer gives about 54% in it (58% in release 2.0, whose gated banks all kept a hold multiplexer).
+- The outlines are frozen: the floorplan takes each level's core from its settings in `flow/levels/`, and the
+  floorplan check fails a netlist that no longer gives about 54% in it (58% in release 2.0, whose gated banks all
+  kept a hold multiplexer).
 - Spare cells: the clusters of release 2.1 (kinds, count, names), each moved up to 4 um from its 15 um grid point
   toward the slivers beside the memories (`scripts/spare_places.py`) and packed on free sites at its place after
   the clock tree (`flow/spare_packing.tcl`), FIRM from there on, all unused. `make check-spares` holds every row
@@ -275,21 +317,27 @@ to 2.3 were signed off by r11-release, r13-release, r17-release, r19-release, r2
 
 ## Building and testing
 
-The test command is `make ci`. It runs the sign-off command on the lock, design, bench, coverage and mutants, beside
-it the locked bench's `first_burst` run on release 2.1's RTL from the git history (which must fail), and then the
-reference model's unit tests, the four-state reset simulation, the flow through global placement and scan
-stitching with its checks (floorplan, pins, macros, chains, layers, and a seeded bad copy that must fail),
-`signoff run --early` on the placed DEF, and the equivalence proof of the placed netlist against the RTL, with a
-bad copy whose first scan flop has its scan enable tied high. It ends with a line `N passed, N failed`. `.ci/run`
-installs what it needs and calls it. CI clones need the history back to release 2.1 (commit 8553038).
+The test command is `make ci`. It runs two groups of steps, each side by side. The first holds the sign-off
+command's lock, design, bench, coverage and mutant checks with, beside them, the locked bench's `first_burst` run on
+release 2.1's RTL from the git history (which must fail), the reference model's unit tests, the four-state reset
+simulation of the RTL, and both levels' layouts to detailed placement with their flow and floorplan checks (pins,
+macros, chains, layers, and a seeded bad copy that must fail). The second holds both levels' `signoff run --early`
+on the placed DEF and both equivalence proofs of the placed netlists against the RTL, each with a bad copy whose
+first scan flop has its scan enable tied high. Each step reports its time, and the run ends with `CI PASS` or
+`CI FAIL`. `.ci/run` installs what it needs and calls it. CI clones need the history back to release 2.1 (commit
+8553038).
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views (`make views`: LEF, Liberty
-at SS and FF, netlist, SPEF at SS and FF, SDC for each mode), runs the whole sign-off with the release bars and the
-project's own checks, the power table (`make power-table`: power by unit, memory and kind, and each clock gate's
+`make signoff` rebuilds both levels from a clean checkout to GDS and the hand-off views (`make views`: LEF, Liberty
+at SS and FF, netlist, SPEF at SS and FF, SDC for each mode), the two layouts side by side, then runs for each level
+in turn the whole sign-off with the release bars and the project's own checks on its layout (for `canceller` also
+`make released-layout`, which holds its final DEF to release 3.0's MD5), the power table (`make power-table`: power by unit, memory and kind, and each clock gate's
 flops and open share, from sign-off's power of the workload run), release 3.0's RTL proof (`make rtl-proof`: against
 release 2.1's RTL only `tx_started` has no partner, the RTL with it held set equals release 2.1 register by
 register, what it reaches is listed, and the copy held clear must differ) and the first-burst run on release 2.1's
-RTL. `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of the release bars.
+RTL. `make signoff SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` in place of the release bars, and
+`make signoff-level LEVEL=canceller_wide` signs off one level. Every layout target takes `LEVEL` (`canceller` when
+unset), and `make placement-review` judges a placed layout before the tree: density and congestion pictures,
+global routing's overflow and the worst path of each group.
 The own checks include the spare check (`make check-spares` and its bad input). Targets outside `make signoff`:
 `make clock-tree` reads the built tree gate by gate, with `TREE_COMPARE` set to another tree's DEF to compare
 (`make clock-tree-bad` shows it failing); `make hold-muxes` totals the hold multiplexers of the gated banks by bank,
@@ -313,9 +361,9 @@ shows it failing). `make` needs these tools on the machine:
 | `tb/`, `tests/cases/` | top-level bench, four-state and scan benches, macro models, generated vectors with their generator |
 | `tests/mutants/` | sign-off's surviving mutants written as patches to the RTL, and the differential run's make rules |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | layout stages, one Tcl script each, and their settings |
+| `flow/` | layout stages, one Tcl script each, and their settings; each level's own settings in `flow/levels/` |
 | `tools/` | everything that names the team's own tools |
 | `scripts/` | the project's own checks and reports (floorplan and scan, chains, spare cells and their places, clock tree by gate, Vt and leakage, worst paths by group, hand-off figures, power table, hold multiplexers, bench at another M, differential runs) |
-| `signoff/` | the sign-off configuration (`canceller.toml`) and the locked limits |
+| `signoff/` | the sign-off configurations (`canceller.toml`, `canceller_wide.toml`) and the locked limits of each level |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and a record of each run that decided something |
