@@ -389,7 +389,7 @@ Clocks and resets
   Each must stay low for at least 50 ns, and either may be asserted alone.
   Each is synchronized inside the block in both domains, and the worst case that the 50 ns covers is 41.8 ns.
 - After ``rst_n`` the block ignores both streams and passes nothing out until its configuration has been loaded,
-  within 34 ns of the release.
+  within 43.6 ns of the later of the two resets' release.
 - After ``ring_rst_n`` the registers return to their reset values, which turn the block to pass-through with
   adaptation off, once the transfer that follows the release has landed.
 
@@ -411,6 +411,7 @@ Transmit stream
 - While the uplink is active ``tx_valid`` comes once every 18 cycles.
   From release 1.1 on each sample may come one cycle early or late, at transmit phases 1 to 17, and at phase 0 on time
   or late only (Canceller interface, section Transmit stream).
+  The downlink must not move to phase 0 of a transmit grid on which a sample came early.
 - When 18 cycles pass without ``tx_valid``, the block writes a zero sample in the 18th cycle, so an idle uplink
   fills the delay line with zeros.
 - From release 1.1 on a sample one or two cycles after a zero replaces it, so a late sample keeps every read aligned,
@@ -418,8 +419,8 @@ Transmit stream
   A burst that resumes on a new grid must not put its first sample one or two cycles after an idle zero of the
   old grid.
 - From release 2.2 on a zero written before the first transmit sample after the configuration load is never
-  replaced, so the first burst after a load keeps every read aligned at any offset from the load's zeros
-  (Canceller interface, section Zeros and late samples).
+  replaced, so the first burst after a load keeps every read aligned at any offset from the load's zeros, provided
+  that at phase 1 its first sample is not late (Canceller interface, section Zeros and late samples).
   Releases 1.1 to 2.1 held that burst to the same limit as a resumption.
 - In release 1.0 a sample 19 or 20 cycles after the write before goes in behind the zero as an extra write.
   Each of the next max(DELAY, 5) - 5 reads then takes the transmit sample one newer than DELAY gives, and the last

@@ -101,6 +101,8 @@ Ports
 
 Samples are {I[15:0], Q[15:0]} with I in the upper half, each Q1.15.
 Every input is sampled on the rising edge of its clock, and every output is driven straight from a register.
+While their valid is low, ``dl_data``, ``tx_data`` and ``ring_in_data`` affect no later valid output, and
+``clean_data`` and ``ring_out_data`` may carry them with their valid low.
 The port registers of the ``clk`` ports are clocked within 30 ps of their mean arrival.
 
 Downlink and cleaned samples
@@ -116,8 +118,8 @@ clean = (sat16(dI - yI), sat16(dQ - yQ)).
 ``clean_valid`` is high for exactly one cycle for each accepted strobe and low otherwise.
 ``clean_data`` is valid only while ``clean_valid`` is high.
 Accepted strobes are numbered n = 0, 1, ... from the first accepted strobe of each epoch.
-An epoch starts at the release of ``rst_n`` and at every configuration load that changes DELAY, NCO2_STEP or
-NCO3_STEP.
+An epoch starts at the release of ``rst_n`` and at every later configuration load that changes max(DELAY, 5),
+NCO2_STEP or NCO3_STEP, so a DELAY of 3 written over 0 starts none.
 The estimate y is zero for n < F = max(DELAY, 5) + M, where M = 2 in this design, and whenever CONTROL.ENABLE is 0
 at the strobe.
 
@@ -130,8 +132,12 @@ From release 1.1 on, each sample may come one cycle early or late, so that the g
 cycles.
 
 DELAY is the lead of the transmit stream over the downlink in samples, at least 5.
-The estimate of downlink sample n is built from the transmit sample that is the max(DELAY, 5)-th most recent write
-when the strobe of n arrives, counting 1 as the most recent.
+The estimate of downlink sample n is built from the transmit sample that is the (max(DELAY, 5) - 4)-th most recent
+write when the strobe of n - 4 arrives, counting 1 as the most recent.
+While both streams keep one sample every 18 cycles this is the max(DELAY, 5)-th most recent write at the strobe of
+n.
+Up to four estimates after a downlink pause, or after the uplink resumes on a new grid, therefore use the history as
+it stood four strobes earlier.
 A write counts before a strobe's read if it counts at least one edge before the ``dl_valid`` edge, and after it
 otherwise.
 A ``tx_valid`` counts at the edge at which it is sampled, unless it replaces a zero.
@@ -177,17 +183,25 @@ that phase 0 puts both strobes on one edge.
      - Jitter that keeps every read aligned
    * - 1 to 17
      - Each sample one cycle early, on time or one cycle late, within a burst, at its end and at a resumption on
-       the grid of the last burst
+       the grid of the last burst, except the first sample after a load at phase 1, which must not come late
    * - 0
      - None early.
        A late sample is aligned, since it replaces a zero that already counts after the read.
        An early sample counts before a read that its nominal edge counts after, whatever the write side does.
+
+No ``dl_valid`` may fall at phase 0 of a transmit grid after a sample of that grid came early, because the early
+sample moves the zero grid one cycle early.
+The downlink keeps its phase in normal operation, since both streams run at 61.44 Msps.
 
 A burst takes its grid from its own samples.
 The zeros of an idle uplink fall 18, 36, 54 and so on cycles after the last write, or after the configuration load
 when there was none.
 From release 2.2 on, the first burst after the configuration load keeps every read aligned at any offset from the
 load's zero grid.
+The first sample of that burst sets its grid, so at phase 1 it must not come late.
+A late first sample at phase 1 reaches the pins exactly as an on-time one at phase 0 does, so no write side can tell
+the two apart, and each read of the burst then takes the sample one older than the grid gives until a sample comes
+that is not late.
 
 One limit remains.
 A burst that resumes on a new grid, with its first sample one or two cycles after a zero of the old grid, is
@@ -321,7 +335,8 @@ Registers
      - FORGET
      - [15:0]
      - 0xFF00
-     - beta = sqrt(lambda) in Q0.16, used clamped to 0x8000 to 0xFFF0
+     - beta = sqrt(lambda) in Q0.16, used clamped to 0x8000 to 0xFFF0.
+       Adaptation needs 0xF800 or more, since below it blocks can be refused with an active transmitter.
    * - 0x008
      - STATUS
      - see below
@@ -329,7 +344,8 @@ Registers
      - read only, copied continuously from the compute side
 
 Unused bits read 0 and are not stored.
-Only the low byte of word 1 is stored, because no register is wider than 24 bits.
+Only the low byte of word 1 of a write is stored, because no writable register is wider than 24 bits.
+A read of STATUS returns bits [31:16] in word 1 and bits [15:0] in word 2.
 Registers read back the value written, before clamping.
 Other addresses read 0, and writes to them and to STATUS are ignored but still answered with op 3.
 Only a committed write to a writable register (0x000 to 0x005) starts a configuration transfer.
@@ -345,7 +361,7 @@ Only a committed write to a writable register (0x000 to 0x005) starts a configur
      - compute side out of reset and configuration loaded
    * - [1]
      - FILLED
-     - n >= F in the current epoch
+     - n >= F in the current epoch, set at the strobe of sample F and cleared by a restart
    * - [2]
      - BUSY
      - a block is in capture or in solve
@@ -362,21 +378,34 @@ Only a committed write to a writable register (0x000 to 0x005) starts a configur
      - DROPPED
      - ``dl_valid`` strobes dropped for coming too early, saturates at 255
 
+A block that a restart abandons is counted in neither BLOCK_COUNT nor SWAP_COUNT, and its pending swap is not taken.
+The one exception is a restart in the cycle after the swap's bank copy, when SWAP_COUNT counts the swap, BLOCK_COUNT
+does not count the block, and the restart zeroes both banks.
+
 The compute-side status state is cleared by ``rst_n`` only.
+It takes an event within 3 ``clk`` cycles of the ``dl_valid`` edge that causes it.
+DROPPED and FILLED change one edge after that edge, and BUSY is set three edges after the strobe of s - 4 that starts
+a block.
+READY follows the configuration load by one edge, and BUSY's clear, BLOCK_COUNT, SWAP_COUNT and LOW_DIAGONAL follow
+the solver's and the filter's events by one or two edges.
 The ring-side copy reads 0 while either reset is in effect and until the first copy after it lands, and at other
-times it is at most 63 ns old.
+times it is at most 80.9 ns old (Canceller specification, section Status crossing).
 
 Timing of configuration
 -----------------------
 
-A committed write reaches the compute side within 32.7 ns and applies to work started at the next accepted strobe,
-within 49.0 ns of the commit.
+A committed write reaches the compute side within 43.6 ns and applies to work started at the next accepted strobe,
+within 59.9 ns of the commit.
+These bounds count each two-stage synchronizer at its worst case of three destination edges (Canceller
+specification, section Configuration crossing).
 CONTROL.ENABLE applies to the estimate of the first strobe after the load.
-ADAPT, BLOCK_LEN and FORGET apply at the next block start, and DELAY and the NCO steps start a new epoch.
+ADAPT, BLOCK_LEN and FORGET apply at the next block start, and a change of max(DELAY, 5) or an NCO step starts a new
+epoch.
 A ring reset alone leaves the compute side running with its configuration until the reset values arrive with the
 load that follows the release.
-The first configuration after ``rst_n`` is loaded within 34 ns of the pin rising, and ``dl_valid`` and ``tx_valid``
-are ignored until then.
+The first configuration after a reset is loaded within 43.6 ns of the later of ``rst_n`` and ``ring_rst_n`` rising,
+because no transfer starts while the ring side is in reset.
+After ``rst_n``, a ``dl_valid`` is accepted from the edge of that load on, and a ``tx_valid`` from the edge after it.
 
 Where requests meet
 -------------------
@@ -421,7 +450,7 @@ Where requests meet
    * - ``ring_rst_n`` in the middle of a packet
      - That packet is lost and no answer comes back for it.
        The next whole packet after an idle is taken normally.
-   * - configuration load that changes DELAY or an NCO step
+   * - configuration load that changes max(DELAY, 5) or an NCO step
      - Both coefficient banks are zeroed, the block in capture or solve is abandoned and the clear pass runs before the
        next block.
        The samples of the new epoch pass through until n reaches F.

@@ -108,8 +108,8 @@ the estimate and out of capture.
   both sides of both crossings are cleared.
   The configuration copy in the compute domain keeps its value, so the datapath carries on until the reset values
   arrive by the transfer that follows the release.
-  That transfer turns the block to pass-through with adaptation off, and it restarts the epoch if DELAY or an NCO step
-  differed from its reset value.
+  That transfer turns the block to pass-through with adaptation off, and it restarts the epoch if max(DELAY, 5) or an
+  NCO step differed from its reset value.
 
 Both together
   Everything above is cleared.
@@ -381,8 +381,8 @@ With both streams at one sample per 18 cycles this is a[n] for n = m + 4, the D_
 strobe of n.
 The estimate of sample n is forced to zero, and sample n is not captured, while n < F = D_eff + M in the current
 epoch.
-An epoch starts at the release of ``rst_n`` and at every configuration load that changes DELAY or either NCO step (a
-restart), and n counts from 0 at its first accepted strobe.
+An epoch starts at the release of ``rst_n`` and at every later configuration load that changes D_eff or either NCO
+step (a restart), and n counts from 0 at its first accepted strobe.
 
 NCO
 ---
@@ -468,7 +468,7 @@ Row r of a block that starts at sample s holds b(s + r) and the raw received sam
 The first block of an epoch starts at sample F if CONTROL.ADAPT is 1 at the strobe of F - 4.
 A later block starts at the first sample n >= F whose strobe n - 4 comes after the solver has ended the previous
 block and ADAPT is 1.
-BLOCK_LEN and FORGET are latched at the start of each block.
+BLOCK_LEN and FORGET are latched when the work of the block's first sample starts, at the strobe of s - 4.
 Capture and the solver use the capture SRAMs in exclusive phases.
 Capture writes a block and raises ``block_ready``, the solver reads it, and capture starts the next block only after
 ``block_done``.
@@ -584,13 +584,25 @@ The rounding in a = (beta R_ii + 2^15) >> 16 stops that decay where (1 - beta) R
 
 - Below FORGET = 0xF800 that point lies below the threshold (raw 8 at 0xF000).
   The diagonal falls below 2^-11, the block ends without a swap, LOW_DIAGONAL is set and capture starts the next block.
-  Adaptation resumes by itself when the transmitter does.
 - At 0xF800 and above the decay stops at raw 16 or more (128 at the reset value 0xFF00, 2,048 at 0xFFF0), never below
   the threshold, so the solver goes on swapping coefficients solved from a factor that rounding has distorted.
   They do no harm while the transmitter is silent, because every basis term is zero, but they apply to the first
   transmit samples after it resumes, until the next swap.
-- Either way the solver ends every block, so capture always starts the next one and a resumed transmitter is fitted
-  again within one block.
+  In the reference model at 0xF800 they leave the first resumed block of a Gaussian transmitter 8 to 23 dB above the
+  raw downlink (run s02-model-cases).
+- Either way the solver ends every block, so capture always starts the next one.
+  At FORGET 0xF800 or more a resumed transmitter is fitted again within one block.
+
+An active transmitter can be refused below 0xF800 as well.
+The forgetting keeps about 1/(1 - lambda) rows, 1.3 at 0x8000, against N strongly correlated unknowns, and the last
+diagonal, b_5 of the oldest tap, is the first to fall below the threshold.
+A weak transmitter's highest-order terms are zero in many samples, and its last diagonal then sits on the rounding
+floor above.
+In the reference model at BLOCK_LEN 64 (run s02-model-cases), a full-scale uniform transmitter has every block
+refused up to FORGET 0x9000 and some up to 0xB800 at M = 2, and some up to 0xD900 at M = 5.
+A Gaussian transmitter has refusals up to 0xF100 at 0.25 rms in each of I and Q, and up to 0xF700 at 0.25 complex
+rms, at M = 2 and at M = 5.
+None of these transmitters has a block refused from 0xF800 on, so adaptation needs FORGET 0xF800 or more.
 
 Cycles and capacity
 ~~~~~~~~~~~~~~~~~~~
@@ -708,7 +720,7 @@ turns out partial or malformed, and only the write commit is withheld.
    * - 0x001
      - DELAY
      - 5
-     - at the next load, with a restart if changed
+     - at the next load, with a restart if max(DELAY, 5) changed
    * - 0x002
      - NCO2_STEP
      - 0
@@ -755,25 +767,33 @@ A load takes effect for work started at later strobes.
    * - commit to transfer, no transfer in flight
      - 1 ``ring_clk``
      - 10.0
-   * - commit to transfer, one started at the commit edge (acknowledge through two ring stages, then the pending
-       transfer)
-     - 3 ``ring_clk``
-     - 30.0
-   * - transfer to load (two ``clk`` stages, then the load)
-     - 3 ``clk``
-     - 2.7
+   * - commit to transfer, one started at the commit edge (acknowledge through the ring-side synchronizer, then the
+       pending transfer)
+     - 4 ``ring_clk``
+     - 40.0
+   * - transfer to load (the compute-side synchronizer, then the load)
+     - 4 ``clk``
+     - 3.6
    * - load to use (next accepted strobe)
      - 18 ``clk``
      - 16.3
    * - commit to load
-     - 3 ``ring_clk`` + 3 ``clk``
-     - 32.7
+     - 4 ``ring_clk`` + 4 ``clk``
+     - 43.6
    * - commit to use
-     - 3 ``ring_clk`` + 21 ``clk``
-     - 49.0
+     - 4 ``ring_clk`` + 22 ``clk``
+     - 59.9
+   * - later reset pin rising to the first load (ring-side reset synchronizer, the pending transfer, then the load)
+     - 4 ``ring_clk`` + 4 ``clk``
+     - 43.6
 
-The compute side acknowledges within 3 ``clk`` cycles of the request, well inside one ``ring_clk`` period, so a
-transfer round trip is 3 ``ring_clk`` cycles.
+Each two-stage synchronizer is counted at three destination edges, its worst case, as under Minimum reset length.
+With two edges each, commit to load and the first load after a reset take 3 ``ring_clk`` + 3 ``clk`` (32.7 ns) and
+commit to use 3 ``ring_clk`` + 21 ``clk`` (49.0 ns).
+No transfer starts while either reset holds the ring side, so the first load follows the later of the two pins, and
+the compute side's own reset ends within 3 ``clk`` of its pin, always before that transfer.
+The compute side acknowledges within 4 ``clk`` cycles of the request, well inside one ``ring_clk`` period, so a
+transfer round trip is at most 4 ``ring_clk`` cycles.
 A packet with its idle takes at least 4 ``ring_clk`` cycles, so back-to-back writes never pile up beyond one pending
 transfer.
 Every committed write is in a transfer that starts after its commit, so none is lost and the last value wins.
@@ -783,8 +803,12 @@ Status crossing
 
 The compute side copies ``status_word`` into a holding register and toggles a request, the ring side loads its copy
 of STATUS and toggles the acknowledge, and the next copy follows at once.
-A round trip takes at most 3 ``ring_clk`` + 3 ``clk`` cycles (32.7 ns), so a STATUS read returns a value at most
-63 ns old.
+A round trip takes at most 4 ``ring_clk`` + 4 ``clk`` cycles (43.6 ns), counting each synchronizer at three edges.
+The compute side takes its next copy within 4 ``clk`` of a ring-side load, inside one ``ring_clk`` period, so the
+ring side loads a new copy every 4 ``ring_clk`` at most.
+A copy is loaded at most 4 ``ring_clk`` after its snapshot and stays until the next load 4 ``ring_clk`` later, and
+the snapshot holds the status state of the cycle before, so a STATUS read returns a value at most 8 ``ring_clk`` +
+1 ``clk`` (80.9 ns) old, and 6 ``ring_clk`` + 1 ``clk`` (60.9 ns) with two-edge synchronizers.
 The ring-side copy reads 0 while either reset is in effect and until the first copy after it lands.
 
 Special cases
@@ -806,9 +830,10 @@ Each rule below settles a case found by working the design through step by step.
   From release 1.1 on, a sample one or two cycles late replaces the zero of its slot, so one cycle of jitter either
   way on each sample leaves every read aligned.
   From release 2.2 on, the first burst after the configuration load keeps every read aligned at any offset from
-  the load's zero grid.
-- When DELAY or an NCO step changes, both coefficient banks are zeroed, the current capture or solve is abandoned and
-  the clear pass runs before a new block.
+  the load's zero grid, provided that at phase 1 its first sample is not late (Canceller interface, section Zeros
+  and late samples).
+- When max(DELAY, 5) or an NCO step changes, both coefficient banks are zeroed, the current capture or solve is
+  abandoned and the clear pass runs before a new block.
   Coefficients fitted to old settings are never applied.
 
 Verification
@@ -840,7 +865,7 @@ The workload run stays alone, because it gives the activity for power.
    * - ``+test=ring_writes``
      - ring_writes
      - 64 bursts of back-to-back ring writes in traffic, each read back, and each write used within 49 ns of its
-       commit.
+       commit, the bound with two-edge synchronizers, which is what simulation gives.
    * - ``+test=resets,test_mode_reset``
      - resets
      - The compute reset, the ring reset and both at the minimum length in each cycle of a configuration transfer,
@@ -852,7 +877,8 @@ The workload run stays alone, because it gives the activity for power.
        to its swap.
    * - ``+test=silent``
      - silent
-     - A silent transmit block sets LOW_DIAGONAL and brings no swap, and adaptation resumes after it.
+     - A silent transmit block at FORGET 0x8000 sets LOW_DIAGONAL and brings no swap, and adaptation resumes after it
+       at 0xFF00.
    * - ``+test=short_block,odd_block``
      - short_block
      - A short block, a BLOCK_LEN above 256 used as 256, and coefficients and cleaned samples at their saturation

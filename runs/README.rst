@@ -28,6 +28,15 @@ typical-only views is an estimate.
      -
      - 14,918.7 (M = 2) to 15,850.3 (M = 5), macros included
      - 58,764 to 64,736
+   * - `s02-model-cases <s02-model-cases.rst>`_
+     - reference model only: blocks refused against FORGET at M = 2 and 5, and four delay-line cases of release 2.2
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `p01-place <p01-place.rst>`_
      - detailed placement, M = 3
      - +62.4

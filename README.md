@@ -113,7 +113,7 @@ against release 2.0's 721.
 | Item | Value |
 |---|---|
 | Release | 2.2, tag `v2.2`: release 2.1 with functional ECO 2, made metal-only on release 2.1's spare cells |
-| Change | a zero written before the first transmit sample after the configuration load is never replaced, so the first burst after a load keeps every read aligned at any offset from the load's zero grid (Canceller interface, section Zeros and late samples); a burst that resumes on a new grid one or two cycles after a zero of the old grid is still absorbed, a limit stated there |
+| Change | a zero written before the first transmit sample after the configuration load is never replaced, so the first burst after a load keeps every read aligned at any offset from the load's zero grid, provided that at phase 1 its first sample is not late (Canceller interface, section Zeros and late samples); a burst that resumes on a new grid one or two cycles after a zero of the old grid is still absorbed, a limit stated there |
 | Built as | patches in `eco/` on a copy of the RTL, model, case generator and bench, and a metal-only change on release 2.1's final routed and filled database: 5 spares of cluster 8_0 connected at one cut (Canceller specification, section Functional ECO 2), no cell added, removed, moved or resized, 23 nets rerouted |
 | Power on the workload at TT | **37.6 mW** (37.566 against release 2.1's 37.564), 21.0 mW of it the memories' stated power (estimate) |
 | Commit signed off | 954b146 |
@@ -229,7 +229,7 @@ typical-only timing and power views are estimates.
 | Sample interval | 18 cycles | 18 cycles (bench `+test=workload`) | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | 18 cycles | release 3.0's layout byte for byte | 18 cycles |
 | Latency, downlink in to cleaned out | at most 3 cycles | 2 cycles (bench `+test=workload`) | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | release 3.0's layout byte for byte | 2 cycles |
 | Dropped samples | 0 | 0 (bench `+test=workload`) | 0 | 0 | 0 | 0 | 0 | 0 | release 3.0's layout byte for byte | 0 |
-| Misaligned reads with one cycle of transmit jitter, and in the first burst after a load | 0 (release 1.1; first burst release 2.2) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`); 65 in the first burst (`+test=first_burst` on release 2.1's RTL, patched bench) | 0 in every run, `first_burst` included (bench_max_misaligned_reads 0) | 0 in every run of both configurations, `first_burst` included | 0 in every run, `first_burst` included; 65 in `first_burst` on release 2.1's RTL (`make first-burst-release-2-1`) | release 3.0's layout byte for byte | 0 in every run, `first_burst` included |
+| Misaligned reads with one cycle of transmit jitter, and in the first burst after a load whose first sample is not late at phase 1 | 0 (release 1.1; first burst release 2.2) | 791 (bench `+test=jitter`, patched bench) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`) | 0 (bench `+test=jitter`); 65 in the first burst (`+test=first_burst` on release 2.1's RTL, patched bench) | 0 in every run, `first_burst` included (bench_max_misaligned_reads 0) | 0 in every run of both configurations, `first_burst` included | 0 in every run, `first_burst` included; 65 in `first_burst` on release 2.1's RTL (`make first-burst-release-2-1`) | release 3.0's layout byte for byte | 0 in every run, `first_burst` included |
 | Residual on the bench's synthetic case, before and after the first swap | | -31.4 and -58.8 dBFS (bench `+test=workload`) | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | -31.4 and -58.8 dBFS | release 3.0's layout byte for byte | -31.4 and -58.8 dBFS |
 | SLVT share | at most 25% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | 0.0% | release 3.0's layout byte for byte | 0.0% |
 | RVT share | at least 30% | 99.8% (95.3% before leakage recovery) | 99.7% | 99.7% (97.7% before leakage recovery) | 99.6% (94.5% before leakage recovery) | 99.6% | 99.6% | 99.6% (95.8% before leakage recovery) | release 3.0's layout byte for byte | 99.5% (94.9% before leakage recovery) |
