@@ -356,3 +356,23 @@ typical-only views is an estimate.
      - 0
      - 12,119.5 and 12,244.5
      - 74,959 and 76,089
+   * - `r33-logic <r33-logic.rst>`_
+     - sign-off's logic group on release 3.1's layouts without the power unit's retimed entry: the RTL check a full
+       proof on both levels (PASS)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r34-release <r34-release.rst>`_
+     - clean checkout of 9cd9fa3: both levels to GDS and views, whole sign-off of each with the release bars
+       (PASS), the RTL check a full proof, both final DEFs release 3.1's byte for byte
+     - +25.1 (+28.3), canceller +25.2 (+27.2)
+     - 0
+     - +12.4 (+10.7), canceller +6.1 (+5.7)
+     - 0
+     - 0
+     - 12,119.5 and 12,244.5
+     - 74,959 and 76,089

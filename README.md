@@ -151,7 +151,7 @@ Closed: the area recovery with its review cases A1 to A4 (Design review, section
 and the RTL check's random points. Open: nothing on the sign-off list, and there is no `signoff/pending`. Seven mutants
 survive the release draw within the bars; one of them, the filter's `tail` without its reset and restart branch,
 is new to the draw and holds in release 2.0's RTL as well, and seed 3 falls below the bar on both releases alike
-(`runs/r18-candidate.rst`). Two compare points of the RTL check rest on random cycles (section Status). Unchecked:
+(`runs/r18-candidate.rst`). Two compare points of the RTL check rested on random cycles. Unchecked:
 the memories' inside and capture mode timing, as before.
 
 ## Release 2.0
@@ -253,10 +253,13 @@ cells and a ceiling of twice that, which the locked limits hold as their cell co
 
 Release 3.1 adds the wide derivative `canceller_wide` and keeps `canceller` byte for byte as release 3.0 built it
 (section Release 3.1). r31-wide-candidate signed off the derivative with its figures recorded, and r32-release
-rebuilt both levels on a clean checkout of cb17620 and signed them off with the release bars. The commits after
-cb17620 change documents, run records, pictures and the README only. Nothing is open on either sign-off list, and
-there is no `signoff/pending` or `tb/pending`. Release 3.0 was signed off by r27-release, and releases 1.0 to 2.3
-by r11-release, r13-release, r17-release, r19-release, r21-release and r23-release.
+rebuilt both levels on a clean checkout of cb17620 and signed them off with the release bars. After cb17620, 9cd9fa3
+drops the power unit's retimed entry from both sign-off configurations, so the RTL check is a full proof
+(r33-logic), and r34-release signed both levels off again on a clean checkout of 9cd9fa3 with the release bars and
+the same final DEFs. The other commits after cb17620 change documents, run records, pictures and the README only.
+Nothing is open on either sign-off list, and there is no `signoff/pending` or `tb/pending`. Release 3.0 was signed
+off by r27-release, and releases 1.0 to 2.3 by r11-release, r13-release, r17-release, r19-release, r21-release and
+r23-release.
 
 - The derivative's tree is in the large-leaf state because its committed files give it, not because a setting
   holds it there: two of three small changes before the tree gave about 970 buffers on `clk`, and the builder's
@@ -296,10 +299,8 @@ by r11-release, r13-release, r17-release, r19-release, r21-release and r23-relea
 - The bench also runs on a copy of the RTL at another tap count (`scripts/bench_at_taps.sh M`). Release 1.0's
   eleven runs passed at M = 2, 3, 4 and 5; this was not run again for releases 1.1 to 3.0, whose jitter and
   first-burst case data is written at M = 2 only.
-- The RTL check leaves 2 of its 45,438 compare points to random cycles, the power unit's `stage_two[1][0]` and
-  `[2][0]`: constant bits that it pairs by function, as in release 1.0 (`[[retimed]]` in
-  `signoff/canceller.toml`). Release 2.0 left 324 to 325, all in the dot products, because the check read their stages'
-  whole-array assignment behind a gate with 460 registers more than synthesis builds (`runs/r18-candidate.rst`).
+- The RTL check is a full proof on both levels: every register (14,907), output and macro input of the final
+  netlist is proved equal to the RTL, and neither configuration lists a register as retimed (r33-logic).
 - The survivors of sign-off's mutants are listed with their states in `runs/r22-bench.rst`, and release 3.0's
   draws keep them (`runs/r24-fold.rst`): the filter's `tail`, the compute reset's test-mode bypass and the row
   start's `current_buffer` are caught by named tests, and the others change no port by the specification's
